@@ -1,0 +1,8 @@
+// Clock gate
+module sshub_clkgate (
+  input  logic clk,
+  input  logic en,
+  input  logic test_en,
+  output logic gclk
+);
+endmodule
