@@ -5,4 +5,12 @@ module sshub_clkgate (
   input  logic test_en,
   output logic gclk
 );
+
+  sg13g2_slgcp_1 u_cell (
+    .CLK  (clk),
+    .GATE (en),
+    .SCE  (test_en),
+    .GCLK (gclk)
+  );
+
 endmodule

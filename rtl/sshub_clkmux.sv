@@ -5,4 +5,12 @@ module sshub_clkmux (
   input  logic sel,
   output logic clk_out
 );
+
+  sg13g2_mux2_2 u_cell (
+    .A0 (clk0),
+    .A1 (clk1),
+    .S  (sel),
+    .X  (clk_out)
+  );
+
 endmodule

@@ -5,4 +5,21 @@ module sshub_rstsync (
   input  logic test_mode,
   output logic rst_n_out
 );
+
+  logic meta;
+  logic stable;
+
+  always_ff @(posedge clk or negedge rst_n_in) begin
+    if (!rst_n_in) begin
+      meta   <= 1'b0;
+      stable <= 1'b0;
+    end else begin
+      meta   <= 1'b1;
+      stable <= meta;
+    end
+  end
+
+  // Bypass in test mode so that scan controls the reset from the pad
+  assign rst_n_out = test_mode ? rst_n_in : stable;
+
 endmodule
