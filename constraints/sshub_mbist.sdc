@@ -1,0 +1,18 @@
+# Memory test mode
+
+set constraints [file dirname [info script]]
+source [file join $constraints clocks.sdc]
+
+# Hold the test controls at their application values
+# The engines run on PCLK with the pins as in application, so this mode
+# times the same clocks and budgets as the functional one.
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+source [file join $constraints board.sdc]
+source /opt/signoff/sdc.tcl
+source [file join $constraints spi.sdc]
+source [file join $constraints tap.sdc]
+source [file join $constraints async.sdc]
+source [file join $constraints bscan.sdc]
+source [file join $constraints crossings.sdc]
