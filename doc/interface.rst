@@ -409,6 +409,8 @@ Each direction has a transmitter and a receiver with four header buffers.
   than four credits takes the link to Recovery.
 - A header not acknowledged within 1,024 cycles of being sent takes the
   link to Recovery.
+- A header waiting to be sent for 4,096 cycles with no credit takes the
+  link to Recovery, so that a lost LCRD cannot stop the link for good.
 - The receiver sends one LCRD for each header buffer freed. The hub frees
   one when the header has left the link's buffer (see the specification
   for when it withholds credits).

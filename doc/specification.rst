@@ -16,6 +16,15 @@ What is seen at the pins, the links, SPI and JTAG is given in
    :maxdepth: 1
 
    interface
+   link
+   route
+   upstream
+   control
+   test
+   constraints
+   floorplan
+   verification
+   models
    integration
    design_review
 

@@ -1,0 +1,202 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in
+it and were given only the requirements and the plan. A second review of
+the plan followed. Each finding below gives the failing case, its severity,
+the fix that the specification now carries (or the reason for none), and
+the bench run or flow run that covers it. Bench runs are named by their
+``+test=`` argument (see :doc:`verification`).
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 8 30 20
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - Credits inferred from fullness: the host holds four credits when the
+       header store fills, so headers 17 to 19 find no slot; payload regions
+       overflow the same way, upstream too.
+     - serious
+     - Credits are counted. A credit is granted only while the partner's
+       credits stay below four, below the free header entries and below the
+       free payload regions plus two (amended by SR-3); a payload that still
+       finds no region is not stored and is replaced by DPPABORT when sent
+       from the hub.
+     - runs ``credits`` and ``workload`` (occupancy assertions)
+   * - DR-2
+     - Over-current on a port in mid-burst: its headers hold slots for ever
+       and credits are withheld for good.
+     - serious
+     - A header for a port outside U0, U1, U2, U3 and Recovery takes no
+       slot; a port that leaves those states frees its slots and regions.
+     - run ``overcurrent``
+   * - DR-3
+     - A hot reset of port 2 while the merge is in its DPP clears the buffer
+       that the rest of the packet and any retry need.
+     - serious
+     - A port reset covers the link, the receive header buffer and the write
+       side of the buffer; the read side stays live until the host has
+       acknowledged every header from that port.
+     - run ``port_reset``
+   * - DR-4
+     - The SPI logic cannot leave reset while SCK is idle; reads before the
+       PHY locks get no answer.
+     - serious
+     - ``spi_cs_n`` high resets the frame logic asynchronously and its fall
+       releases it; a frame under way when ``rst_n`` rises is ignored; reads
+       return not ready while the PCLK domain is in reset.
+     - run ``spi``
+   * - DR-5
+     - Memory test started in mid-traffic breaks the macros' idle-cycle rule,
+       forwards March data upstream and reruns after ``rst_n``.
+     - serious
+     - A start holds the PCLK logic in reset, keeps both enables low around
+       every ``A_BIST_EN`` change, leaves the buffers empty and is
+       acknowledged and cleared by the TAP.
+     - run ``mbist``
+   * - DR-6
+     - The TAP has no power-up reset, so it can power up in EXTEST.
+     - serious
+     - Superseded in part by SR-6: the TAP is reset only by ``jtag_trst_n``
+       and Test-Logic-Reset, as IEEE 1149.1 requires, and the board must pull
+       ``jtag_trst_n`` low (integration notes). A power-up with
+       ``jtag_trst_n`` floating high and TCK idle is not supported.
+     - run ``tap`` (power-up with ``jtag_trst_n`` low)
+   * - DR-7
+     - At depth 1 with the depth register still 0, SET_ADDRESS with route
+       string 3 goes to port 3.
+     - serious
+     - A depth-valid bit; until it is set every packet goes to the hub
+       endpoint.
+     - run ``enum``
+   * - DR-8
+     - The planned link band cannot hold the five links at 52%.
+     - serious
+     - The band spans the core east of the keep-out, utilization counts
+       SRAMs and blocked areas, macros are staggered so half of every height
+       stays open, and the floorplan script checks it.
+     - placement run and the floorplan check
+   * - DR-9
+     - Shift-mode port registers on the TAP's short TCK branch and behind the
+       PCLK mux differ by about 2.5 ns.
+     - serious
+     - The TAP's TCK branch is balanced to the muxed trees.
+     - sign-off clock check in ``shift`` (after the clock tree)
+   * - DR-10
+     - Two maximum payloads with their CRC-32 need 258 rows of 256.
+     - serious
+     - Buffers hold payload bytes only; CRC-32, length and abort flag sit in
+       flip-flops.
+     - run ``retry``
+   * - DR-11
+     - Deferred headers had no path upstream.
+     - minor
+     - The router is a merge source.
+     - run ``deferred``
+   * - DR-12
+     - The header store is read on the forward path after all; a 16-byte
+       header needs two writes.
+     - minor
+     - Read cases and the two writes are specified.
+     - runs ``deferred`` and ``latency``
+   * - DR-13
+     - Memory test group G2 spanned the macro column.
+     - minor
+     - Groups follow the floorplan.
+     - placement picture
+   * - DR-14
+     - Shift mode left the PHY's PIPE pins unclocked.
+     - minor
+     - PCLK kept in ``shift`` with the PIPE paths bounded; PIPE outputs idle
+       and the receive register wrapped in test mode.
+     - sign-off constraint check in ``shift``
+   * - DR-15
+     - Current density judged at the wrong current.
+     - minor
+     - 56% of the DC limits at the workload's current.
+     - the project's current-density check (after routing)
+   * - DR-16
+     - PIPE receive hold at the slow corner.
+     - minor
+     - Short clock branch or hold padding.
+     - hold at slow and fast in sign-off (after the clock tree)
+   * - DR-17
+     - Asynchronous outputs unbounded; the 4 mA pad takes 8.6 ns into 10 pF.
+     - minor
+     - Bounded at 8 ns; 16 mA pads.
+     - sign-off constraint and SDC checks
+   * - DR-18
+     - Cell table short of the estimate.
+     - minor
+     - Wrapper row added.
+     - first synthesis count
+   * - DR-19
+     - PHY pads did not fit its edge.
+     - minor
+     - Two staggered rows at 45 um.
+     - PHY abstract
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 8 30 20
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - SR-1
+     - Upstream payloads were stored without their CRC-32, so the upstream
+       link would send a fresh CRC-32 that matches a payload corrupted on the
+       cable, and the host would accept bad data.
+     - serious
+     - Each upstream region keeps the received CRC-32 word in flip-flops;
+       it is sent unchanged, on resends too.
+     - run ``retry``
+   * - SR-2
+     - Freeing a port's slots when it leaves U0 also frees them on entry to
+       Recovery, so an unacknowledged header or a deferred one is lost.
+     - serious
+     - Slots and regions are kept through Recovery (and U3); headers for a
+       port in Recovery are queued in the store.
+     - run ``deferred``
+   * - SR-3
+     - With at most two credits when both regions are free, an idle partner
+       never holds four credits and its credit timer forces Recovery every
+       5 ms.
+     - serious
+     - Four credits when idle; credits withheld as regions fill (rule in
+       DR-1); a payload with no free region is not stored.
+     - run ``credits``
+   * - SR-4
+     - A warm or hot reset from the host leaves upstream buffers waiting for
+       acknowledgements that never come, and the old hub depth valid.
+     - serious
+     - A reset on lane 0 clears all packet state, the host's credits and the
+       depth-valid bit, hot-resets the downstream ports and interrupts the
+       microcontroller.
+     - run ``resets``
+   * - SR-5
+     - A new header can overtake an older one waiting in the store when a
+       credit returns just before it commits.
+     - serious
+     - The direct path is taken only when no older header for that port
+       waits; otherwise headers go in arrival order.
+     - run ``deferred``; router and header store model
+   * - SR-6
+     - Resetting the TAP from ``rst_n`` breaks IEEE 1149.1 and board test of
+       the ``rst_n`` net.
+     - serious
+     - The TAP is reset only by ``jtag_trst_n`` and Test-Logic-Reset.
+     - run ``tap``
