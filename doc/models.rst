@@ -12,16 +12,25 @@ minutes. They are not run in CI.
    * - Model
      - Size
      - States
-     - Time (4 threads)
-   * - ``model/murphi/link.m``
+     - Time (8 threads)
+   * - ``link`` (``model/murphi/link.m``)
      - 3 slots, 1 payload region, up to 3 host credits, 2 device buffers,
        6 header identities, 3 messages in flight each way
      - 3,548,424
-     - 39 s
-   * - ``model/murphi/route.m``
-     - 2 ports, 3 slots, 2 device credits, 4 identities per port
-     - 3,472,752
-     - 91 s
+     - 27 s
+   * - ``route`` (``model/murphi/route.m``)
+     - 2 ports, 3 slots, 1 device credit, 3 identities per port, with the
+       progress properties
+     - 2,833,560
+     - 177 s
+   * - ``route_credits`` (the same with 2 device credits)
+     - as ``route``, safety properties only
+     - 11,854,080
+     - 160 s
+
+``route_credits`` exists because a resend request can meet a stored
+header's read only when a device holds two credits, and proving the
+progress properties at that size takes over ten minutes.
 
 Link messages
 -------------
@@ -50,13 +59,16 @@ Cycle by cycle, a header reaches its check result (first store write),
 commits a cycle later (second write and direct launch), and otherwise
 waits in its port's queue. A stored header takes two row reads and reaches
 the link two cycles after the second; reads yield to header writes on the
-single store port. Credits return and headers are acknowledged at any
-cycle.
+single store port. Credits return, headers are acknowledged in order, a
+link asks for resends after LBAD, and ports enter U1 and wake at any
+cycle. A header for a sleeping port is stored as deferred and wakes it.
 
 It checks that a newer header never overtakes an older one for the same
-port, that a link never takes a header without a credit or while busy,
-that reads never collide with writes, that every waiting slot has exactly
-one place, and that every port can always take another header.
+port, that resends go in order, that a link never takes a header without a
+credit, while busy, while asleep or while it waits for resends, that reads
+never collide with writes, that every waiting slot has exactly one place
+and every sent one is unacknowledged on exactly one link, and (in
+``route``) that every port can always take another header.
 
 What they found
 ---------------
@@ -78,6 +90,13 @@ What they found
      - The device accepts a header, its LGOOD is lost, the next header is
        accepted and its LGOOD arrives first.
      - Treated as the specification says (Recovery), not as an error.
+   * - A stored header read for a link that then asks for resends
+     - A port's queued header is read from the store while the link can
+       take it; LBAD arrives during the read, and when the header reaches
+       the link, the link takes only resends.
+     - The route holds a header until the link takes it and takes the
+       port's queue entry only then; a header whose link turned to resends
+       goes back to the head of its queue (``route_credits``).
    * - A newer header overtakes one being read from the store
      - A credit returns while an older header waits; its read starts; a
        newer header for the same port commits in the next cycle, sees the
@@ -101,7 +120,7 @@ What they leave out
 
 Payload contents (regions are counted, not filled), U2 and U3, hot and warm
 reset, isochronous timestamp packets, the hub endpoint, errors on lane 0,
-more than one device in the link model, and, in the router model, resends
-after LBAD and the deferred path. Sizes are cut to three slots and three
-host credits (sixteen and four in the hub) to keep each run under five
-minutes.
+more than one device in the link model, and, in the router model, payload
+reads, the isochronous timestamp register, U3 and lost ports. Sizes are cut
+to three slots, three host credits and one or two device credits (sixteen
+and four in the hub) to keep each run under five minutes.
