@@ -1,0 +1,366 @@
+Verification
+============
+
+The top-level testbench drives the whole die, ``sshub``, from its pins. Five
+link partners stand at the far end of the PHY model's lanes: a host on lane
+0 and a device on each of lanes 1 to 4. An SPI master, a JTAG driver and
+the board pins (``port_oc_n``, ``up_vbus``, ``local_pwr``) complete the
+board. A reference model predicts what every lane must carry, and a
+scoreboard compares each packet that a partner accepts with that
+prediction. The bench was written from :doc:`interface` and the pages of this
+specification, without reading the RTL.
+
+Running the bench
+-----------------
+
+``tests/bench.sh`` builds the bench once with Verilator (``--binary
+--timing``) and runs each case, printing one line per run and a closing
+``N passed, N failed``. Give run names to run a subset, for example
+``tests/bench.sh workload latency``. ``BENCH_JOBS`` runs up to four cases side
+by side (one by default), ``BENCH_BUILD_JOBS`` sets the compile jobs (two by
+default, four at most), ``BENCH_RTL`` builds against another folder of RTL
+and ``BENCH_BUILD`` names another build folder. Build products and one log per
+run go to ``build/bench/``.
+
+Each run is selected by ``+test=NAME`` and takes ``+period_ns`` for the
+reference clock (8 ns). ``+trace=LANE`` prints every word that the partner
+of that lane sends and receives, with link commands decoded, which is the
+first thing to look at when a run fails. A run ends with ``BENCH PASS`` or
+``BENCH FAIL``, and every failed check prints a line starting ``ERROR``
+with the PCLK cycle in brackets.
+
+While the RTL is still the empty shells, every run fails within about
+5,500 cycles: the SPI never reports ready and the bring-up gives up.
+
+Bench structure
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``model/sshub_model.sv``
+     - reference model: CRC-16, CRC-5 and CRC-32, the scrambler, link
+       control words, link commands, routing, the action for each port
+       state, the credit rule and the merge rotation
+   * - ``tb/sshub_tb_pkg.sv``
+     - packets, the link partner (training, scrambling, SKP, flow control,
+       power states, resets, fault injection) and the scoreboard
+   * - ``tb/sshub_tb_runs.sv``
+     - the runs, register access, bring-up and waits
+   * - ``tb/spi_master.sv``, ``tb/jtag_driver.sv``
+     - SPI mode 0 at 25 MHz and a TAP driver at 20 MHz, served one request
+       at a time
+   * - ``tb/sshub_tb.sv``
+     - the die, the drivers, the reference clock and the per-cycle step of
+       the partners
+   * - ``tests/bench.sh``
+     - build and run script
+
+The partners follow the link protocol of :doc:`interface` at both ends: they
+train from Rx.Detect through Polling, scramble, send SKP words, number
+headers, answer LGOOD, LBAD and LRTY, count credits with the advertisement
+at each U0 entry, enter U1, U2 and U3 and leave them by LFPS, and take part
+in hot and warm resets. A partner can reject or ignore headers, hold its
+receive buffers, lose its LCRDs, corrupt a header or a CRC-32, and add or
+remove SKP symbol pairs on its line.
+
+Packets carry a bench identifier in DW2 (bits 31:28 name the source) and a
+payload that follows from it, so the scoreboard can check every header
+field, payload word and CRC-32 word on delivery.
+
+Checks made in every run
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Rule
+   * - Every header that a partner accepts was predicted for that lane,
+       arrives once, carries the DW0 to DW2 that were sent and the expected
+       deferred bit, and nothing predicted as required is missing at the end
+     - Interface, Hub behaviour seen at the links
+   * - Headers for one port, and from one port to lane 0, arrive in the
+       order in which they were sent
+     - Interface, Port states and Upstream order
+   * - A data payload arrives whole with the CRC-32 word that was sent, or,
+       where the hub may not have stored it, as DPPABORT; a header passed
+       directly (delayed bit clear) always brings its payload
+     - Interface, Payloads; Specification, Downstream path
+   * - An upstream data packet starts on lane 0 only after its payload has
+       ended on its port
+     - Interface, Payloads
+   * - Credits: LCRD indices in order, never more than four held, LGOOD
+       naming the oldest header, the advertisement after each U0 entry, no
+       header sent without a credit, four LCRDs within 160 cycles of U0
+       entry on an idle link
+     - Interface, Header flow control; Specification, Credits
+   * - Credit rule after the fact: whenever a partner gained a credit, the
+       rule must have allowed it against the headers and payloads that the
+       hub certainly held then (see Assumptions)
+     - Specification, Credits
+   * - SKP only as whole words, between items, 256 to 536 words apart
+     - Interface, Symbols
+   * - Training sets well formed, no special symbol inside an item, no data
+       word outside one, no Recovery, link loss or warm reset that the run
+       did not cause
+     - Interface, Link protocol
+   * - PIPE: receiver detection only in P2, transmitter active only in P0
+     - Interface, PIPE
+   * - SPI: MISO low outside the read data and status fields, reserved
+       status bits zero, not-ready reads return zero
+     - Interface, SPI
+   * - TDO not driven outside the shift states (with a board pull-up)
+     - Interface, Test access port
+   * - No memory enabled next to an ``A_BIST_EN`` change (reported by the
+       SRAM models, which fails the run)
+     - Test and infrastructure units, Start and handshake
+
+Runs
+----
+
+Cycle counts are PCLK cycles of 8 ns. Each run has its own watchdog.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 40 36 14
+
+   * - Run
+     - What it drives
+     - What it checks
+     - Findings
+   * - ``workload``
+     - The peak workload: every device streams 1,024-byte data packets up
+       (at most two outstanding each) while the host streams 1,024-byte data
+       packets to the four ports. After 2,000 cycles of settling it measures
+       a window of 10,000 cycles.
+     - ``FIGURE upstream_payload_pct`` (payload bytes on lane 0 in the
+       window over 4 bytes a cycle, target 90) and ``FIGURE
+       downstream_payload_pct`` (lanes 1 to 4 together, reported); whole
+       payloads both ways; the merge rotation. This is the activity run for
+       power.
+     - DR-1, DR-10
+   * - ``latency``
+     - 24 headers, six to each idle port holding a credit, with SKP pairs
+       added and removed on lane 0 in the second half.
+     - ``FIGURE header_latency_cycles``, the largest latency (limit 17);
+       each header arrives with the delayed bit clear.
+     - DR-12
+   * - ``credits``
+     - A burst of 24 headers to a port whose device holds its buffers, then
+       released one at a time; 16 maximum data packets while every device
+       holds two buffers; one data packet stored while both payload regions
+       are free.
+     - The host sends exactly 20 of the burst and then holds no credit;
+       nothing is lost or reordered; the credit rule after the fact; the
+       stored payload is sent whole.
+     - DR-1, SR-3
+   * - ``retry``
+     - A device rejects a maximum data packet and a later header; the host
+       rejects a maximum data packet from a device; a corrupted header in
+       each direction; bad CRC-32 words both ways; a device whose LCRDs are
+       lost after U0 entry. SKP pairs change on lanes 0 and 2 throughout.
+     - Resent packets arrive once and in order with the original payload
+       and CRC-32; LBAD answers each corrupted header; a bad CRC-32 is
+       forwarded unchanged; the hub recovers the port with lost credits once
+       and delivers; event counters for LBAD sent and received, headers
+       resent and Recovery entries, and a counter write clears it.
+     - DR-10, SR-1
+   * - ``overcurrent``
+     - Port 4 powered off and on, port 1 disabled and enabled, an
+       over-current on port 3 while a burst for it fills the header store,
+       then 6,000 cycles of maximum data packets to ports 1, 2 and 4.
+     - ``port_pwr_en``, PORT_STATUS, IRQ_STATUS and ``irq_n``; headers for
+       an unpowered port are dropped; after the over-current the other ports
+       get every header and at least 50% of 4 bytes a cycle; the over-current
+       flag stays latched until power is written again.
+     - DR-2
+   * - ``port_reset``
+     - A hot and then a warm reset of port 2 written exactly when payload
+       word 100 of its packet is on lane 0, with the host's LBAD for that
+       packet held until after the reset; a hot reset of port 1 and a warm
+       reset of port 3 under traffic on every port.
+     - The packet on lane 0 completes, lane 0 stays in U0, and the packet is
+       resent whole after the LBAD; the reset port trains again and its first
+       packets go through; traffic on the other ports is unaffected.
+     - DR-3
+   * - ``spi``
+     - A write frame across the rising edge of ``rst_n``; reads while PhyStatus
+       is held high (PLL lock set to 4,000 cycles); a soft reset and a
+       ``rst_n`` pulse under traffic; writes cut by ``spi_cs_n``; a frame
+       with an unknown command.
+     - The frame across ``rst_n`` has no effect and MISO stays low; reads
+       before PhyStatus falls return status 02 and zero; every register is
+       at its reset value after the soft reset; the first header after lane
+       0 trains again reaches the hub endpoint; pins take their reset values
+       at once in ``rst_n``; cut and unknown frames have no effect.
+     - DR-4
+   * - ``mbist``
+     - Every group started from the TAP under traffic; group G1 alone with a
+       stuck-at-0 fault in ``u_upbuf4`` row 200 bit 63; a ``rst_n`` pulse
+       after the second test.
+     - The core is in reset during the test; the TAP clears start; done in
+       every group and no fail; G1 reports fail, macro 1 and address 200;
+       registers at reset values and no packet from before the test appears
+       afterwards; after ``rst_n`` no test runs again.
+     - DR-5
+   * - ``tap``
+     - Power-up with TCK idle and ``jtag_trst_n`` low; every instruction and
+       four unused codes; SAMPLE/PRELOAD, EXTEST, ``rst_n`` low during
+       EXTEST, Test-Logic-Reset by TMS, ``jtag_trst_n`` under traffic.
+     - The core drives its pins and no memory test runs while the TAP is held
+       in reset; IDCODE on the first period after ``jtag_trst_n``; capture
+       0001; one-bit bypass; the 17-bit boundary register in the documented
+       order; EXTEST drives the pins, and ``rst_n`` disturbs neither them nor
+       the TAP; traffic is undisturbed by ``jtag_trst_n``.
+     - DR-6, SR-6
+   * - ``enum``
+     - Packets before ``CTRL.depth_valid`` with route strings for ports, the
+       mailbox full and released, a payload of 300 bytes, mailbox transmit,
+       then routing at depths 1 and 0 with invalid hops and a link management
+       packet.
+     - Every packet reaches the hub endpoint before depth_valid; the mailbox
+       rows, lengths and flags; NRDY for each packet while full and ERDY for
+       the last one after release; the transmitted packet's payload and
+       CRC-32; routing by the hop at the hub depth; invalid hops and link
+       management packets are dropped.
+     - DR-7
+   * - ``deferred``
+     - Ports in U1 and U2 by timeout and in U3 by request; an ITP with ports
+       in U0, U1 and U3; U1 requested by a device with its enable clear and
+       set; a device that misses two headers and enters Recovery; a credit
+       returned to a port at 21 offsets around a new header's arrival; the
+       host suspending lane 0 to U3 and U1, woken by the host and by
+       ``CTRL.up_wake``.
+     - Deferred returns upstream and deferred delivery after the wake with
+       the delayed bit and no payload; a port in U3 only returns the header;
+       ITP to the ports in U0 alone; LXU then LAU; both missed headers resent
+       in order after Recovery; no overtaking; ``suspend``, STATUS and the
+       lane 0 interrupt.
+     - DR-11, DR-12, SR-2, SR-5
+   * - ``resets``
+     - A hot and then a warm reset from the host under traffic, a header sent
+       on the first credit after each; VBUS removed and restored.
+     - Every downstream port is hot-reset once; ``CTRL.depth_valid`` is clear
+       and the first header reaches the hub endpoint; IRQ_STATUS bit 6 and
+       ``irq_n``; no packet from before the reset appears afterwards; lane 0
+       disabled without VBUS.
+     - SR-4
+
+Resets and the first access after them
+---------------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Run
+     - Access after it ends
+   * - ``rst_n``
+     - ``spi``, ``mbist``, ``tap``
+     - an SPI read at once; ready with the right data or not ready with the
+       reset bit set
+   * - ``jtag_trst_n``
+     - ``tap``
+     - an IDCODE scan starting on the first TCK period
+   * - Test-Logic-Reset
+     - ``tap``
+     - an IDCODE scan at once
+   * - soft reset
+     - ``spi``
+     - the next SPI frame, and the host's first header on its first credit
+   * - ``spi_cs_n``
+     - ``spi``
+     - a frame whose first SCK edge follows the fall of ``spi_cs_n`` by half
+       a period
+   * - port warm and hot reset
+     - ``port_reset``
+     - the device sends as soon as it holds a credit
+   * - warm and hot reset on lane 0
+     - ``resets``
+     - the host sends as soon as it holds a credit
+   * - memory test
+     - ``mbist``
+     - the next SPI frame
+
+An SPI frame lasts 64 to 72 SCK periods, so no SPI access can land inside a
+16-cycle reset or on its first cycle after. The read after the soft reset
+reaches the registers about 150 PCLK cycles after the reset ends. The end of
+a memory test is found by polling MBIST_STATUS, so the first access after
+it comes up to about 800 cycles later.
+
+Assumptions
+-----------
+
+Where the specification leaves a choice, the bench assumes the following.
+
+- Latency is measured between the edges named in the specification. The
+  bench writes the far end at edge *n*, the PHY model shows it on
+  ``pipe0_rx_data`` one edge later, and its near copy shows a transmitted
+  word one edge after ``tx_data``, so the latency is the cycle at which the
+  device partner sees HPSTART less *n* less 3.
+- A header sent from the direct path has the delayed bit clear and its whole
+  payload. A deferred header sent down has the delayed bit set.
+- A deferred data header returned upstream may be followed by nothing, by
+  DPPABORT, or by DPPSTART and DPPABORT, but never by a whole payload. Sent
+  down after the wake, it is followed by DPPABORT, with or without DPPSTART.
+- An ITP may overtake other headers to the same port. It goes to the ports
+  that are in U0 when it arrives.
+- A hot reset converges as follows. The end that started it stops sending
+  the reset bit after eight TS2 with it, or as soon as the other end sends
+  TS2 without it. The other end keeps the reset bit until it has eight and
+  has seen TS2 without it. Both then send at least ten TS2 without it.
+- An LFPS burst is one cycle of ``tx_lfps`` 1; a partner in Polling repeats
+  its burst after 128 cycles without a training set. A port is not woken
+  within 100 cycles of entering U1.
+- The U2 timeout counts in U0 on its own, with the U1 timeout zero.
+- PORT_CTRL wake with u3 clear in the same write brings a port out of U3.
+  PORT_STATUS enabled is clear while the disable bit is set, and is not
+  checked while a port is unpowered or over-current.
+- Every register, ID included, belongs to the PCLK domain. For the status
+  command only bit 1 and the reserved bits are checked.
+- A mailbox payload of over 240 bytes may be reported in MBOX_RX_LEN as 240
+  or as its received length.
+- MBIST_STATUS lists each group's fields from bit 0: done, fail, macro index
+  (2 bits), failing address (8 bits). The failing address of a stuck bit is
+  its row.
+- The event counters count link events of the downstream port: LBAD sent and
+  received one each per LBAD, headers resent once per header, Recovery once
+  per entry from either end.
+- After a warm or hot reset on lane 0, a memory test, a soft reset or
+  ``rst_n``, a packet already on a downstream lane may still arrive within
+  500 to 600 cycles. Anything older that arrives later is an error.
+- A port reset may lose headers that the hub had already acknowledged, except
+  one whose packet was being sent on lane 0.
+- The credit rule is checked conservatively. On lane 0 a header holds a slot
+  from its first HPSTART until the device's LGOOD, and a data packet holds a
+  payload region over the same time if it was later sent whole from the
+  store. On a downstream port a header holds an entry until 310 cycles
+  before it first appears on lane 0, since the merge may take it a whole
+  packet ahead, and a whole payload holds a region until the host's LGOOD.
+  A restart of lane 0 or of the port ends every such interval. A hub that
+  frees later still passes.
+- A device's packet counts as ready for the merge once its payload ended
+  310 cycles before the packet chosen instead started on lane 0, which
+  covers a merge that decides a whole packet ahead.
+
+Not covered
+-----------
+
+- Scan shift and test mode (their own script), and the PIPE isolation in
+  test mode.
+- SS.Inactive and the 65,536-cycle training time-outs, the hub's 1,024-cycle
+  acknowledgement time-out, detection repeated every 4,096 cycles.
+- Lost or out-of-order LGOOD, link commands with a bad CRC-5, payloads
+  aborted or started late by a partner, and the 16-word wait for DPPSTART.
+- U2 reached from U1, LXU for U2 or U3, U1 and U2 requested by a device
+  with its own refusal, a device waking a port held in U3.
+- Hub depths above 1 and routing with ``hub_depth`` above 4.
+- Event selections other than the reset values, counters 8 to 15, and
+  counter wrap.
+- Mailbox transmit payloads over 240 bytes.
+- Memory faults in groups G0 and G2, more than one fault, and faults in the
+  64-row macros.
+- Clocks other than the nominal periods, and any gate-level timing.
