@@ -521,7 +521,8 @@ Port states
 
 Payloads
   Data payloads are forwarded unchanged, with the CRC-32 word that was
-  received, in both directions. Upstream, a device's data packet goes to
+  received, in both directions. The deferred and delayed bits of a header
+  received from a device (a lower-tier hub) are passed upstream unchanged. Upstream, a device's data packet goes to
   lane 0 only after its whole payload has been received.
 
 Upstream order

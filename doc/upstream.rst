@@ -16,15 +16,21 @@ Receive header buffer
 
 The buffer holds four headers in flip-flops and is used as a FIFO. DW0 to
 DW2 of a header are written into the entry at the write pointer as they
-arrive (``rx_hidx`` 0 to 2). DW3 is not kept, because lane 0's link builds
-its own. The entry is committed at ``rx_hend`` with ``rx_hgood``, and a bad
-header is simply overwritten by the next one.
+arrive (``rx_hidx`` 0 to 2). Of DW3 only the deferred and delayed flags of
+the link control word are kept (``rx_hword`` bits 26 and 25), because lane
+0's link builds the rest of its own DW3. The entry is committed at
+``rx_hend`` with ``rx_hgood``, and a bad header is simply overwritten by the
+next one. A header whose DW0 arrives while all four entries are held is
+dropped, even if the merge frees an entry before the header ends, because
+its DW0 was never written.
 
 The oldest header is offered to the merge (``pk_valid``) at once if it has
 no payload, and otherwise once its payload has ended. The merge takes it
 by raising ``pk_take`` in a cycle in which ``pk_valid`` is high, and the
 entry is free from the next cycle. ``pk_valid`` is a flip-flop, and the
-offered header does not change until it is taken or cleared.
+offered header does not change until it is taken or cleared. The read
+pointer is one-hot, so that the selects of the offered header come straight
+from flip-flops.
 
 .. list-table::
    :header-rows: 1
@@ -39,6 +45,8 @@ offered header does not change until it is taken or cleared.
      - 1 only for a data packet whose payload is in a region
    * - ``pk_region``
      - that region, 0 when nothing is stored
+   * - ``pk_flags``
+     - {deferred, delayed} from the header's link control word
    * - ``empty``
      - no header held, no payload expected and both regions free
 
@@ -93,9 +101,11 @@ The buffer counts the credits that the device holds (*H*). It grants one
 more (``cred_grant``, one registered pulse) in every cycle in which the
 rule of the specification's Credits section allows it: *H* < 4, *H* < the
 free receive entries, and *H* < the free regions + 2. *H* counts up with
-each grant and down with each good header, never below zero. Because a
-grant needs *H* plus the entries held to stay below four, every header that
-the device sends with a credit finds a free entry.
+each grant and down with each header that the buffer commits, never below
+zero. A header that is dropped at a full buffer was sent without a credit,
+so it leaves *H* unchanged. Because a grant needs *H* plus the entries held
+to stay below four, every header that the device sends with a credit finds
+a free entry.
 
 After reset and after ``wr_clear`` nothing is granted until the next
 ``cred_adv``, because credits only mean something once the link is back in
@@ -151,8 +161,9 @@ merge has a free retry entry and no header waiting for the link, it grants
 the next source that offers. In the following cycle it takes that source's
 header, if it still offers it, and writes the header into the free entry.
 A source whose offer disappears in between (a cleared buffer) is simply
-not taken. Deferred returns are headers only and are sent with the deferred
-flag set.
+not taken. A header from a source keeps the flags that the source offers
+(``pk_flags``). A deferred return is sent with the deferred flag set and
+the delayed flag clear.
 
 Only one header at a time waits for the link, and the merge goes on to the
 next source only when the link has accepted it. One header can be taken and
@@ -173,9 +184,10 @@ gives the link (``tx_htag``) is the entry's index.
    * - header
      - 96
      - {DW2, DW1, DW0}, presented again on a resend
-   * - deferred
-     - 1
-     - ``tx_hflags[1]``, while ``tx_hflags[0]`` (delayed) stays 0
+   * - flags
+     - 2
+     - ``tx_hflags``, {deferred, delayed}: ``pk_flags`` of the source, or
+       ``10`` for a deferred return
    * - data
      - 1
      - ``tx_hdata``
@@ -205,14 +217,14 @@ gives the link (``tx_htag``) is the entry's index.
      - the acknowledgement or flush
      - release, when its payload is not being read
 
-While ``rt_req`` is high, the merge presents the entry named by ``rt_tag``
-with ``tx_hretry`` set. Otherwise it presents the waiting header. After
-every acceptance, one cycle without ``tx_hvalid`` follows, so that a resend
-is presented only once the link has moved ``rt_tag`` on. ``tx_hvalid`` is
-also masked by the link's own signals. A resend is shown only while
-``rt_req`` is high and ``rt_tag`` names it, and a new header only while
-``rt_req`` is low. So a header loaded in the cycle before a resend started
-is never shown as new, and acceptance means the same on both sides.
+While ``rt_req`` is high, the merge presents the entry named by ``rt_tag``,
+flags included, with ``tx_hretry`` set. Otherwise it presents the waiting
+header. After every acceptance, one cycle without ``tx_hvalid`` follows, so
+that a resend is presented only once the link has moved ``rt_tag`` on.
+``tx_hvalid`` is also masked by the link's own signals. A resend is shown
+only while ``rt_req`` is high and ``rt_tag`` names it, and a new header only
+while ``rt_req`` is low. So a header loaded in the cycle before a resend
+started is never shown as new, and acceptance means the same on both sides.
 
 Entries are released one per cycle, lowest first. A release sends ``rel``
 and ``rel_region`` to the entry's source if the entry's payload was stored.
@@ -281,6 +293,68 @@ The packet reset clears both units entirely. Neither unit asserts an output
 towards another unit while it is in reset. An offer that already stands
 when the reset ends is taken in the normal way.
 
+Clock gates
+-----------
+
+The library has no flip-flop with an enable, so every wide register bank
+that loads only now and then sits behind its own clock gate
+(``sshub_clkgate``) in place of hold multiplexers. Each gate's test enable
+is ``scan_en``, so scan shift clocks every flip-flop behind it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Bank
+     - Flip-flops
+     - Gates
+     - Loaded at
+     - Reset
+   * - ``sshub_upbuf``
+     - header words
+     - 4 x 96
+     - 12
+     - a DW0, DW1 or DW2 beat for that entry
+     - none
+   * - ``sshub_upbuf``
+     - LCW flags
+     - 4 x 2
+     - 4
+     - the DW3 beat for that entry
+     - none
+   * - ``sshub_upbuf``
+     - region record
+     - 2 x 42
+     - 2
+     - the end of a stored payload in that region
+     - length and abort flag
+   * - ``sshub_upbuf``
+     - payload words
+     - 2 x 32
+     - 2
+     - an even word, and an odd word that meets a read
+     - none
+   * - ``sshub_merge``
+     - retry entry
+     - 4 x 104
+     - 4
+     - the take into that entry
+     - source, region, stored and data bits
+
+A register without reset is never used before it is written. An entry of
+the receive header buffer is offered only after all four beats of its
+header were written into it, which is why a header that starts at a full
+buffer is dropped. A region's CRC-32 is read only after its payload has
+ended, a held payload word only in the row write that follows it, and a
+retry entry's header and flags only after its take. The fields that steer
+releases, reads and the read pipeline keep their reset, so that every
+control output is known once reset has been applied.
+
+Note that the clock of a gated register stops during reset, so in
+simulation its asynchronous reset takes effect only at a falling edge of
+``rst_n``. A testbench that holds ``rst_n`` low from time zero without an
+edge leaves these registers unknown until their first load.
+
 Decisions
 ---------
 
@@ -301,12 +375,15 @@ Decisions
      - cut at 256 words, sent with ``tx_dabort``
    * - Header arriving at a full buffer (a device that overruns its
        credits)
-     - dropped
+     - dropped, also when an entry frees up before the header ends. It does
+       not count against the device's credits.
    * - Credits before the first advertisement
      - none
    * - LCW flags of headers from a downstream hub
-     - not forwarded. The interface carries no flags from the buffers, so
-       headers from ports are sent with both flags clear.
+     - forwarded. Each upstream buffer keeps the deferred and delayed flags
+       of DW3, and the merge sends them with the header and with every
+       resend of it. The hub endpoint offers no flags, so its ``pk_flags``
+       is tied to ``00`` in the core.
    * - Acknowledgement during a payload read
      - the release waits for the end of the read
    * - When a retry entry is taken
@@ -327,19 +404,21 @@ Verification
 ------------
 
 ``tests/unit/upstream/run.sh`` builds the unit testbench with Verilator
-(``--binary --timing``, one thread) and runs it. The testbench connects four
-upstream buffers, each with a behavioural 256x64 memory (2-cycle read,
-output held between reads), to the merge. Stand-ins model the downstream
-links' receive side with device credits, the hub endpoint, the deferred
-returns and lane 0's transmit side. The lane 0 stand-in has one holding
-place, a wire busy for five cycles per header, in-order acknowledgements,
-resends and flushes. A scoreboard checks every header, flag, payload word,
-CRC-32 word and abort flag on lane 0 against what each source sent. It also
-checks the order per source. Checks that run in every test catch these
-faults:
+(``--binary --timing``, one thread) and runs it. The clock gates are
+simulated with the cell model in ``tb/models/kit_cells.sv``. The testbench
+connects four upstream buffers, each with a behavioural 256x64 memory
+(2-cycle read, output held between reads), to the merge. Stand-ins model the
+downstream links' receive side with device credits, the hub endpoint, the
+deferred returns and lane 0's transmit side. The device stand-ins send DW3
+with the LCW flags in bits 26 and 25 and ones in the bits on either side.
+The lane 0 stand-in has one holding place, a wire busy for five cycles per
+header, in-order acknowledgements, resends and flushes. A scoreboard checks
+every header, flag, payload word, CRC-32 word and abort flag on lane 0
+against what each source sent. It also checks the order per source. Checks
+that run in every test catch these faults:
 
 - a device holding more than four credits
-- a header arriving at a full buffer
+- a header ending at a full buffer
 - a macro read and written in the same cycle
 - a gap in a payload
 - a first beat later than 12 cycles
@@ -386,11 +465,20 @@ faults:
    * - ``packet_reset``
      - reset in mid-traffic, an offer standing when reset ends, traffic
        again
+   * - ``flags``
+     - all four flag values from the four entries of one port, from every
+       port and from the hub endpoint, ``10`` on a deferred return, flags
+       kept on resends of a data packet and a header
+   * - ``overrun``
+     - a header sent without a credit into a full buffer, while the merge
+       frees an entry before the header ends, is dropped and leaves the
+       device's credits right
    * - ``stress``
-     - 400 random packets from all sources, random lane 0 readiness and
-       resends, bad CRC-32 words, aborted payloads and bad headers
+     - 400 random packets from all sources with random flags, random lane 0
+       readiness and resends, bad CRC-32 words, aborted payloads and bad
+       headers
 
-The run with seed 1 ends with ``12 passed, 0 failed``, and runs with seeds
+The run with seed 1 ends with ``14 passed, 0 failed``, and runs with seeds
 2 to 11 of ``stress`` alone pass too. ``run.sh --show-fail`` runs each test
 again with one of its expectations broken (``+break``), and every test
 fails as it must.
@@ -398,39 +486,68 @@ fails as it must.
 Size and timing
 ---------------
 
-The figures come from the quick synthesis check (Yosys 0.69 with ``abc -D
-8000``, slow corner Liberty, 1.08 V, 125 C) and OpenSTA with an 8 ns clock.
-The flow inserts no buffers, so the timing was also estimated after
-OpenROAD's ``repair_design`` (fanout 16, no placement). Both are estimates
-before placement, scan and the clock tree.
+The figures come from the quick synthesis check of each unit (Yosys 0.69,
+``synth -flatten``, ``dfflibmap`` and ``abc -D 8000`` with the slow corner
+Liberty, 1.08 V, 125 C) and OpenSTA on that netlist with an 8 ns clock,
+ideal clocks, 2 ns input and output delays and no buffering. They are
+estimates before placement, scan and the clock tree. The earlier figures
+are from the same check on the units before the clock gates and flags were
+added.
 
 .. list-table::
    :header-rows: 1
 
    * - Unit
      - Cells
+     - Area (um²)
      - Flip-flops
-     - Worst register path, unbuffered
-     - Worst register path, after fanout repair
-   * - ``sshub_upbuf`` (each of four)
+     - Clock gates
+     - Worst register path
+   * - ``sshub_upbuf`` (each of four), earlier
      - 1,643
+     - 47,606
      - 603
+     - 0
      - 6.57 ns
-     - 3.87 ns
-   * - ``sshub_merge``
+   * - ``sshub_upbuf`` (each of four)
+     - 1,348
+     - 38,302
+     - 613
+     - 20
+     - 2.59 ns
+   * - ``sshub_merge``, earlier
      - 2,792
+     - 47,529
      - 535
+     - 0
      - 9.88 ns
-     - 5.28 ns
+   * - ``sshub_merge``
+     - 1,982
+     - 41,570
+     - 547
+     - 4
+     - 3.49 ns
 
-Both units exceed the plan's estimates (550 cells per upstream buffer and
-900 for the merge). The flip-flops that the specification places in them
-make up most of the difference. These are 384 for the four receive headers
-of each buffer and 412 for the four retry entries, plus their data
-registers. The library has no enable flip-flop, so each of these needs a
-hold multiplexer (644 ``mux2`` cells per buffer). Clock gates through
-``sshub_clkgate`` would replace them, but neither shell has a ``scan_en``
-port for the gates' test enable. The merge's worst path is the enable of
-one retry entry, which drives 206 loads. The unbuffered figure is
-dominated by it, and placement-based buffering is expected to shorten it
-further.
+The clock gates removed 530 hold multiplexers from each upstream buffer and
+the 206-load enable net of a retry entry, which now drives one gate. A
+binary read pointer in the upstream buffer would drive the select pins of
+about 100 four-input multiplexers and take 4.9 ns from the flip-flop alone.
+That version has 1,143 cells, 205 fewer than the one-hot pointer, and a
+path of 6.70 ns, 4.1 ns longer. The merge presents its retry entries and
+collects payload beats with one-hot registers for the same reason.
+
+A synthesis of the four buffers and the merge together, with the same
+check, gives 3.66 ns for the slowest register path, which lies inside the
+merge. The slowest path found between the units takes 3.35 ns (the merge's
+grant, through ``pk_take``, into a buffer's pointers).
+
+Fourteen nets of about 100 loads, most of them one-hot selects, exceed the
+0.30 pF limit of the driving cell's output by up to 0.04 pF in the
+unbuffered netlists. The fanout repair at placement buffers them.
+
+Both units remain above the plan's estimates (550 cells per upstream buffer
+and 900 for the merge). The flip-flops that the specification places in
+them are already more than the estimates: 613 per upstream buffer, most of
+them the four receive headers, and 547 in the merge, most of them the four
+retry entries. The rest is mainly the multiplexing of 96-bit headers from
+four entries and six sources and of 32-bit payload words from five sources.

@@ -4,6 +4,7 @@ module sshub_merge
 (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
 
   // Sources 0 to 3 are the upstream buffers, 4 is the hub endpoint
   input  logic             pk_valid  [5],
@@ -11,6 +12,7 @@ module sshub_merge
   input  logic             pk_data   [5],
   input  logic             pk_stored [5],
   input  logic             pk_region [5],
+  input  logic [1:0]       pk_flags  [5],
   output logic             pk_take   [5],
   output logic             rd_start  [5],
   output logic             rd_region [5],
@@ -55,7 +57,7 @@ module sshub_merge
 
   // Retry buffer, one entry per tag
   logic [95:0] ent_hdr      [4];
-  logic        ent_deferred [4];
+  logic [1:0]  ent_flags    [4];
   logic        ent_data     [4];
   logic [2:0]  ent_source   [4];
   logic        ent_region   [4];
@@ -77,8 +79,8 @@ module sshub_merge
 
   // Header waiting for the link and header presented
   logic        stage_valid;
-  logic [1:0]  stage_tag;
   logic        out_valid;
+  logic [3:0]  out_entry;
   logic [1:0]  out_tag;
   logic        out_retry;
   logic        accepted;
@@ -88,7 +90,7 @@ module sshub_merge
   logic [1:0]  read_tag;
   logic [4:0]  read_source;
   logic        read_wait;
-  logic        read_listen;
+  logic [4:0]  listen;
   logic        read_reg;
   logic        inject;
   logic [4:0]  start;
@@ -167,12 +169,15 @@ module sshub_merge
 
   // Select the granted source's header
   logic [95:0] in_hdr;
+  logic [1:0]  in_flags;
   logic        in_data;
   logic        in_stored;
   logic        in_region;
 
+  // A deferred return goes up with the deferred flag set
   always_comb begin
     in_hdr      = grant[DEFERRED] ? dfr_hdr : '0;
+    in_flags    = {grant[DEFERRED], 1'b0};
     in_data     = grant[DEFERRED] && dfr_hdr[4:0] == TYPE_DP;
     in_stored   = 1'b0;
     in_region   = 1'b0;
@@ -180,6 +185,7 @@ module sshub_merge
     for (int s = 0; s < 5; s++) begin
       if (grant[s]) begin
         in_hdr      = in_hdr | pk_hdr[s];
+        in_flags    = in_flags | pk_flags[s];
         in_data     = in_data | pk_data[s];
         in_stored   = in_stored | pk_stored[s];
         in_region   = in_region | pk_region[s];
@@ -189,24 +195,49 @@ module sshub_merge
   end
 
   // Write the taken header into its entry
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int e = 0; e < 4; e++) begin
-        ent_hdr[e]      <= '0;
-        ent_deferred[e] <= 1'b0;
-        ent_data[e]     <= 1'b0;
-        ent_source[e]   <= 3'd0;
-        ent_region[e]   <= 1'b0;
-        ent_stored[e]   <= 1'b0;
-      end
-    end else if (take) begin
-      ent_hdr[grant_tag]      <= in_hdr;
-      ent_deferred[grant_tag] <= grant[DEFERRED];
-      ent_data[grant_tag]     <= in_data;
-      ent_source[grant_tag]   <= grant_index;
-      ent_region[grant_tag]   <= in_region;
-      ent_stored[grant_tag]   <= in_stored;
+  // Header and flags carry no reset, because an entry is presented and read
+  // only after its take. The fields that steer releases and reads keep theirs.
+  for (genvar e = 0; e < 4; e++) begin : g_entry
+    logic        entry_clk;
+    logic [95:0] hdr_q;
+    logic [1:0]  flags_q;
+    logic        data_q;
+    logic [2:0]  source_q;
+    logic        region_q;
+    logic        stored_q;
+
+    sshub_clkgate u_gate (
+      .clk     (clk),
+      .en      (take && grant_tag == 2'(e)),
+      .test_en (scan_en),
+      .gclk    (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      hdr_q   <= in_hdr;
+      flags_q <= in_flags;
     end
+
+    always_ff @(posedge entry_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        data_q   <= 1'b0;
+        source_q <= 3'd0;
+        region_q <= 1'b0;
+        stored_q <= 1'b0;
+      end else begin
+        data_q   <= in_data;
+        source_q <= grant_index;
+        region_q <= in_region;
+        stored_q <= in_stored;
+      end
+    end
+
+    assign ent_hdr[e]    = hdr_q;
+    assign ent_flags[e]  = flags_q;
+    assign ent_data[e]   = data_q;
+    assign ent_source[e] = source_q;
+    assign ent_region[e] = region_q;
+    assign ent_stored[e] = stored_q;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -222,49 +253,58 @@ module sshub_merge
   // presented only once the link has moved rt_tag on. tx_hvalid is masked
   // by the link's own rt_req and rt_tag, so a header that was loaded a cycle
   // before a resend started is never shown as new while rt_req is high.
+  // The staged header's entry is grant_tag, which holds because no grant is
+  // made while a header is staged.
   logic shown;
 
+  assign out_tag  = {out_entry[3] || out_entry[2], out_entry[3] || out_entry[1]};
   assign shown    = out_valid && (out_retry ? rt_req && rt_tag == TAGW'(out_tag) : !rt_req);
   assign accepted = shown && tx_hready;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       out_valid   <= 1'b0;
-      out_tag     <= 2'd0;
+      out_entry   <= 4'b0001;
       out_retry   <= 1'b0;
       stage_valid <= 1'b0;
-      stage_tag   <= 2'd0;
     end else begin
       if (accepted) begin
         out_valid <= 1'b0;
       end else if (rt_req) begin
         out_valid <= 1'b1;
-        out_tag   <= rt_tag[1:0];
+        out_entry <= 4'b0001 << rt_tag[1:0];
         out_retry <= 1'b1;
-      end else if (stage_valid) begin
+      end else if (stage_valid || take) begin
         out_valid <= 1'b1;
-        out_tag   <= stage_tag;
-        out_retry <= 1'b0;
-      end else if (take) begin
-        out_valid <= 1'b1;
-        out_tag   <= grant_tag;
+        out_entry <= 4'b0001 << grant_tag;
         out_retry <= 1'b0;
       end else begin
         out_valid <= 1'b0;
       end
       if (take) begin
         stage_valid <= 1'b1;
-        stage_tag   <= grant_tag;
       end else if (accepted && !out_retry) begin
         stage_valid <= 1'b0;
       end
     end
   end
 
+  // Select the presented entry with a one-hot register, so that the selects
+  // of the header bits come straight from flip-flops
+  always_comb begin
+    tx_hdr    = '0;
+    tx_hflags = 2'b00;
+    tx_hdata  = 1'b0;
+    for (int e = 0; e < 4; e++) begin
+      if (out_entry[e]) begin
+        tx_hdr    = tx_hdr | ent_hdr[e];
+        tx_hflags = tx_hflags | ent_flags[e];
+        tx_hdata  = tx_hdata | ent_data[e];
+      end
+    end
+  end
+
   assign tx_hvalid = shown;
-  assign tx_hdr    = ent_hdr[out_tag];
-  assign tx_hflags = {ent_deferred[out_tag], 1'b0};
-  assign tx_hdata  = ent_data[out_tag];
   assign tx_htag   = TAGW'(out_tag);
   assign tx_hretry = out_retry;
 
@@ -296,10 +336,10 @@ module sshub_merge
         if (take && grant_tag == 2'(e)) begin
           used[e] <= 1'b1;
         end
-        if (accepted && !out_retry && out_tag == 2'(e)) begin
+        if (accepted && !out_retry && out_entry[e]) begin
           sent[e] <= 1'b1;
         end
-        if (tx_flush && (sent[e] || (accepted && !out_retry && out_tag == 2'(e)))) begin
+        if (tx_flush && (sent[e] || (accepted && !out_retry && out_entry[e]))) begin
           sent[e] <= 1'b0;
           done[e] <= 1'b1;
         end else if (tx_acked && tx_acktag == TAGW'(e) && sent[e]) begin
@@ -339,7 +379,7 @@ module sshub_merge
       read_tag    <= 2'd0;
       read_source <= 5'd0;
       read_wait   <= 1'b0;
-      read_listen <= 1'b0;
+      listen      <= 5'd0;
       read_reg    <= 1'b0;
       inject      <= 1'b0;
       start       <= 5'd0;
@@ -361,13 +401,13 @@ module sshub_merge
         read_hold <= 1'b0;
       end else if (read_wait) begin
         if ((read_source & source_busy) == 5'd0) begin
-          start       <= read_source;
-          read_wait   <= 1'b0;
-          read_listen <= 1'b1;
+          start     <= read_source;
+          read_wait <= 1'b0;
+          listen    <= read_source;
         end
-      end else if (read_listen && s1_next_end) begin
-        read_listen <= 1'b0;
-        read_hold   <= 1'b0;
+      end else if (listen != 5'd0 && s1_next_end) begin
+        listen    <= 5'd0;
+        read_hold <= 1'b0;
       end
     end
   end
@@ -387,7 +427,7 @@ module sshub_merge
     s1_next_abort = 1'b0;
     s1_next_word  = '0;
     for (int s = 0; s < 5; s++) begin
-      if (read_listen && read_source[s]) begin
+      if (listen[s]) begin
         s1_next_valid = s1_next_valid | rd_valid[s];
         s1_next_end   = s1_next_end | rd_end[s];
         s1_next_abort = s1_next_abort | (rd_end[s] && rd_abort[s]);

@@ -4,6 +4,7 @@ module sshub_upbuf
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        wr_clear,
 
   // Receive from the port's link
@@ -27,6 +28,7 @@ module sshub_upbuf
   output logic        pk_data,
   output logic        pk_stored,
   output logic        pk_region,
+  output logic [1:0]  pk_flags,
   input  logic        pk_take,
 
   // Payload reads for the merge
@@ -53,12 +55,13 @@ module sshub_upbuf
   input  logic [63:0] mem_dout
 );
 
-  // Receive header buffer, DW0 to DW2 of four headers
+  // Receive header buffer, DW0 to DW2 and the LCW flags of four headers
   logic [31:0] hdr_word [4][3];
+  logic [1:0]  hdr_flags [4];
   logic        hdr_stored [4];
   logic        hdr_region [4];
   logic [1:0]  wr_ptr;
-  logic [1:0]  rd_ptr;
+  logic [3:0]  rd_entry;
   logic [2:0]  count;
   logic        rx_open;
   logic        rx_is_data;
@@ -156,28 +159,56 @@ module sshub_upbuf
     end
   end
 
-  // Capture header words at the write pointer
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int e = 0; e < 4; e++) begin
-        for (int w = 0; w < 3; w++) begin
-          hdr_word[e][w] <= '0;
+  // Capture header words and flags at the write pointer
+  // These flip-flops carry no reset, because an entry is offered only after
+  // all four beats of its header were written into it.
+  logic capture;
+
+  assign capture = rx_hvalid && !full;
+
+  for (genvar e = 0; e < 4; e++) begin : g_entry
+    for (genvar w = 0; w < 4; w++) begin : g_beat
+      logic beat_clk;
+
+      sshub_clkgate u_gate (
+        .clk     (clk),
+        .en      (capture && wr_ptr == 2'(e) && rx_hidx == 2'(w)),
+        .test_en (scan_en),
+        .gclk    (beat_clk)
+      );
+
+      if (w < 3) begin : g_word
+        logic [31:0] word_q;
+
+        always_ff @(posedge beat_clk) begin
+          word_q <= rx_hword;
         end
+
+        assign hdr_word[e][w] = word_q;
+      end else begin : g_lcw
+        logic [1:0] flags_q;
+
+        // Keep the deferred and delayed bits of the LCW
+        always_ff @(posedge beat_clk) begin
+          flags_q <= {rx_hword[26], rx_hword[25]};
+        end
+
+        assign hdr_flags[e] = flags_q;
       end
-    end else if (rx_hvalid && rx_hidx != 2'd3 && !full) begin
-      hdr_word[wr_ptr][rx_hidx] <= rx_hword;
     end
   end
 
   // Note the packet type from DW0
   // A header cut by wr_clear is never committed, because its DW0 went to an
-  // entry that the clear gave up.
+  // entry that the clear gave up. A header that starts while the buffer is
+  // full is dropped even if an entry frees up before its end, because its
+  // DW0 was not written.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       rx_open    <= 1'b0;
       rx_is_data <= 1'b0;
     end else if (rx_hvalid && rx_hidx == 2'd0) begin
-      rx_open    <= !wr_clear;
+      rx_open    <= !wr_clear && !full;
       rx_is_data <= rx_hword[4:0] == TYPE_DP;
     end else if (rx_hend || wr_clear) begin
       rx_open <= 1'b0;
@@ -207,20 +238,20 @@ module sshub_upbuf
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       wr_ptr   <= 2'd0;
-      rd_ptr   <= 2'd0;
+      rd_entry <= 4'b0001;
       count    <= 3'd0;
       pend     <= 1'b0;
       pk_valid <= 1'b0;
     end else begin
       if (wr_clear) begin
-        wr_ptr <= 2'd0;
-        rd_ptr <= 2'd0;
+        wr_ptr   <= 2'd0;
+        rd_entry <= 4'b0001;
       end else begin
         if (accept) begin
           wr_ptr <= wr_ptr + 2'd1;
         end
         if (take) begin
-          rd_ptr <= rd_ptr + 2'd1;
+          rd_entry <= {rd_entry[2:0], rd_entry[3]};
         end
       end
       count    <= count_next;
@@ -243,10 +274,24 @@ module sshub_upbuf
   end
 
   // Offer the oldest header
-  assign pk_hdr    = {hdr_word[rd_ptr][2], hdr_word[rd_ptr][1], hdr_word[rd_ptr][0]};
-  assign pk_data   = hdr_word[rd_ptr][0][4:0] == TYPE_DP;
-  assign pk_stored = hdr_stored[rd_ptr];
-  assign pk_region = hdr_region[rd_ptr];
+  // The read pointer is one-hot, because a binary pointer on the heavy select
+  // pins of four-input multiplexers made the slowest path of the unit.
+  always_comb begin
+    pk_hdr    = '0;
+    pk_flags  = 2'b00;
+    pk_stored = 1'b0;
+    pk_region = 1'b0;
+    for (int e = 0; e < 4; e++) begin
+      if (rd_entry[e]) begin
+        pk_hdr    = pk_hdr | {hdr_word[e][2], hdr_word[e][1], hdr_word[e][0]};
+        pk_flags  = pk_flags | hdr_flags[e];
+        pk_stored = pk_stored | hdr_stored[e];
+        pk_region = pk_region | hdr_region[e];
+      end
+    end
+  end
+
+  assign pk_data = pk_hdr[4:0] == TYPE_DP;
 
   // Track the payload being written
   always_ff @(posedge clk or negedge rst_n) begin
@@ -272,20 +317,31 @@ module sshub_upbuf
   end
 
   // Hold payload words until their row is written
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      low_word <= '0;
-    end else if (store_word && !wcount[0]) begin
-      low_word <= rx_dword;
-    end
+  // The words carry no reset, because each is used only in the row write
+  // that follows it.
+  logic low_clk;
+  logic high_clk;
+
+  sshub_clkgate u_low_gate (
+    .clk     (clk),
+    .en      (store_word && !wcount[0]),
+    .test_en (scan_en),
+    .gclk    (low_clk)
+  );
+
+  sshub_clkgate u_high_gate (
+    .clk     (clk),
+    .en      (store_word && wcount[0] && read_now),
+    .test_en (scan_en),
+    .gclk    (high_clk)
+  );
+
+  always_ff @(posedge low_clk) begin
+    low_word <= rx_dword;
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      high_word <= '0;
-    end else if (store_word && wcount[0] && read_now) begin
-      high_word <= rx_dword;
-    end
+  always_ff @(posedge high_clk) begin
+    high_word <= rx_dword;
   end
 
   // Allocate, fill, hand over and release regions
@@ -320,18 +376,39 @@ module sshub_upbuf
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int r = 0; r < 2; r++) begin
-        region_words[r] <= 9'd0;
-        region_crc[r]   <= '0;
+  // Record each region's length, CRC-32 and abort flag at the payload end
+  // The CRC-32 word carries no reset, because a region is read only after
+  // its payload has ended.
+  for (genvar r = 0; r < 2; r++) begin : g_region
+    logic        region_clk;
+    logic [8:0]  words_q;
+    logic        abort_q;
+    logic [31:0] crc_q;
+
+    sshub_clkgate u_gate (
+      .clk     (clk),
+      .en      (payload_end && pend_stored && !wr_clear && pend_region == 1'(r)),
+      .test_en (scan_en),
+      .gclk    (region_clk)
+    );
+
+    always_ff @(posedge region_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        words_q <= 9'd0;
+        abort_q <= 1'b0;
+      end else begin
+        words_q <= wcount;
+        abort_q <= rx_dabort || overflow;
       end
-      region_abort <= 2'b00;
-    end else if (payload_end && pend_stored && !wr_clear) begin
-      region_words[pend_region] <= wcount;
-      region_crc[pend_region]   <= rx_dcrc;
-      region_abort[pend_region] <= rx_dabort || overflow;
     end
+
+    always_ff @(posedge region_clk) begin
+      crc_q <= rx_dcrc;
+    end
+
+    assign region_words[r] = words_q;
+    assign region_abort[r] = abort_q;
+    assign region_crc[r]   = crc_q;
   end
 
   // Count the device's credits and grant while the rule allows
@@ -355,7 +432,7 @@ module sshub_upbuf
       grant      <= 1'b0;
       advertised <= 1'b1;
     end else begin
-      held  <= held + {2'd0, grant_ok} - {2'd0, rx_hend && rx_hgood && held != 3'd0};
+      held  <= held + {2'd0, grant_ok} - {2'd0, accept && held != 3'd0};
       grant <= grant_ok;
     end
   end

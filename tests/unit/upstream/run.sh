@@ -5,7 +5,7 @@ set -euo pipefail
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
 build=${BUILD_DIR:-$root/build/unit_upstream/sim}
-tests="credits_idle round_robin max_payload credit_rule no_region resend ack_release port_reset hub_deferred flush packet_reset stress"
+tests="credits_idle round_robin max_payload credit_rule no_region resend ack_release port_reset hub_deferred flush packet_reset flags overrun stress"
 
 mkdir -p "$build"
 
@@ -14,7 +14,8 @@ echo "[upstream] building in $build"
 verilator --binary --timing -j 2 --threads 1 \
   -Wall -Wno-fatal -Wno-UNUSEDPARAM -Wno-UNUSEDSIGNAL -Wno-DECLFILENAME -Wno-VARHIDDEN \
   --top-module upstream_tb -Mdir "$build/obj" \
-  "$root/rtl/sshub_pkg.sv" "$root/rtl/sshub_upbuf.sv" "$root/rtl/sshub_merge.sv" \
+  "$root/rtl/sshub_pkg.sv" "$root/rtl/sshub_clkgate.sv" "$root/tb/models/kit_cells.sv" \
+  "$root/rtl/sshub_upbuf.sv" "$root/rtl/sshub_merge.sv" \
   "$here/upstream_mem.sv" "$here/upstream_tb.sv" > "$build/build.log" 2>&1 || {
   cat "$build/build.log"
   echo "[upstream] build failed"

@@ -18,6 +18,8 @@ module upstream_tb;
     logic [2:0]  src;
     logic        stored;
     logic        data;
+    logic [1:0]  flags;
+    logic        overrun;
   } pkt_t;
 
   logic clk = 1'b0;
@@ -48,6 +50,16 @@ module upstream_tb;
 
   function automatic bit broken();
     return break_name == test_name;
+  endfunction
+
+  // Index of the entry after the one-hot read pointer
+  function automatic int entry_after(logic [3:0] rd_entry);
+    for (int e = 0; e < 4; e++) begin
+      if (rd_entry[e]) begin
+        return (e + 1) % 4;
+      end
+    end
+    return -1;
   endfunction
 
   function automatic void expect_int(string what, int got, int want);
@@ -92,7 +104,18 @@ module upstream_tb;
     k.crc_ok = 1'b1;
     k.crc    = data ? crc32(k) : 32'h0;
     k.stored = data && src == HEP;
+    k.flags  = src == DFR ? 2'b10 : 2'b00;
     return k;
+  endfunction
+
+  // Flags that lane 0 must send, {deferred, delayed}
+  function automatic logic [1:0] want_flags(pkt_t k);
+    return k.src == 3'(DFR) ? 2'b10 : k.flags;
+  endfunction
+
+  // DW3 as a device sends it, the LCW flags in bits 26:25 and ones beside them
+  function automatic logic [31:0] dw3_word(pkt_t k);
+    return 32'hC9FF_0000 | {5'd0, k.flags, 25'd0} | 32'(seq[15:0]);
   endfunction
 
   // Upstream buffers and their memories
@@ -121,6 +144,7 @@ module upstream_tb;
   logic        pk_data   [5];
   logic        pk_stored [5];
   logic        pk_region [5];
+  logic [1:0]  pk_flags  [5];
   logic        pk_take   [5];
   logic        rd_start  [5];
   logic        rd_region [5];
@@ -168,6 +192,7 @@ module upstream_tb;
     sshub_upbuf u_upbuf (
       .clk        (clk),
       .rst_n      (rst_n),
+      .scan_en    (1'b0),
       .wr_clear   (wr_clear[p]),
       .rx_hvalid  (rx_hvalid[p]),
       .rx_hidx    (rx_hidx[p]),
@@ -187,6 +212,7 @@ module upstream_tb;
       .pk_data    (pk_data[p]),
       .pk_stored  (pk_stored[p]),
       .pk_region  (pk_region[p]),
+      .pk_flags   (pk_flags[p]),
       .pk_take    (pk_take[p]),
       .rd_start   (rd_start[p]),
       .rd_region  (rd_region[p]),
@@ -236,11 +262,13 @@ module upstream_tb;
   sshub_merge u_merge (
     .clk        (clk),
     .rst_n      (rst_n),
+    .scan_en    (1'b0),
     .pk_valid   (pk_valid),
     .pk_hdr     (pk_hdr),
     .pk_data    (pk_data),
     .pk_stored  (pk_stored),
     .pk_region  (pk_region),
+    .pk_flags   (pk_flags),
     .pk_take    (pk_take),
     .rd_start   (rd_start),
     .rd_region  (rd_region),
@@ -392,10 +420,10 @@ module upstream_tb;
         case (dev_state[p])
           D_IDLE: begin
             first = dev_index_of(p);
-            if (!dev_hold[p] && first >= 0 && (dev_credits[p] > 0 || !dev_all[first].good)) begin
+            if (!dev_hold[p] && first >= 0 && (dev_credits[p] > 0 || !dev_all[first].good || dev_all[first].overrun)) begin
               dev_cur[p] = dev_all[first];
               dev_all.delete(first);
-              if (dev_cur[p].good) begin
+              if (dev_cur[p].good && !dev_cur[p].overrun) begin
                 dev_credits[p]--;
               end
               rx_hvalid[p]   <= 1'b1;
@@ -411,7 +439,7 @@ module upstream_tb;
             case (dev_index[p])
               1:       rx_hword[p] <= dev_cur[p].dw1;
               2:       rx_hword[p] <= dev_cur[p].dw2;
-              default: rx_hword[p] <= 32'hC0DE_0000 | 32'(seq);
+              default: rx_hword[p] <= dw3_word(dev_cur[p]);
             endcase
             dev_index[p]++;
             if (dev_index[p] == 4) begin
@@ -433,7 +461,9 @@ module upstream_tb;
               dev_gap[p]   = 2;
               dev_index[p] = 0;
             end else begin
-              exp_all.push_back(dev_cur[p]);
+              if (!dev_cur[p].overrun || broken()) begin
+                exp_all.push_back(dev_cur[p]);
+              end
               dev_state[p] = D_GAP;
               dev_gap[p]   = 1 + $urandom_range(dev_max_gap);
             end
@@ -549,6 +579,7 @@ module upstream_tb;
         pk_data[HEP]   <= hep_q[0].data;
         pk_stored[HEP] <= hep_q[0].stored;
         pk_region[HEP] <= 1'b0;
+        pk_flags[HEP]  <= hep_q[0].flags;
       end else begin
         pk_valid[HEP] <= 1'b0;
       end
@@ -595,6 +626,8 @@ module upstream_tb;
   int   abort_only;
   int   resends;
   int   headers;
+  int   flags_seen [4];
+  int   flagged_resends;
   int   rel_expected [5];
   int   rel_seen [5];
 
@@ -632,7 +665,7 @@ module upstream_tb;
           if (!rt_req || tx_htag != rt_tag) begin
             fail("resend accepted out of turn");
           end
-          if (tx_hdr != {k.dw2, k.dw1, k.dw0} || tx_hdata != k.data || tx_hflags != (k.src == DFR ? 2'b10 : 2'b00)) begin
+          if (tx_hdr != {k.dw2, k.dw1, k.dw0} || tx_hdata != k.data || tx_hflags != want_flags(k)) begin
             fail($sformatf("resent header for tag %0d differs", t));
           end
           if (l0_resend.size() != 0) begin
@@ -640,6 +673,9 @@ module upstream_tb;
           end
           l0_sent_at[t] = -1;
           resends++;
+          if (tx_hflags != 2'b00) begin
+            flagged_resends++;
+          end
         end else begin
           src = int'(tx_hdr[90:88]);
           if (rt_req) begin
@@ -661,9 +697,10 @@ module upstream_tb;
             if (tx_hdata != k.data) begin
               fail("data bit differs");
             end
-            if (tx_hflags != (src == DFR ? 2'b10 : 2'b00)) begin
-              fail($sformatf("flags %b for source %0d", tx_hflags, src));
+            if (tx_hflags != want_flags(k)) begin
+              fail($sformatf("flags %b for source %0d, expected %b", tx_hflags, src, want_flags(k)));
             end
+            flags_seen[tx_hflags]++;
           end
           foreach (l0_unacked[i]) begin
             if (l0_unacked[i] == t) begin
@@ -892,6 +929,10 @@ module upstream_tb;
     abort_only      = 0;
     resends         = 0;
     headers         = 0;
+    flagged_resends = 0;
+    for (int f = 0; f < 4; f++) begin
+      flags_seen[f] = 0;
+    end
     hep_rels        = 0;
     hep_tail        = 0;
     first_beat_max  = 0;
@@ -1218,7 +1259,7 @@ module upstream_tb;
     if (exp_count(2) != 3 || exp_all[exp_index(2, 2)].stored) begin
       fail("third packet was expected unstored");
     end
-    expect_int("third packet offered unstored", int'(g_port[2].u_upbuf.hdr_stored[g_port[2].u_upbuf.rd_ptr + 2'd1]), 0);
+    expect_int("third packet offered unstored", int'(g_port[2].u_upbuf.hdr_stored[entry_after(g_port[2].u_upbuf.rd_entry)]), 0);
     l0_open = 1'b1;
     drain(1000);
     expect_int("abort-only payloads", abort_only, broken() ? 0 : 1);
@@ -1453,6 +1494,123 @@ module upstream_tb;
     end_test(first_error);
   endtask
 
+  // LCW flags reach lane 0 from every port and the hub endpoint
+  task automatic test_flags();
+    int   first_error;
+    pkt_t k;
+    first_error = errors;
+    begin_test("flags");
+    reset_all();
+
+    // Fill port 2's entries with all four flag values
+    l0_open = 1'b0;
+    for (int f = 0; f < 4; f++) begin
+      k = make_pkt(1, f % 2 == 1, 6 + f);
+      k.flags = 2'(f);
+      send(1, k);
+    end
+    k = make_pkt(HEP, 1'b0, 0);
+    k.flags = 2'b01;
+    offer_hep(k);
+    k = make_pkt(HEP, 1'b1, 5);
+    k.flags = 2'b11;
+    offer_hep(k);
+    offer_dfr(make_pkt(DFR, 1'b1, 3));
+    wait_devices(500);
+    expect_int("port 2 packets waiting", exp_count(1), 4);
+    if (broken()) begin
+      k = exp_all[exp_index(1, 2)];
+      k.flags = 2'b00;
+      exp_all[exp_index(1, 2)] = k;
+    end
+    l0_open = 1'b1;
+    wait_idle(1000);
+    expect_int("headers sent with flags 00", flags_seen[0], 1);
+    expect_int("headers sent with flags 01", flags_seen[1], 2);
+    expect_int("headers sent with flags 10", flags_seen[2], 2);
+    expect_int("headers sent with flags 11", flags_seen[3], 2);
+    drain(1000);
+
+    // Send a flagged header and data packet from every port
+    for (int p = 0; p < 4; p++) begin
+      k = make_pkt(p, 1'b0, 0);
+      k.flags = 2'(p);
+      send(p, k);
+      k = make_pkt(p, 1'b1, 12);
+      k.flags = 2'(3 - p);
+      send(p, k);
+    end
+    wait_idle(1000);
+    expect_int("headers sent with flags 00", flags_seen[0], 3);
+    expect_int("headers sent with flags 01", flags_seen[1], 4);
+    expect_int("headers sent with flags 10", flags_seen[2], 4);
+    expect_int("headers sent with flags 11", flags_seen[3], 4);
+    drain(1000);
+
+    // Resend flagged headers from the retry buffer
+    l0_ack_delay = -1;
+    k = make_pkt(3, 1'b1, 20);
+    k.flags = 2'b11;
+    send(3, k);
+    k = make_pkt(3, 1'b0, 0);
+    k.flags = 2'b01;
+    send(3, k);
+    wait_idle(500);
+    l0_resend_req = 1'b1;
+    wait_idle(500);
+    expect_int("resent headers", resends, 2);
+    expect_int("resent headers with flags", flagged_resends, 2);
+    drain(500);
+    end_test(first_error);
+  endtask
+
+  // A header sent without a credit into a full buffer is dropped, even when
+  // an entry frees up before the header ends
+  task automatic test_overrun();
+    int   first_error;
+    int   n;
+    int   count_at_start;
+    int   count_at_end;
+    pkt_t k;
+    first_error = errors;
+    begin_test("overrun");
+    reset_all();
+    l0_open = 1'b0;
+    for (int i = 0; i < 5; i++) begin
+      send(0, make_pkt(0, 1'b0, 0));
+    end
+    wait_devices(500);
+    expect_int("headers held", int'(g_port[0].u_upbuf.count), 4);
+    expect_int("device credits", dev_credits[0], 0);
+
+    // Overrun the buffer and let the merge take the oldest header meanwhile
+    k = make_pkt(0, 1'b0, 0);
+    k.overrun = 1'b1;
+    send(0, k);
+    l0_open        = 1'b1;
+    count_at_start = -1;
+    count_at_end   = -1;
+    n = 0;
+    while (count_at_end < 0 && n < 50) begin
+      if (rx_hvalid[0] && rx_hidx[0] == 2'd0) begin
+        count_at_start = int'(g_port[0].u_upbuf.count);
+      end
+      if (rx_hend[0] && count_at_start >= 0) begin
+        count_at_end = int'(g_port[0].u_upbuf.count);
+      end
+      cycles(1);
+      n++;
+    end
+    expect_int("headers held when the overrun header started", count_at_start, 4);
+    if (count_at_end < 0 || count_at_end > 3) begin
+      fail($sformatf("no entry freed before the overrun header ended (%0d held)", count_at_end));
+    end
+    wait_idle(500);
+    expect_int("headers sent", headers, 5);
+    drain(1000);
+    end_test(first_error);
+  endtask
+
   // Random traffic from every source with random resends
   task automatic test_stress();
     int   first_error;
@@ -1474,6 +1632,9 @@ module upstream_tb;
         src   = $urandom_range(5);
         words = $urandom_range(3) == 0 ? $urandom_range(256) : $urandom_range(24);
         k = make_pkt(src, $urandom_range(2) != 0, words);
+        if (src != DFR) begin
+          k.flags = 2'($urandom_range(3));
+        end
         if (src < HEP) begin
           if (k.data && $urandom_range(9) == 0) begin
             k.crc    = ~k.crc;
@@ -1542,6 +1703,7 @@ module upstream_tb;
     pk_data[HEP]   = 1'b0;
     pk_stored[HEP] = 1'b0;
     pk_region[HEP] = 1'b0;
+    pk_flags[HEP]  = 2'b00;
     dfr_hdr        = '0;
     tx_dtag        = '0;
     tx_acktag      = '0;
@@ -1557,6 +1719,8 @@ module upstream_tb;
     if (selected("hub_deferred")) test_hub_deferred();
     if (selected("flush")) test_flush();
     if (selected("packet_reset")) test_packet_reset();
+    if (selected("flags")) test_flags();
+    if (selected("overrun")) test_overrun();
     if (selected("stress")) test_stress();
 
     $display("[upstream] %0d passed, %0d failed", passed, failed);
