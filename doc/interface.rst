@@ -658,9 +658,10 @@ Mailbox
 -------
 
 Rows 0 to 31 are the receive area and rows 32 to 63 the transmit area. A
-packet for the hub endpoint is written with DW0 and DW1 in row 0, DW2 and
-DW3 in row 1, and its payload from row 2 (byte 0 in bits 7:0 of the low
-half). A payload of over 240 bytes is truncated to 240 and
+packet for the hub endpoint is written with DW0 and DW1 in row 0, DW2 in
+the low half of row 1, and its payload from row 2 (byte 0 in bits 7:0 of the
+low half). The high half of row 1 reads zero, because DW3 holds only the
+link's CRC-16 and link control word. A payload of over 240 bytes is truncated to 240 and
 ``MBOX_CTRL.rx_crc_ok`` is clear. The transmit area has the same layout from
 row 32; the hub computes the CRC-32 of the payload that it sends. While the
 receive area is full, a packet for the hub endpoint is dropped and answered
