@@ -25,6 +25,7 @@ What is seen at the pins, the links, SPI and JTAG is given in
    floorplan
    verification
    models
+   checks
    integration
    design_review
 

@@ -1,0 +1,3 @@
+# Utilization target far above the placed design
+# Expect: FAIL utilization
+set target_utilization 0.70
