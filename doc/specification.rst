@@ -17,6 +17,7 @@ What is seen at the pins, the links, SPI and JTAG is given in
 
    interface
    link
+   link
    route
    upstream
    control
