@@ -17,7 +17,6 @@ What is seen at the pins, the links, SPI and JTAG is given in
 
    interface
    link
-   link
    route
    upstream
    control
