@@ -517,10 +517,13 @@ module sshub_core
   logic        upbuf_empty [PORTS];
 
   // Upstream buffer control
+  logic [1:0]  pk_flags  [5];
+
   for (genvar port = 0; port < PORTS; port++) begin : g_upbuf
     sshub_upbuf u_upbuf_ctl (
       .clk        (clk),
       .rst_n      (pkt_rst_n),
+      .scan_en    (scan_en),
       .wr_clear   (link_reset[port+1]),
       .rx_hvalid  (rx_hvalid[port+1]),
       .rx_hidx    (rx_hidx[port+1]),
@@ -540,6 +543,7 @@ module sshub_core
       .pk_data    (pk_data[port]),
       .pk_stored  (pk_stored[port]),
       .pk_region  (pk_region[port]),
+      .pk_flags   (pk_flags[port]),
       .pk_take    (pk_take[port]),
       .rd_start   (rd_start[port]),
       .rd_region  (rd_region[port]),
@@ -562,14 +566,19 @@ module sshub_core
   end
 
   // Upstream merge
+  // Headers from the hub endpoint carry no LCW flags
+  assign pk_flags[4] = 2'b00;
+
   sshub_merge u_merge (
     .clk        (clk),
     .rst_n      (pkt_rst_n),
+    .scan_en    (scan_en),
     .pk_valid   (pk_valid),
     .pk_hdr     (pk_hdr),
     .pk_data    (pk_data),
     .pk_stored  (pk_stored),
     .pk_region  (pk_region),
+    .pk_flags   (pk_flags),
     .pk_take    (pk_take),
     .rd_start   (rd_start),
     .rd_region  (rd_region),
@@ -696,6 +705,7 @@ module sshub_core
     .rst_n         (rst_n),
     .test_mode     (test_mode),
     .pclk          (clk),
+    .hard_rst_n    (hard_rst_n),
     .prst_n        (func_rst_n),
     .core_in_reset (core_in_reset),
     .req           (bus_req),
