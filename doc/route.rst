@@ -196,7 +196,9 @@ are never sent. With no free region the payload is not stored, and every
 later send of that header gets an abort end beat.
 
 A link asks for a payload with ``tx_dreq`` and ``tx_dtag``. The router
-answers from one of three sources.
+answers from one of three sources. Word, end and abort beats from the line
+and the read stream leave the router from a register, because the link
+decodes a beat into its framing and scrambler in the same cycle.
 
 .. list-table::
    :header-rows: 1
@@ -206,28 +208,67 @@ answers from one of three sources.
      - First beat after ``tx_dreq``
    * - elastic line
      - the header sent on the direct path
-     - next cycle, or when the first word arrives
+     - 2 cycles, or 2 cycles after the first word arrives from lane 0
    * - region read stream
      - every header sent from the store whose payload is stored
-     - 4 cycles
+     - 5 cycles
    * - abort end beat
      - deferred headers, payloads not stored, cancelled requests
      - 1 cycle
 
-The elastic line is eight stages of {word, end, abort} that shift every
-cycle and are read at a fixed stage chosen when the link asks, so a
-payload without gaps on lane 0 leaves without gaps. The CRC-32 word travels
-in the end beat. The link must ask within seven cycles of the first payload
-word on lane 0, which with the payload right behind its header means within
-seven cycles of accepting the header. If it asks later, the stream is
-served from its region when the read stream is free within seven cycles of
-the request, so that the first beat still arrives within the link's 12
-cycles, and is otherwise ended with an abort. An armed line or read is
-given up when its port leaves U0, its link flushes, its ``rt_req`` rises or
-its slot is released.
+The elastic line is 16 stages of {word, end, abort} that shift every
+cycle. When the link asks, the reader is set to the stage that the first
+word will reach in the next cycle, and it then follows the stream down the
+line, so a payload without gaps on lane 0 leaves without gaps. If lane 0
+leaves a gap inside the payload (an end beat one cycle after the last word,
+for example), the reader moves to the next younger beat instead of passing
+the gap on, because the link ends a payload with DPPABORT at the first
+missing beat. It can close as many gaps as it was stages behind lane 0 when
+the link asked, which is five with the link's usual timing. The CRC-32 word
+travels in the end beat.
+
+If the link asks more than 15 cycles after the first payload word, the
+stream is served from its region when the read stream is free within six
+cycles of the request, so that the first beat still arrives within the
+link's 12 cycles with one cycle to spare, and is otherwise ended with an
+abort. An armed line or read is given up when its port leaves U0, its link
+flushes, its ``rt_req`` rises or its slot is released.
 
 ``tx_dword`` and ``tx_dcrc`` carry the same bus per port. The CRC-32 word is
 on it in the end beat.
+
+Elastic line depth
+~~~~~~~~~~~~~~~~~~
+
+The depth follows from when the link asks. The link raises ``tx_dreq`` when
+it frames DW3, six cycles after it takes the header, and the first payload
+word reaches the router one cycle after the header is taken, so the usual
+request finds the first word four stages down the line. A header waits
+behind whatever the link frames first, which delays the request as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - What the link frames from the acceptance to ``tx_dreq``
+     - Cycles
+   * - HPSTART and DW0 to DW3, at once
+     - 6
+   * - the DPPABORT of the previous header, whose payload was an abort
+       end beat
+     - 2 more
+   * - a SKP word that is due
+     - 1 more
+   * - each link command waiting (LCSTART and its word)
+     - 2 more
+
+With all of these and two link commands the request comes 13 cycles after
+the header, when the first word is 11 stages down. The line serves a
+request up to 16 cycles after the header, which leaves three cycles for
+changes in the link's timing. In the top-level runs latency, workload,
+credits, deferred and retry, each with Verilator seeds 1 to 8, every direct
+request came 6 or 7 cycles after the header was taken, and in the resets
+run (seed 1) at most 8. These delays were read with a temporary monitor
+bound to the router's ports, which is not kept in the repository.
 
 Regions
 -------
@@ -306,8 +347,12 @@ Interface notes
        that counts cycles of ``tx_hvalid`` without ``tx_hready`` sees only
        the commit-cycle offers
    * - ``tx_dreq``
-     - for a direct header within seven cycles of the first payload word
+     - for a direct header within 15 cycles of the first payload word
        (see Payloads)
+   * - ``tx_dvalid``, ``tx_dend``, ``tx_dabort``, ``tx_dword``
+     - ``tx_dvalid`` from a register, ``tx_dend`` and ``tx_dabort`` from an
+       OR of two registers, ``tx_dword`` from a multiplexer between two
+       registers
    * - ``hep_dcrc_ok``, ``hep_dabort``
      - valid with ``hep_dend``
    * - ``port_wake``
@@ -321,9 +366,12 @@ The unit testbench in ``tests/unit/route`` runs ``sshub_route`` and
 read latency, which show a row only in that cycle and flag a read and write
 in one cycle. Stand-ins for the four links follow the port semantics of the
 link (credits, four headers unacknowledged, resends by tag, payload
-requests six cycles after acceptance by default, first beat within 12
-cycles and no gaps, acknowledgement after the payload, advertisement at U0
-entry). Monitors check the credit rule in every cycle against the free
+requests six cycles after acceptance by default as the link makes them,
+a first beat within 11 cycles of the request, one cycle tighter than the
+link, no gaps, acknowledgement after the payload, advertisement at U0
+entry). The lane 0 driver gives the first payload word in the commit
+cycle, one cycle earlier than the link does, which is the harder case for
+the elastic line. Monitors check the credit rule in every cycle against the free
 slots, which they read from the router's slot table, and the free regions.
 Run ``tests/unit/route/run.sh``, or with ``--selftest`` to show that each
 test fails when its key expectation is inverted. Plusargs ``+seed=N`` set
@@ -365,6 +413,18 @@ the seed of the random test, and ``+trace_from``, ``+trace_to`` and
      - cut-through from the region, and a payload that starts 12 cycles late
    * - late payload request
      - line overflow served from the region, or aborted without a region
+   * - late request behind a read
+     - a request past the line while the read stream is busy, with the
+       stream freed one cycle later each time: served from the region while
+       the first beat can still meet the link, aborted after that
+   * - line depth
+     - with both regions held, every request delay from the link's own to
+       the longest the line holds passes whole, and one cycle more is
+       aborted
+   * - lane 0 gaps
+     - an end beat one cycle after the last word and gaps inside the
+       payload are closed on the direct path; the same payload read from
+       its region
    * - payload sizes
      - 256, 0 and 1 words, resent; aborted payloads direct and stored
    * - acknowledgement during a stored stream
@@ -376,16 +436,32 @@ the seed of the random test, and ``+trace_from``, ``+trace_to`` and
    * - U2 and a slow merge
      - four copies held back by the merge, then sent in order per port
    * - random traffic
-     - 400 headers with busy links, LBAD and Recovery; per-port order, no
-       corrupted payload, every stored payload delivered unless its line
-       stream was cut, nothing left allocated
+     - 400 headers with busy links, LBAD and Recovery, request delays from
+       the link's own to two cycles past the line, and gaps in a quarter of
+       the payloads; per-port order, no corrupted payload, every stored
+       payload delivered unless its line stream was cut, nothing left
+       allocated
 
-The run closes with ``19 passed, 0 failed``. The random test passed with
-seeds 1 to 40 (``+seed=N``). A set of 25 seeded faults in the RTL (for
-example a direct path that ignores the queue, Recovery treated as a loss,
-a credit rule without its slot or region term, a line tapped one stage
-early, a payload buffer that skips a row) was each caught by at least one
-test.
+The run closes with ``22 passed, 0 failed``, and ``--selftest`` shows
+each of the 22 tests failing alone when its key expectation is inverted.
+The random test passed with seeds 1 to 40 (``+seed=N``). A set of 29
+seeded faults in the RTL, each built and run against the whole testbench,
+was each caught by at least one test. Examples are a direct path that
+ignores the queue, Recovery treated as a loss, a credit rule without its
+slot or region term, a line tapped one stage early, an eight-stage line, a
+line that passes gaps on, a read stream awaited one cycle longer, a region
+matched without its owner and a payload buffer that skips a row. The last
+of these had survived once, when the new header happened to be picked
+after the old region was released, so the acknowledgement test now also
+checks that a header without a stored payload leaves while another
+region is still read.
+
+The top-level testbench was also run with a copy of the link whose
+receiver gives the end beat one cycle after the last payload word, as the
+link did while it waited for DPPEND. With the eight-stage line read at a
+fixed stage, every direct data packet in the 12 runs ended in DPPABORT.
+With this line only the two whose payload the host abandoned, by a hot and
+a warm reset in the resets run, did.
 
 Synthesis estimate
 ------------------
@@ -404,14 +480,14 @@ are estimates: no clock tree, no uncertainty, no scan.
      - Area (um²)
      - Worst register path (ns)
    * - ``sshub_route`` with its elastic line
-     - 4,525
-     - 966
-     - 84,190
-     - 5.48 (reader port rotation to read stream state)
+     - 5,426
+     - 1,328
+     - 107,816
+     - 5.09 (reader port rotation to read stream state)
    * - ``sshub_route_elastic`` alone
-     - 385
-     - 280
-     - 17,019
+     - 1,093
+     - 560
+     - 35,381
      - part of the row above
    * - ``sshub_dnbuf``
      - 774
@@ -421,16 +497,26 @@ are estimates: no clock tree, no uncertainty, no scan.
 
 Most of the router's cells are data registers and multiplexers: the
 capture registers, the timestamp register and the deferred copy (96 bits
-each), the 96-bit header bus from three sources, the elastic line and the
-per-port payload multiplexers.
+each), the 96-bit header bus from three sources, the 16-stage elastic line
+and the payload beat registers. The line and the beat registers cost 362
+flip-flops and about 23,600 um² over the eight-stage line with
+unregistered beats, which took 4,525 cells and 84,190 um². With
+unregistered beats the path from the line through the link's framing to its
+PIPE transmit register came to about 7.9 ns in this estimate (3.8 ns in the
+router and 4.1 ns in ``sshub_link_tx``), more than the 7.8 ns left after the
+register's setup time. With the beat registers the router's share is
+0.5 ns.
 
 Limits
 ------
 
-- A direct payload whose link asks more than seven cycles after the first
-  word, when no region is free or the read stream stays busy, is ended with
-  an abort. So is every send from the store of a payload that found no free
-  region.
+- A direct payload whose link asks more than 15 cycles after the first
+  word is served from its region, or ended with an abort when no region
+  holds it or the read stream stays busy for six cycles. So is every send
+  from the store of a payload that found no free region.
+- A direct payload with more gaps on lane 0 than the stages the reader was
+  behind lane 0 at the request reaches the link with a gap, and the link
+  ends it with DPPABORT.
 - Deferred copies waiting together are returned in slot order, not arrival
   order.
 - A resend of a timestamp sends the timestamp register, which a newer

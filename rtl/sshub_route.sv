@@ -119,6 +119,13 @@ module sshub_route
   localparam logic [1:0] FS_ARMED = 2'd1;
   localparam logic [1:0] FS_RUN   = 2'd2;
 
+  // Elastic line of the direct payload path
+  // The link asks for the payload 6 cycles after it takes the header, or 13
+  // behind an aborted payload, a SKP word and two link commands. Sixteen
+  // stages cover that with three cycles to spare.
+  localparam int                   LINE_BITS = 4;
+  localparam logic [LINE_BITS-1:0] LINE_LAST = '1;
+
   // Port inputs
   logic [PORTS-1:0] in_u0;
   logic [PORTS-1:0] in_rec;
@@ -283,8 +290,8 @@ module sshub_route
   logic [3:0]       f_slot;
   logic             f_in_end;
   logic             f_seen;
-  logic [2:0]       f_age;
-  logic [2:0]       f_tap;
+  logic [LINE_BITS-1:0] f_age;
+  logic [LINE_BITS-1:0] f_tap;
   logic             f_broken;
   logic             f_pulled;
   logic [2:0]       f_wait;
@@ -298,6 +305,7 @@ module sshub_route
   logic             f_full;
   logic             f_want;
   logic             f_to_read;
+  logic [LINE_BITS-1:0] line_tap;
   logic             line_valid;
   logic             line_end;
   logic             line_abort;
@@ -309,6 +317,14 @@ module sshub_route
   // Payload outputs
   logic [PORTS-1:0] abort_now;
   logic [31:0]      read_word;
+  logic [PORTS-1:0] line_mine;
+  logic [PORTS-1:0] read_mine;
+  logic [PORTS-1:0] beat_valid;
+  logic [PORTS-1:0] beat_end;
+  logic [PORTS-1:0] beat_abort;
+  logic [PORTS-1:0] beat_line;
+  logic [31:0]      line_word_q;
+  logic [31:0]      read_word_q;
 
   // Credits
   logic [2:0] cred_held;
@@ -1016,14 +1032,15 @@ module sshub_route
   end
 
   // The first beat must reach the link within 12 cycles of its request and a
-  // region read gives it four cycles after the decision, so the line waits at
-  // most seven cycles for the read stream before it sends an abort.
-  assign f_full    = f_broken || (f_seen && f_age == 3'd7);
+  // region read gives it five cycles after the decision, so the line waits at
+  // most six cycles for the read stream before it sends an abort. That keeps
+  // one cycle in hand.
+  assign f_full    = f_broken || (f_seen && f_age == LINE_LAST);
   assign f_want    = f_state == FS_ARMED && f_stored && ((|f_hit && f_full) || f_pulled);
   assign f_to_read = f_want && rs_state == RS_IDLE && !db_rd_busy;
 
   sshub_route_elastic #(
-    .PW (3)
+    .PW (LINE_BITS)
   ) u_elastic (
     .clk       (clk),
     .rst_n     (rst_n),
@@ -1032,6 +1049,7 @@ module sshub_route
     .in_abort  (rx_dabort),
     .in_word   (rx_dend ? rx_dcrc : rx_dword),
     .tap       (f_tap),
+    .out_tap   (line_tap),
     .out_valid (line_valid),
     .out_end   (line_end),
     .out_abort (line_abort),
@@ -1050,8 +1068,8 @@ module sshub_route
       f_slot   <= 4'd0;
       f_in_end <= 1'b0;
       f_seen   <= 1'b0;
-      f_age    <= 3'd0;
-      f_tap    <= 3'd0;
+      f_age    <= '0;
+      f_tap    <= '0;
       f_broken <= 1'b0;
       f_pulled <= 1'b0;
       f_wait   <= 3'd0;
@@ -1076,13 +1094,13 @@ module sshub_route
         FS_ARMED: begin
           // Follow the first beat down the line
           if (f_seen) begin
-            f_age <= f_age + 3'd1;
-            if (f_age == 3'd7) begin
+            f_age <= f_age + 1'b1;
+            if (f_age == LINE_LAST) begin
               f_broken <= 1'b1;
             end
           end else if (f_take && (rx_dvalid || rx_dend)) begin
             f_seen <= 1'b1;
-            f_age  <= 3'd0;
+            f_age  <= '0;
           end
 
           // Read the stage where the first beat will be next cycle
@@ -1094,7 +1112,7 @@ module sshub_route
             f_state <= FS_IDLE;
           end else if (f_pulled) begin
             f_wait <= f_wait + 3'd1;
-            if (f_wait == 3'd6 || !f_stored) begin
+            if (f_wait == 3'd5 || !f_stored) begin
               f_state <= FS_RUN;
             end
           end else if (|f_hit && f_want) begin
@@ -1102,12 +1120,13 @@ module sshub_route
             f_broken <= 1'b1;
           end else if (|f_hit) begin
             f_state <= FS_RUN;
-            f_tap   <= f_seen ? f_age + 3'd1 : 3'd0;
+            f_tap   <= f_seen ? f_age + 1'b1 : '0;
           end else if (f_cancel) begin
             f_state <= FS_IDLE;
           end
         end
         default: begin
+          f_tap <= line_tap;
           if (f_out_end) begin
             f_state <= FS_IDLE;
           end
@@ -1129,16 +1148,41 @@ module sshub_route
 
   assign read_word = db_rd_end ? db_rd_crc : db_rd_word;
 
+  // Register the payload beats for the links
+  // The link decodes a beat into its framing and scrambler in the same cycle,
+  // so the line tap and the read stream mux would leave it too little time.
+  // The register costs one cycle of the 12 that the link waits for a first beat.
   always_comb begin
     for (int p = 0; p < PORTS; p++) begin
-      logic f_mine;
-      logic r_mine;
-      f_mine       = f_run && f_port == 2'(p);
-      r_mine       = rs_state == RS_RUN && rs_port == 2'(p);
-      tx_dvalid[p] = (f_out_valid && f_mine) || (r_mine && db_rd_valid);
-      tx_dend[p]   = (f_out_end && f_mine) || (r_mine && db_rd_end) || abort_now[p];
-      tx_dabort[p] = (f_out_abort && f_mine) || (r_mine && db_rd_end && db_rd_abort) || abort_now[p];
-      tx_dword[p]  = f_mine ? line_word : read_word;
+      line_mine[p] = f_run && f_port == 2'(p);
+      read_mine[p] = rs_state == RS_RUN && rs_port == 2'(p);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      beat_valid  <= '0;
+      beat_end    <= '0;
+      beat_abort  <= '0;
+      beat_line   <= '0;
+      line_word_q <= 32'd0;
+      read_word_q <= 32'd0;
+    end else begin
+      beat_valid  <= (line_mine & {PORTS{f_out_valid}}) | (read_mine & {PORTS{db_rd_valid}});
+      beat_end    <= (line_mine & {PORTS{f_out_end}}) | (read_mine & {PORTS{db_rd_end}});
+      beat_abort  <= (line_mine & {PORTS{f_out_abort}}) | (read_mine & {PORTS{db_rd_end && db_rd_abort}});
+      beat_line   <= line_mine;
+      line_word_q <= line_word;
+      read_word_q <= read_word;
+    end
+  end
+
+  always_comb begin
+    for (int p = 0; p < PORTS; p++) begin
+      tx_dvalid[p] = beat_valid[p];
+      tx_dend[p]   = beat_end[p] || abort_now[p];
+      tx_dabort[p] = beat_abort[p] || abort_now[p];
+      tx_dword[p]  = beat_line[p] ? line_word_q : read_word_q;
       tx_dcrc[p]   = tx_dword[p];
     end
   end

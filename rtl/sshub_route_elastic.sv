@@ -1,6 +1,6 @@
 // Direct payload elastic line
 module sshub_route_elastic #(
-  parameter int PW = 3
+  parameter int PW = 4
 ) (
   input  logic          clk,
   input  logic          rst_n,
@@ -9,6 +9,7 @@ module sshub_route_elastic #(
   input  logic          in_abort,
   input  logic [31:0]   in_word,
   input  logic [PW-1:0] tap,
+  output logic [PW-1:0] out_tap,
   output logic          out_valid,
   output logic          out_end,
   output logic          out_abort,
@@ -17,12 +18,14 @@ module sshub_route_elastic #(
 
   localparam int DEPTH = 1 << PW;
 
-  // The line shifts every cycle and the reader takes a fixed stage, so the
-  // words need no write enables and a gap-free input gives a gap-free output.
+  // The line shifts every cycle and the reader follows a stream at one stage,
+  // so the words need no write enables and a gap-free input gives a gap-free
+  // output.
   logic [DEPTH-1:0] line_valid;
   logic [DEPTH-1:0] line_end;
   logic [DEPTH-1:0] line_abort;
   logic [31:0]      line_word [DEPTH];
+  logic [DEPTH-1:0] line_beat;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -43,9 +46,23 @@ module sshub_route_elastic #(
     end
   end
 
-  assign out_valid = line_valid[tap];
-  assign out_end   = line_end[tap];
-  assign out_abort = line_abort[tap];
-  assign out_word  = line_word[tap];
+  // Read the oldest beat at or below the tap
+  // A gap in the input at the tap is closed by reading the next younger
+  // beat, so the stream moves down the line instead of passing the gap on.
+  assign line_beat = line_valid | line_end;
+
+  always_comb begin
+    out_tap = tap;
+    for (int i = 0; i < DEPTH; i++) begin
+      if (PW'(i) <= tap && line_beat[i]) begin
+        out_tap = PW'(i);
+      end
+    end
+  end
+
+  assign out_valid = line_valid[out_tap];
+  assign out_end   = line_end[out_tap];
+  assign out_abort = line_abort[out_tap];
+  assign out_word  = line_word[out_tap];
 
 endmodule

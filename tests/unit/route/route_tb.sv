@@ -283,6 +283,15 @@ module route_tb;
   // Link stand-ins, one per downstream port
   localparam int HOLD_CYCLES = 4;
 
+  // A delay of 5 raises tx_dreq in the sixth cycle after the header is taken,
+  // as the link does when it frames DW3 at once
+  localparam int LINK_DREQ_DELAY = 5;
+
+  // Lane 0 delivers the first payload word in the commit cycle here, one
+  // cycle before the real link does, so the line holds requests up to this
+  // delay and overflows at the next
+  localparam int LINE_DREQ_DELAY = 14;
+
   int          credits    [PORTS];
   bit          blocked    [PORTS];
   int          hold       [PORTS];
@@ -342,7 +351,7 @@ module route_tb;
     hold[p]       = 0;
     auto_ack[p]   = 1'b1;
     ack_delay[p]  = 20;
-    dreq_delay[p] = 6;
+    dreq_delay[p] = LINK_DREQ_DELAY;
     ua_tag[p].delete();
     ua_hdr[p].delete();
     ua_cyc[p].delete();
@@ -764,6 +773,18 @@ module route_tb;
       lane(0, 0, 0, 0, 0, 1, pword(id, i), 0, 0, 0, 0);
     end
     lane(0, 0, 0, 0, 0, 0, 0, 1, pcrc(id), !abort, abort);
+  endtask
+
+  // Send a payload with idle cycles after word mid and before the end beat
+  task automatic send_pay_gaps(logic [31:0] id, int words, int mid, int mid_gap, int end_gap);
+    for (int i = 0; i < words; i++) begin
+      lane(0, 0, 0, 0, 0, 1, pword(id, i), 0, 0, 0, 0);
+      if (i == mid) begin
+        lane_idle(mid_gap);
+      end
+    end
+    lane_idle(end_gap);
+    lane(0, 0, 0, 0, 0, 0, 0, 1, pcrc(id), 1, 0);
   endtask
 
   // Each returns the cycle of the header's check result, as the monitor saw it
@@ -1234,7 +1255,7 @@ module route_tb;
     start_test("late payload request");
 
     // The link asks after the first word has left the line: read from the region
-    dreq_delay[0] = 12;
+    dreq_delay[0] = LINE_DREQ_DELAY + 1;
     send_dp(20'h00001, 32'h0000_0E01, 40, h);
     drain(400);
     key(line_to_read == 1 && payload_ok(0, 0, 32'h0000_0E01, 40), "late request not served from the region");
@@ -1249,6 +1270,107 @@ module route_tb;
     blocked[1] = 1'b0;
     drain(600);
     check(payload_ok(1, 0, 32'h0000_0E02, 4) && payload_ok(1, 1, 32'h0000_0E03, 4), "queued payloads wrong");
+    end_test();
+  endtask
+
+  task automatic t_late_busy();
+    longint h;
+    int     n;
+    int     served;
+    int     cut;
+    start_test("late request behind a read");
+
+    // Free the read stream at a later cycle each time, so that it frees just
+    // before, at and after the last cycle that still reaches the link in time
+    served = 0;
+    cut    = 0;
+    n      = 0;
+    for (int k = 0; k < 16; k++) begin
+      blocked[1]    = 1'b1;
+      dreq_delay[0] = LINE_DREQ_DELAY + 1;
+      send_dp(20'h00002, 32'h0000_1300 + 32'(k), 4, h);
+      fork
+        automatic int wait_cycles = k;
+        begin
+          @(posedge clk iff rx_hend);
+          repeat (wait_cycles) @(posedge clk);
+          blocked[1] = 1'b0;
+        end
+      join_none
+      send_dp(20'h00001, 32'h0000_1380 + 32'(k), 40, h);
+      drain(600);
+      if (payload_ok(0, n, 32'h0000_1380 + 32'(k), 40)) begin
+        served++;
+      end else if (payload_aborted(0, n, 32'h0000_1380 + 32'(k))) begin
+        cut++;
+      end else begin
+        check(1'b0, $sformatf("late payload %0d neither whole nor aborted", k));
+      end
+      check(payload_ok(1, k, 32'h0000_1300 + 32'(k), 4), "stored payload of port 2 wrong");
+      n++;
+    end
+    $display("    %0d served from the region, %0d cut", served, cut);
+    key(served > 0 && cut > 0 && line_to_read == served, "late requests behind a read not split between region reads and aborts");
+    end_test();
+  endtask
+
+  task automatic t_line_depth();
+    longint      h;
+    logic [31:0] id;
+    int          n;
+    start_test("line depth");
+
+    // Hold both regions with port 2, so that only the line can serve port 1
+    blocked[1] = 1'b1;
+    send_dp(20'h00002, 32'h0000_1101, 4, h);
+    send_dp(20'h00002, 32'h0000_1102, 4, h);
+    check(db_free_regions == 0, "two payloads did not take both regions");
+
+    // Every request delay from the link's own to the longest the line holds
+    n = 0;
+    for (int d = LINK_DREQ_DELAY; d <= LINE_DREQ_DELAY + 1; d++) begin
+      dreq_delay[0] = d;
+      id = 32'h0000_1110 + 32'(d);
+      send_dp(20'h00001, id, 24, h);
+      lane_idle(d + 30);
+      if (d <= LINE_DREQ_DELAY) begin
+        check(payload_ok(0, n, id, 24), $sformatf("payload with a request delay of %0d not forwarded whole", d));
+      end
+      n++;
+    end
+    key(payload_ok(0, n - 2, 32'h0000_1110 + 32'(LINE_DREQ_DELAY), 24), "line does not hold the longest request delay");
+    check(payload_aborted(0, n - 1, 32'h0000_1110 + 32'(LINE_DREQ_DELAY + 1)), "request past the line not cut with an abort");
+    check(line_to_read == 0 && read_runs == 0, "a region was read with no region stored");
+    blocked[1] = 1'b0;
+    drain(600);
+    check(payload_ok(1, 0, 32'h0000_1101, 4) && payload_ok(1, 1, 32'h0000_1102, 4), "stored payloads wrong");
+    end_test();
+  endtask
+
+  task automatic t_gaps();
+    start_test("lane 0 gaps");
+
+    // An end beat one cycle behind the last word
+    send_hdr(mk_dw0(TYPE_DP, 20'h00001), mk_dw1(20), 32'h0000_1201, 1'b1);
+    send_pay_gaps(32'h0000_1201, 20, -1, 0, 1);
+    lane_idle(40);
+    key(payload_ok(0, 0, 32'h0000_1201, 20), "gap before the end beat passed to the link");
+
+    // Gaps inside the payload and before the end beat
+    send_hdr(mk_dw0(TYPE_DP, 20'h00002), mk_dw1(30), 32'h0000_1202, 1'b1);
+    send_pay_gaps(32'h0000_1202, 30, 9, 2, 2);
+    lane_idle(50);
+    check(payload_ok(1, 0, 32'h0000_1202, 30), "gaps inside the payload passed to the link");
+
+    // The same payload read back from its region
+    blocked[2] = 1'b1;
+    send_hdr(mk_dw0(TYPE_DP, 20'h00003), mk_dw1(30), 32'h0000_1203, 1'b1);
+    send_pay_gaps(32'h0000_1203, 30, 9, 2, 2);
+    lane_idle(10);
+    blocked[2] = 1'b0;
+    drain(400);
+    check(payload_ok(2, 0, 32'h0000_1203, 30), "stored payload with gaps wrong");
+    check(line_runs == 2 && read_runs == 1, $sformatf("payload sources: line %0d, reads %0d", line_runs, read_runs));
     end_test();
   endtask
 
@@ -1316,6 +1438,12 @@ module route_tb;
 
     // A new payload with no region takes the freed slot and must not read the old region
     send_dp(20'h00001, 32'h0000_1203, 6, h);
+
+    // Having no stored payload, it goes out while the old region is still read
+    while (acc_tag[0].size() < 3 && db_rd_busy) begin
+      lane_idle(1);
+    end
+    check(acc_tag[0].size() == 3, "new header waited for the read of the old region");
     lane_idle(300);
     auto_ack[0] = 1'b1;
     blocked[1] = 1'b0;
@@ -1445,7 +1573,7 @@ module route_tb;
     void'($urandom(seed));
     for (int p = 0; p < PORTS; p++) begin
       sent_ids[p].delete();
-      dreq_delay[p] = $urandom_range(4, 8);
+      dreq_delay[p] = $urandom_range(LINK_DREQ_DELAY, LINE_DREQ_DELAY + 2);
       ack_delay[p]  = $urandom_range(8, 60);
     end
     id_data.delete();
@@ -1487,7 +1615,13 @@ module route_tb;
         words = $urandom_range(0, 1) == 0 ? $urandom_range(0, 16) : $urandom_range(17, 256);
         id_data[id] = 1'b1;
         sent_ids[dest].push_back(id);
-        send_dp(20'(dest + 1), id, words, h);
+        if ($urandom_range(0, 3) == 0) begin
+          send_hdr(mk_dw0(TYPE_DP, 20'(dest + 1)), mk_dw1(words), id, 1'b1);
+          send_pay_gaps(id, words, $urandom_range(0, 16), $urandom_range(0, 2), $urandom_range(0, 2));
+          lane_idle(1);
+        end else begin
+          send_dp(20'(dest + 1), id, words, h);
+        end
       end else begin
         id_data[id] = 1'b0;
         sent_ids[dest].push_back(id);
@@ -1598,6 +1732,9 @@ module route_tb;
     t_credits();
     t_cutthrough();
     t_late();
+    t_late_busy();
+    t_line_depth();
+    t_gaps();
     t_sizes();
     t_ack_mid_read();
     t_collide();
