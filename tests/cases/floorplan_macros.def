@@ -1,7 +1,9 @@
-# Rotated SRAM, SRAM in the keep-out, blocked pin channel, no pads
+# Rotated SRAM, SRAM in the keep-out, blocked pin channel, two SRAMs abreast
+# in mid-core, no pads
 # Expect: FAIL macro places
 # Expect: FAIL pin channels
 # Expect: FAIL keep-out
+# Expect: FAIL open width
 # Expect: FAIL pad ring
 # Expect: FAIL scan flops
 VERSION 5.8 ;
@@ -20,6 +22,6 @@ COMPONENTS 8 ;
 - u_core.u_upbuf2.g_macro.u_macro RM_IHPSG13_1P_256x64_c2_bm_bist + FIXED ( 362880 1980000 ) N ;
 - u_core.u_upbuf3.g_macro.u_macro RM_IHPSG13_1P_256x64_c2_bm_bist + FIXED ( 1392000 1000020 ) N ;
 - u_core.u_upbuf4.g_macro.u_macro RM_IHPSG13_1P_256x64_c2_bm_bist + FIXED ( 1392000 2058120 ) N ;
-- u_core.u_mailbox.g_macro.u_macro RM_IHPSG13_1P_64x64_c2_bm_bist + FIXED ( 1392000 1400000 ) N ;
+- u_core.u_mailbox.g_macro.u_macro RM_IHPSG13_1P_64x64_c2_bm_bist + FIXED ( 1392000 1980000 ) N ;
 END COMPONENTS
 END DESIGN

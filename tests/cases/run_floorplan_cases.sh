@@ -1,8 +1,5 @@
 #!/bin/sh
 # Bad inputs for the floorplan check
-# Each case must make the check fail with the findings named in its
-# "Expect:" lines, and none of those findings may appear on the flow's own
-# placed database, so that each one is caused by the bad input.
 set -u
 cd "$(dirname "$0")/../.."
 out=${BUILD_DIR:-build/flow}/cases
@@ -12,7 +9,15 @@ check="openroad -no_init -exit scripts/check_floorplan.tcl"
 echo "Checking the placed database"
 $check > "$out/good.log" 2>&1
 grep -E '^(PASS|FAIL|SKIP) ' "$out/good.log"
+if ! grep -q '^Floorplan check:' "$out/good.log"; then
+  tail -5 "$out/good.log"
+  echo "The check did not finish on the placed database"
+  exit 1
+fi
 
+# Each case must make the check fail with the findings named in its
+# "Expect:" lines, and none of those findings may appear on the flow's own
+# placed database, so that each one is caused by the bad input.
 passed=0
 failed=0
 for case in tests/cases/floorplan_*; do

@@ -1,0 +1,451 @@
+Floorplan
+=========
+
+The die is square. Its north, east and west sides carry 48 library pads,
+and the PHY takes the middle of the south side, its own pads along its
+south edge and its PIPE pins on its north edge. The fuse keep-out fills the
+core's south-west corner. The five links, the router and the merge live in
+the link band above the PHY, and the seven SRAMs stand in two columns above
+the band, staggered so that no height holds two of them, except the north
+row. The flow in ``flow/`` builds all of this from the netlist and
+``flow/settings.tcl``, and ``scripts/check_floorplan.tcl`` holds each placed
+database to it.
+
+Coordinates below are in micrometres. Core coordinates have their origin at
+the core's south-west corner. Figures that depend on the RTL come from the
+run recorded in ``runs/10_sram_order.rst`` (after the change), called the
+reference run below.
+
+Die and core
+------------
+
+Utilization counts the placed standard cells after scan replacement and
+before the clock tree, the SRAMs, and the parts of the PHY and keep-out
+inside the core, over the core area. The target is 52 %. The floorplan step
+sums these areas from the scan-replaced netlist and takes the square root
+of the sum over 0.52 as the core side. Two floors apply as well: two SRAMs
+abreast (2 x 784.48) and the SRAM stack above the link band (see below).
+The side is rounded up to a multiple of 30.24 um, the least common multiple
+of the site width (0.48 um) and the row height (3.78 um), so that the core
+is exactly square on both grids.
+
+The core sits 362.88 um inside the die edge on every side. That is the seal
+ring offset (70), the bond pads (70), the pads (180) and 30 um for the core
+ring, rounded up to 12 x 30.24 um so that rows and Metal1 to Metal5 tracks
+share the die origin.
+
+.. list-table:: Core size, reference run
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - standard cells after scan replacement (53,173 cells)
+     - 1,099,448 um2
+   * - SRAMs, five 256x64 and two 64x64
+     - 566,881 um2
+   * - keep-out, 300 x 300
+     - 90,000 um2
+   * - PHY inside the core, 900 x 206.1
+     - 185,472 um2
+   * - side at 52 %
+     - 1,932.4
+   * - side for two SRAMs abreast
+     - 1,569.0
+   * - side for the SRAM stack
+     - 1,609.9
+   * - core side
+     - 1,935.36
+   * - die side
+     - 2,661.12
+   * - utilization at the floorplan
+     - 51.8 %
+   * - utilization after placement
+     - 54.2 %
+
+The plan's first estimate was a core of about 1.7 mm and a die of about
+2.4 mm for 31,000 cells. The RTL of the reference run synthesizes to 53,173
+cells (938,765 um2) without the synthesis buffers, and the core grew with
+it. Until the RTL is frozen, the core follows each synthesis. To freeze it,
+you fix the side in ``flow/floorplan.tcl`` in place of the derived one.
+
+Pad ring
+--------
+
+Each side has 16 pads between two corner cells, spaced evenly with I/O
+fillers in every gap, so that no two pads abut. On the west side the core
+supply pads start exactly at the keep-out's north edge, and the pads below
+them are spaced evenly beside the keep-out. Bond pads sit 70 um outside the
+pads, inside the seal ring offset. Outputs use 16 mA pads.
+
+.. list-table:: Pad order (west to east on the north side, south to north
+   on the east and west sides)
+   :header-rows: 1
+
+   * - Side
+     - Pads
+   * - north
+     - IOVDD, IOVSS, VDD, VSS, ``spi_sck``, ``spi_cs_n``, ``spi_mosi``,
+       ``spi_miso``, ``irq_n``, ``rst_n``, ``up_vbus``, ``local_pwr``, VDD,
+       VSS, IOVDD, IOVSS
+   * - east
+     - VDD, VSS, VDD, VSS, IOVDD, IOVSS, ``jtag_tck``, ``jtag_tms``,
+       ``jtag_tdi``, ``jtag_tdo``, ``jtag_trst_n``, ``test_mode``,
+       ``scan_en``, ``suspend``, IOVDD, IOVSS
+   * - west
+     - IOVDD, IOVSS (beside the keep-out), VDD, VSS, VDD, VSS,
+       ``port_pwr_en[3]`` to ``port_pwr_en[0]``, ``port_oc_n[3]`` to
+       ``port_oc_n[0]``, IOVDD, IOVSS
+   * - south
+     - I/O fillers on both sides of the PHY
+
+The east side's core supply pads sit at its south end and the west side's
+just north of the keep-out, both beside the link band, which is the part of
+the core farthest from the north pads.
+
+PHY and keep-out
+----------------
+
+The PHY is placed R0, centred on the die to a 12 um step so that its Metal2
+pins stay on the tracks and the fillers beside it stay whole. Its south
+edge sits at the seal ring offset, 70 um from the die edge, and its north
+edge reaches 206.1 um into the core. Each of its pad pins carries the pin of
+the die port that it serves (``refclk`` and ``lane_*``), and those nets are
+special, so that no router touches them. Rows under the PHY are cut.
+
+The keep-out is the square from (0, 0) to (300, 300) in core coordinates.
+It holds a hard placement blockage and an obstruction on every routing
+layer from Metal1 to TopMetal2, its rows are cut back to its east edge, and
+the power grid leaves it empty.
+
+Link band
+---------
+
+The link band runs from the PHY's top to 400 um above it (core y 206 to
+606), from the keep-out's east edge to the core's east edge, with the
+strips beside the PHY. At the reference run's core it covers 0.81 mm2,
+against the 0.39 to 0.47 mm2 that the five links need at 52 %. Placement
+is not fenced. The links settle along the PHY's PIPE pins, which the PHY
+orders lanes 1, 2, 0, 3, 4 from west to east, and the router and merge
+above lane 0. Note that the placer leaves most of the strip east of the
+PHY empty at the present target density.
+
+SRAM places
+-----------
+
+Every SRAM is R0, with its pins on its south edge, and stands flush with
+the west or east edge of the core. The stack rises from the band's north
+edge in the order of the data flow. The header store and the downstream
+payload buffer come first, one above the other on the west side, next to
+the router. The upstream buffers of ports 3 (east) and 2 (west) follow in
+mid-core at different heights, with the mailbox between the east one and
+the north edge. The north row holds the upstream buffers of ports 1 and 4.
+No two SRAMs of the stack share a height. The height between the band's
+top and the north row, less the stacked SRAMs, is shared equally among five
+gaps, one above each stacked SRAM:
+
+   gap = (side - north row height - band top - stacked heights) / 5
+
+which is 145.1 um at the reference run's core. Each place is then rounded
+down to the site and row grid.
+
+.. list-table:: SRAM places, reference run
+   :header-rows: 1
+
+   * - Instance
+     - Macro
+     - Column
+     - Origin (core)
+     - Free channel at its pins
+   * - ``u_hdrstore``
+     - 64x64
+     - west
+     - (0, 604.80)
+     - the link band, 304.8 down to the keep-out
+   * - ``u_dnbuf``
+     - 256x64
+     - west
+     - (0, 812.70)
+     - 143.5
+   * - ``u_upbuf3``
+     - 256x64
+     - east
+     - (1150.56, 1077.30)
+     - the link band, 871.2 down to the PHY
+   * - ``u_mailbox``
+     - 64x64
+     - east
+     - (1150.56, 1341.90)
+     - 145.8
+   * - ``u_upbuf2``
+     - 256x64
+     - west
+     - (0, 1549.80)
+     - 618.3
+   * - ``u_upbuf1``
+     - 256x64
+     - west, north row
+     - (0, 1814.40)
+     - 145.8
+   * - ``u_upbuf4``
+     - 256x64
+     - east, north row
+     - (1150.56, 1814.40)
+     - 408.1
+
+The SRAM step finds each SRAM by its instance name, reads its size from the
+database, and fails when any of these rules breaks:
+
+- an SRAM is R0 or MX, never rotated, since its supply pins run upright on
+  Metal4;
+- it lies inside the core on the site and row grid, and overlaps no other
+  SRAM, the PHY or the keep-out;
+- the 80 um in front of its pin edge, across its width, is free of SRAMs,
+  the PHY and the keep-out;
+- at every height from the PHY's top to the north row, SRAMs, PHY and
+  keep-out together block at most half the core's width.
+
+The MBIST groups follow the columns: G2 is the header store and downstream
+payload buffer on the lower west side, G0 the west upstream buffers above
+them, and G1 the east upstream buffers with the mailbox.
+
+Power grid
+----------
+
+The core grid is fed only by the six VDD and six VSS pads, through a ring
+around the core. Metal1 rails under the rows join TopMetal1 straps through
+via stacks, and TopMetal1 straps join TopMetal2 straps. Over the link band,
+which is farthest from every pad, a second set of TopMetal2 straps sits
+between the regular ones. Each SRAM gets Metal5 stripes across its Metal4
+pins (``VDD!`` and ``VDDARRAY!`` on VDD, ``VSS!`` on VSS), joined to the
+TopMetal1 straps above. The keep-out and the PHY hold no grid.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Use
+     - Width
+     - Pitch of each net
+   * - Metal1
+     - rails under the rows
+     - 0.44
+     - 7.56
+   * - TopMetal1
+     - straps north to south over the core and SRAMs
+     - 4.0
+     - 50
+   * - TopMetal2
+     - straps east to west
+     - 4.0
+     - 50, and 25 over the link band
+   * - Metal5
+     - stripes over each SRAM
+     - 2.0
+     - 20
+   * - TopMetal1, TopMetal2
+     - core ring, VDD outside, 4 um from the core, lines 5 um apart
+     - 10.0
+     - one line each
+
+The ring's south side stops at the PHY on both sides. Each supply pad has
+one feed from the ring, drawn by the power grid step rather than by
+pdngen, whose own pad connection joins every pad's ring rails and skips
+the VDD pads (``runs/02_pad_feeds.rst``). A VDD feed runs on TopMetal2
+straight into the pad's TopMetal2 pin. A VSS feed reaches the pad's
+TopMetal1 rail 2 to 20 um inside the pad, on TopMetal2 with vias on the east
+and west sides and on TopMetal1 on the north side. Feeds keep 5 um clear of
+the other net.
+``check_power_grid`` must be clean on VDD and VSS, and every supply pin of
+every instance must be on a net.
+
+The drop and current density of this grid are judged at sign-off and by the
+project's current density script, neither of which has run on it yet. The
+feeds' overlap with the pads' own metal has not been through DRC.
+
+Clock roots
+-----------
+
+PCLK leaves the PHY at its ``pclk`` pin, in the middle of its north edge.
+The PCLK clock mux, ``u_core.u_pclk_mux``, is fixed in the first row above
+that pin, so that the PCLK tree starts at the middle of the link band. TCK
+enters at the ``jtag_tck`` pad on the east side and feeds the TAP and both
+clock muxes. SCK enters at the ``spi_sck`` pad on the north side, and the
+SCK mux is left to the placer, next to the SPI logic.
+
+Scan
+----
+
+Scan replacement runs before the floorplan, so that the core is sized on
+the scan flops' area, and long before the power grid, after which the tool
+crashes. Every flop except the TAP's (``u_core.u_tap.*``, 82 flops in the
+reference run) becomes its scan twin, with its scan enable on ``scan_en``.
+The reference run has 11,070 scan flops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flop
+     - Scan flop
+   * - sg13g2_dfrbp_1
+     - sg13g2_sdfrbp_1
+   * - sg13g2_dfrbp_2
+     - sg13g2_sdfrbp_2
+   * - sg13g2_dfrbpq_1
+     - sg13g2_sdfrbpq_1
+   * - sg13g2_dfrbpq_2
+     - sg13g2_sdfrbpq_2
+
+Until the chains are stitched, each scan input loops back from its own
+flop's output, so that it is a timed endpoint and carries about the load of
+a chain. The chains will be stitched after global placement, by location:
+four chains of equal length, chain *i* from ``port_oc_n[i]`` in to
+``port_pwr_en[i]`` out, both on the west side. Flops are taken in a
+serpentine over the core, and a lockup latch (sg13g2_dllrq_1, reset tied
+high) joins two flops on different clock trees (PCLK, SCK, TCK, or a gated
+branch). No chain ends on a synchronizer's first stage.
+
+Running the flow
+----------------
+
+You run ``make place`` from the repository's root. Each step is one Tcl
+file and saves its database under ``build/flow``. A step reruns only when
+the content of its inputs changes: its script, the stage before it, its
+views, the sections of ``flow/settings.tcl`` that it reads, and the make
+variables that it uses. An RTL change that leaves the netlist as it was,
+for example, reruns synthesis alone. The thread count is fixed at two,
+because results depend on it.
+
+.. list-table:: Targets and times, reference run, 2 threads
+   :header-rows: 1
+
+   * - Target
+     - Step
+     - Time
+   * - ``synth``
+     - Yosys, flat, ``EVENT_COUNTERS`` from make (default 8)
+     - 92 s
+   * - ``scan``
+     - netlist import, synthesis buffers removed, scan replacement
+     - 7 s
+   * - ``floorplan``
+     - die, core, tracks, pad ring, PHY, keep-out
+     - 3 s
+   * - ``macros``
+     - SRAM places and their rules
+     - 4 s
+   * - ``pdn``
+     - power grid and pad feeds
+     - 6 s
+   * - ``place``
+     - timing-driven global placement, tie cells, repair, legalization
+     - 266 to 610 s, 1.0 GB at most
+   * - ``reports``
+     - slack per mode, placement picture, density map
+     - about 3 min
+   * - ``check-floorplan``
+     - the floorplan check on the placed database
+     - 10 s
+   * - ``ci-flow``
+     - ``place``, the placement gate (72 s), the floorplan check
+     - about 8 to 14 min from synthesis
+   * - ``test-floorplan-check``
+     - the floorplan check on each bad case in ``tests/cases``
+     - under 1 min
+   * - ``test-gate``
+     - the placement gate on each bad constraint file in ``tests/cases``
+     - about 2.5 min
+
+The place step's time depends on the machine's load: it took 266 s and
+610 s in two runs of almost the same RTL.
+
+The placement gate (``flow/checks.tcl``) fails on any constraint that
+matches nothing, any unconstrained endpoint, an SRAM or PHY that breaks the
+floorplan rules or leaves the die, a supply pin on no net, and a supply net
+that ``check_power_grid`` finds open. The PHY's analog lane outputs have no
+timing arc by design, and the gate lists them rather than counting them.
+
+Floorplan check
+---------------
+
+``make check-floorplan`` reads the placed database and the flow's settings.
+Each check prints PASS, FAIL or SKIP with its findings, and the script
+exits with an error on any FAIL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Holds
+   * - utilization
+     - 52 % +- 3 points, as counted above
+   * - keep-out
+     - the blockage and an obstruction on every routing layer cover it, and
+       no instance, row, supply metal or signal wire enters it
+   * - pad ring
+     - every pad on its side, fixed, in the planned order, none on the
+       south side, the PHY R0 in the middle of the south edge, and every
+       signal port pinned on its pad or on the PHY
+   * - macro places, pin channels, open width
+     - the SRAM rules above
+   * - scan flops
+     - every flop outside the TAP scanned, none inside, every scan enable
+       on ``scan_en`` through buffers
+   * - scan chains
+     - every scan input on a chain; skipped while the inputs still loop
+       back
+   * - routing layers
+     - signals on Metal1 to Metal5, tracks at 0.48 um by 0.42 um on each
+
+The tolerance of 3 points covers the step of the core side (one step of
+30.24 um changes the utilization by about 1.6 points) and the tie, repair
+and buffer cells that placement adds (2.4 points in the reference run).
+
+``make test-floorplan-check`` runs the check on the placed database and on
+each case in ``tests/cases``, and fails unless every case fails with the
+findings named in its ``Expect:`` lines, none of which may appear on the
+placed database. One case raises the routing layer, one raises the
+utilization target, and one DEF rotates an SRAM, sets one into the
+keep-out, blocks a pin channel, puts two SRAMs abreast in mid-core and
+leaves out the pads. In the same way,
+``make test-gate`` runs the placement gate with a constraint file that
+names a missing port and with one that holds only the clocks, and fails
+unless the gate fails on each.
+
+Run notes
+---------
+
+.. list-table:: Placement of the reference run, slow corner, ideal clocks,
+   estimated parasitics
+   :header-rows: 1
+
+   * - Mode
+     - Worst setup slack
+     - Setup TNS
+     - Worst hold slack
+   * - func
+     - -1.14 ns
+     - -11.85 ns
+     - -1.00 ns
+   * - shift
+     - 1.82 ns
+     - 0
+     - -0.65 ns
+   * - mbist
+     - -1.14 ns
+     - -11.85 ns
+     - -1.00 ns
+
+These figures rest on the PHY's abstract views and are estimates. The
+worst setup path runs from a link's LTSSM state through the router to
+``g_link[4].u_link.u_lcmd.rt_tag``, about 30 cells deep, which the RTL must
+shorten. The worst hold is at the PHY's PIPE inputs, whose view asks for
+1.4 ns of hold at ``refclk``, with no clock tree yet. The eight output pads
+exceed their Liberty's slew and capacitance limits at the 10 pF board
+load, as every output pad of the kit does, and one header store data input
+sits just over its 0.60 ns slew limit. Global placement's own congestion
+estimate ends at an overflow of 747, over 8.9 % of its tiles. No global or
+detailed route has run.
+
+The target density of 0.62 was kept after a trial at 0.50, which lengthened
+the wires by 5 % and lowered the worst slack without easing the congestion
+(``runs/09_place_density.rst``).

@@ -1,0 +1,241 @@
+# Power grid
+source [file dirname [info script]]/setup.tcl
+read_stage 4_macros
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+
+proc to_dbu {microns} {
+  return [expr {round($microns * $::dbu)}]
+}
+
+# Connect cell and SRAM supply pins
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VDD -pin_pattern {^VDD!$} -power
+add_global_connection -net VDD -pin_pattern {^VDDARRAY!$} -power
+add_global_connection -net VSS -pin_pattern {^VSS!$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Build the core grid: rails, ring, straps north-south and east-west
+# Extra east-west straps sit between the regular ones over the link band,
+# which is the farthest point from every supply pad.
+set band_top [expr {[[[$block findInst u_phy] getBBox] yMax] / double($dbu) - [$core yMin] / double($dbu) + $band_height}]
+set band_straps [expr {int($band_top / $strap_pitch)}]
+define_pdn_grid -name core -voltage_domains CORE
+add_pdn_ring -grid core -layers {TopMetal2 TopMetal1} \
+  -widths $core_ring_width -spacings $core_ring_spacing -core_offsets $core_ring_offset
+add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins -extend_to_core_ring
+add_pdn_stripe -grid core -layer TopMetal1 -width $strap_width -pitch $strap_pitch \
+  -offset [expr {$strap_pitch / 4}] -extend_to_core_ring
+add_pdn_stripe -grid core -layer TopMetal2 -width $strap_width -pitch $strap_pitch \
+  -offset [expr {$strap_pitch / 4}] -extend_to_core_ring
+add_pdn_stripe -grid core -layer TopMetal2 -width $strap_width -pitch $strap_pitch \
+  -offset [expr {$strap_pitch / 4 + $strap_pitch / 2 - $band_strap_pitch / 2}] \
+  -number_of_straps $band_straps -extend_to_core_ring
+add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
+
+# Cross the SRAMs' Metal4 supply pins with Metal5 stripes
+define_pdn_grid -name sram -macro -cells {RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist} \
+  -orient {R0 MX} -grid_over_boundary -voltage_domains CORE
+add_pdn_stripe -grid sram -layer Metal5 -width $macro_strap_width -pitch $macro_strap_pitch \
+  -offset [expr {$macro_strap_pitch / 4}]
+add_pdn_connect -grid sram -layers {Metal4 Metal5}
+add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
+
+pdngen
+
+# Feed the ring from the core supply pads alone
+# pdngen's own pad connection joins every pad's ring rails and skips the VDD
+# pads, whose TopMetal2 pin covers their rail, so the feeds are drawn here.
+# VDD is the ring's outer line. A VDD feed runs on TopMetal2 into the pad's
+# TopMetal2 pin. A VSS feed reaches the pad's TopMetal1 rail 2 to 20 um inside
+# the pad, on TopMetal2 with vias on the east and west sides, and on
+# TopMetal1 straight into the rail on the north side.
+set via [$tech findVia TopVia2EWNS]
+set via_pitch [to_dbu 1.96]
+set via_margin [to_dbu 1.0]
+set clearance [to_dbu 5.0]
+
+proc add_vias {swire x0 y0 x1 y1} {
+  set count 0
+  for {set x [expr {$x0 + $::via_margin}]} {$x <= $x1 - $::via_margin} {incr x $::via_pitch} {
+    for {set y [expr {$y0 + $::via_margin}]} {$y <= $y1 - $::via_margin} {incr y $::via_pitch} {
+      odb::dbSBox_create $swire $::via $x $y STRIPE
+      incr count
+    }
+  }
+  return $count
+}
+
+# Return the ring line of a net on a side
+proc ring_line {net side} {
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [$box getWireShapeType] ne "RING"} {
+        continue
+      }
+      set on_side [switch $side {
+        north {expr {[$box yMin] > [$::core yMax] && [$box getDX] > [$box getDY]}}
+        east {expr {[$box xMin] > [$::core xMax] && [$box getDY] > [$box getDX]}}
+        west {expr {[$box xMax] < [$::core xMin] && [$box getDY] > [$box getDX]}}
+      }]
+      if {$on_side} {
+        return $box
+      }
+    }
+  }
+  error "no ring line of [$net getName] on the $side side"
+}
+
+# Trim a feed's span along the pad row clear of the other net's shapes
+proc free_span {other layer side lo hi depth_lo depth_hi} {
+  set spans [list [list $lo $hi]]
+  foreach swire [$other getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} {
+        set via [$box getTechVia]
+        if {$via eq "NULL"} {
+          set via [$box getBlockVia]
+        }
+        if {[$via getTopLayer] ne $layer && [$via getBottomLayer] ne $layer} {
+          continue
+        }
+      } elseif {[$box getTechLayer] ne $layer} {
+        continue
+      }
+      if {$side eq "north"} {
+        set box_lo [$box xMin]
+        set box_hi [$box xMax]
+        set hit [expr {[$box yMin] < $depth_hi && $depth_lo < [$box yMax]}]
+      } else {
+        set box_lo [$box yMin]
+        set box_hi [$box yMax]
+        set hit [expr {[$box xMin] < $depth_hi && $depth_lo < [$box xMax]}]
+      }
+      if {!$hit} {
+        continue
+      }
+      set cut_lo [expr {$box_lo - $::clearance}]
+      set cut_hi [expr {$box_hi + $::clearance}]
+      set remaining {}
+      foreach span $spans {
+        lassign $span a b
+        if {$cut_hi <= $a || $b <= $cut_lo} {
+          lappend remaining $span
+          continue
+        }
+        if {$a < $cut_lo} {
+          lappend remaining [list $a $cut_lo]
+        }
+        if {$cut_hi < $b} {
+          lappend remaining [list $cut_hi $b]
+        }
+      }
+      set spans $remaining
+    }
+  }
+  set best {}
+  foreach span $spans {
+    if {$best eq {} || [lindex $span 1] - [lindex $span 0] > [lindex $best 1] - [lindex $best 0]} {
+      set best $span
+    }
+  }
+  return $best
+}
+
+set top_metal1 [$tech findLayer TopMetal1]
+set top_metal2 [$tech findLayer TopMetal2]
+set feeds 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {$master ni {sg13g2_IOPadVdd sg13g2_IOPadVss}} {
+    continue
+  }
+  set box [$inst getBBox]
+  if {[$box yMin] > [$core yMax]} {
+    set side north
+  } elseif {[$box xMin] > [$core xMax]} {
+    set side east
+  } elseif {[$box xMax] < [$core xMin]} {
+    set side west
+  } else {
+    error "[$inst getName] is on no side of the core"
+  }
+  if {$master eq "sg13g2_IOPadVdd"} {
+    set net [$block findNet VDD]
+    set other [$block findNet VSS]
+    set inset [to_dbu 7.5]
+    set reach [to_dbu 38.5]
+    set layer $top_metal2
+  } else {
+    set net [$block findNet VSS]
+    set other [$block findNet VDD]
+    set inset [to_dbu 5.0]
+    set reach [to_dbu 20.0]
+    set layer [expr {$side eq "north" ? $top_metal1 : $top_metal2}]
+  }
+  set line [ring_line $net $side]
+
+  # Span the feed from the ring line's far edge to its reach inside the pad
+  switch $side {
+    north {
+      set lo [expr {[$box xMin] + $inset}]
+      set hi [expr {[$box xMax] - $inset}]
+      set depth_lo [$line yMin]
+      set depth_hi [expr {[$box yMin] + $reach}]
+    }
+    east {
+      set lo [expr {[$box yMin] + $inset}]
+      set hi [expr {[$box yMax] - $inset}]
+      set depth_lo [$line xMin]
+      set depth_hi [expr {[$box xMin] + $reach}]
+    }
+    west {
+      set lo [expr {[$box yMin] + $inset}]
+      set hi [expr {[$box yMax] - $inset}]
+      set depth_lo [expr {[$box xMax] - $reach}]
+      set depth_hi [$line xMax]
+    }
+  }
+  set span [free_span $other $layer $side $lo $hi $depth_lo $depth_hi]
+  if {$span eq {} || [lindex $span 1] - [lindex $span 0] < [to_dbu 20.0]} {
+    error "no room for the feed of [$inst getName]"
+  }
+  lassign $span lo hi
+  set swire [odb::dbSWire_create $net ROUTED]
+  if {$side eq "north"} {
+    odb::dbSBox_create $swire $layer $lo $depth_lo $hi $depth_hi STRIPE
+  } else {
+    odb::dbSBox_create $swire $layer $depth_lo $lo $depth_hi $hi STRIPE
+  }
+
+  # Drop vias where the feed crosses its ring line on the other layer
+  set vias 0
+  if {[$line getTechLayer] ne $layer} {
+    if {$side eq "north"} {
+      incr vias [add_vias $swire $lo [$line yMin] $hi [$line yMax]]
+    } else {
+      incr vias [add_vias $swire [$line xMin] $lo [$line xMax] $hi]
+    }
+  }
+
+  # Drop vias onto the pad's VSS rail from a TopMetal2 feed
+  if {$master eq "sg13g2_IOPadVss" && $layer eq $top_metal2} {
+    switch $side {
+      east {incr vias [add_vias $swire [expr {[$box xMin] + [to_dbu 2.0]}] $lo [expr {[$box xMin] + $reach}] $hi]}
+      west {incr vias [add_vias $swire [expr {[$box xMax] - $reach}] $lo [expr {[$box xMax] - [to_dbu 2.0]}] $hi]}
+    }
+  }
+  puts [format "Feed %-20s %-5s %s on %-9s %5.1f um wide, %d vias" [$inst getName] $side [$net getName] \
+    [$layer getName] [expr {($hi - $lo) / double($dbu)}] $vias]
+  incr feeds
+}
+if {$feeds != 12} {
+  error "expected 12 core supply pads, fed $feeds"
+}
+
+write_stage 5_pdn

@@ -1,0 +1,121 @@
+# Flow settings
+
+# Design and paths
+set design sshub
+set repo_dir [file normalize [file dirname [info script]]/..]
+set build_dir [file normalize $::env(BUILD_DIR)]
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set phy_views [file normalize $::env(PHY_VIEWS)]
+set event_counters $::env(EVENT_COUNTERS)
+set threads $::env(NUM_CORES)
+
+# Kit views
+set kit_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set tech_lef $kit_dir/sg13g2_stdcell/lef/sg13g2_tech.lef
+set cell_lefs [list \
+  $kit_dir/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+  $kit_dir/sg13g2_io/lef/sg13g2_io.lef \
+  $platform_dir/lef/bondpad_70x70.lef \
+  $kit_dir/sg13g2_sram/lef/RM_IHPSG13_1P_64x64_c2_bm_bist.lef \
+  $kit_dir/sg13g2_sram/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef \
+  $phy_views/usb_ss_phy.lef]
+set slow_libs [list \
+  $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $kit_dir/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
+  $kit_dir/sg13g2_sram/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C.lib \
+  $kit_dir/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib \
+  $phy_views/usb_ss_phy_slow_1p08V_125C.lib]
+set stdcell_lib [lindex $slow_libs 0]
+
+# Synthesis
+set clock_period_ps 8000
+set abc_script $::env(FLOW_HOME)/scripts/abc_area.script
+set abc_driver sg13g2_buf_4
+set abc_load_ff 6.0
+set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_IOPad*}
+set tie_hi {sg13g2_tiehi L_HI}
+set tie_lo {sg13g2_tielo L_LO}
+
+# Scan: each functional flop and its scan twin
+set scan_twins {
+  sg13g2_dfrbp_1   sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2   sg13g2_sdfrbp_2
+  sg13g2_dfrbpq_1  sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2  sg13g2_sdfrbpq_2
+}
+set scan_exclude {u_core.u_tap.*}
+set scan_enable_net scan_en_c
+
+# Floorplan: utilization as the plan counts it
+set target_utilization 0.52
+set utilization_tolerance 0.03
+set site CoreSite
+set site_width 0.48
+set row_height 3.78
+
+# Floorplan: pad ring, counted from the die edge
+set seal_ring 70.0
+set bondpad_depth 70.0
+set pad_depth 180.0
+set core_ring_gap 30.0
+
+# Floorplan: regions in core coordinates
+set keepout_size 300.0
+set band_height 400.0
+set min_channel 80.0
+
+# Floorplan: SRAM places, the stack in order from the link band upward
+set macro_plan {
+  u_hdrstore west stack
+  u_dnbuf    west stack
+  u_upbuf3   east stack
+  u_mailbox  east stack
+  u_upbuf2   west stack
+  u_upbuf1   west north
+  u_upbuf4   east north
+}
+
+# Floorplan: pad order, west to east on north, south to north on east and west
+set pads_north {
+  u_pad_north_iovdd0 u_pad_north_iovss0 u_pad_north_vdd0 u_pad_north_vss0
+  u_pad_spi_sck u_pad_spi_cs_n u_pad_spi_mosi u_pad_spi_miso
+  u_pad_irq_n u_pad_rst_n u_pad_up_vbus u_pad_local_pwr
+  u_pad_north_vdd1 u_pad_north_vss1 u_pad_north_iovdd1 u_pad_north_iovss1
+}
+set pads_east {
+  u_pad_east_vdd0 u_pad_east_vss0 u_pad_east_vdd1 u_pad_east_vss1
+  u_pad_east_iovdd0 u_pad_east_iovss0
+  u_pad_jtag_tck u_pad_jtag_tms u_pad_jtag_tdi u_pad_jtag_tdo
+  u_pad_jtag_trst_n u_pad_test_mode u_pad_scan_en u_pad_suspend
+  u_pad_east_iovdd1 u_pad_east_iovss1
+}
+set pads_west {
+  u_pad_west_iovdd0 u_pad_west_iovss0
+  u_pad_west_vdd0 u_pad_west_vss0 u_pad_west_vdd1 u_pad_west_vss1
+  u_pad_port_pwr_en_3 u_pad_port_pwr_en_2 u_pad_port_pwr_en_1 u_pad_port_pwr_en_0
+  u_pad_port_oc_n_3 u_pad_port_oc_n_2 u_pad_port_oc_n_1 u_pad_port_oc_n_0
+  u_pad_west_iovdd1 u_pad_west_iovss1
+}
+set io_fillers {sg13g2_Filler10000 sg13g2_Filler4000 sg13g2_Filler2000 sg13g2_Filler1000 sg13g2_Filler400 sg13g2_Filler200}
+set supply_pad_gap 10.0
+
+# Tracks and layers
+set track_pitch_x 0.48
+set track_pitch_y 0.42
+set min_routing_layer Metal2
+set max_routing_layer Metal5
+set routing_adjustment {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+
+# Power grid
+set rail_width 0.44
+set core_ring_width 10.0
+set core_ring_spacing 5.0
+set core_ring_offset 4.0
+set strap_width 4.0
+set strap_pitch 50.0
+set band_strap_pitch 25.0
+set macro_strap_width 2.0
+set macro_strap_pitch 20.0
+
+# Placement
+set place_density 0.62

@@ -1,0 +1,13 @@
+run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
+01_black_boxes,synth,,,,,,7
+02_pad_feeds,pdn,,,,,,
+03_kit_views,place (stopped),,,,,,
+04_first_placement,place,-3.75,-1996.73,,,,134973
+05_keepout_rows,check,,,,,,
+06_register_names,scan,,,,,,840428
+07_first_full_placement,place,0.02,0.00,,,,1097959
+08_ci_gate,place,0.07,0.00,,,,1066370
+09_place_density 0.62,place,-0.42,-2.04,-1.02,686,,1073624
+09_place_density 0.50,place,-0.95,-4.66,-0.98,640,,1073624
+10_sram_order before,place,-1.21,-12.90,-1.00,613,,1102264
+10_sram_order after,place,-1.14,-11.85,-1.00,747,,1099448
