@@ -109,10 +109,10 @@ runs from the clock edge at the registers, not at the pad.
      - see below
 
 All inputs are driven by an ``sg13g2_buf_4`` and every output is loaded
-with 10 pF. The 16 mA output pad alone takes about 4.6 ns into that load at
-the slow corner (OpenSTA on a synthesized netlist of the die), which leaves
-about 15 ns of the SPI output budget and 20 ns of the TAP's for the clock
-tree, the launching register and the wire to the pad.
+with 10 pF. A 16 mA output pad alone takes about 4.6 ns into that load at
+the slow corner (OpenSTA on the placed die), more than half of the 8 ns
+bound on the asynchronous outputs, so the outputs use 30 mA pads; only
+``jtag_tdo`` keeps a 16 mA tristate pad, whose 25 ns budget leaves room.
 
 ``spi_miso`` and ``jtag_tdo`` are launched on the rising edge one whole
 period before the edge at which the controller or tester samples them. This

@@ -131,7 +131,8 @@ First review
    * - DR-17
      - Asynchronous outputs unbounded; the 4 mA pad takes 8.6 ns into 10 pF.
      - minor
-     - Bounded at 8 ns; 16 mA pads.
+     - Bounded at 8 ns; 30 mA output pads (16 mA for the tristate
+       ``jtag_tdo``), since a 16 mA pad takes 4.6 ns of the 8 ns bound.
      - sign-off constraint and SDC checks
    * - DR-18
      - Cell table short of the estimate.

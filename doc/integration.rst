@@ -14,7 +14,8 @@ Board
 - Tie ``test_mode`` and ``scan_en`` low in the application.
 - Hold ``rst_n`` low until the supplies and ``refclk`` are stable. The hub
   leaves reset by itself once the PHY's PLL has locked.
-- Each output is a 16 mA pad, timed into 10 pF.
+- Each output is a 30 mA pad, except ``jtag_tdo``, a 16 mA tristate pad;
+  all are timed into 10 pF.
 - ``port_pwr_en[3:0]`` drive the VBUS switches of ports 1 to 4 and
   ``port_oc_n[3:0]`` take their over-current flags; both carry scan data in
   test mode.

@@ -74,13 +74,13 @@ module sshub #(
   logic jtag_tdo_en_c;
   logic [3:0] port_pwr_en_c;
 
-  sg13g2_IOPadOut16mA u_pad_spi_miso (.pad (spi_miso), .c2p (spi_miso_c));
-  sg13g2_IOPadOut16mA u_pad_irq_n (.pad (irq_n), .c2p (irq_n_c));
-  sg13g2_IOPadOut16mA u_pad_suspend (.pad (suspend), .c2p (suspend_c));
-  sg13g2_IOPadOut16mA u_pad_port_pwr_en_0 (.pad (port_pwr_en[0]), .c2p (port_pwr_en_c[0]));
-  sg13g2_IOPadOut16mA u_pad_port_pwr_en_1 (.pad (port_pwr_en[1]), .c2p (port_pwr_en_c[1]));
-  sg13g2_IOPadOut16mA u_pad_port_pwr_en_2 (.pad (port_pwr_en[2]), .c2p (port_pwr_en_c[2]));
-  sg13g2_IOPadOut16mA u_pad_port_pwr_en_3 (.pad (port_pwr_en[3]), .c2p (port_pwr_en_c[3]));
+  sg13g2_IOPadOut30mA u_pad_spi_miso (.pad (spi_miso), .c2p (spi_miso_c));
+  sg13g2_IOPadOut30mA u_pad_irq_n (.pad (irq_n), .c2p (irq_n_c));
+  sg13g2_IOPadOut30mA u_pad_suspend (.pad (suspend), .c2p (suspend_c));
+  sg13g2_IOPadOut30mA u_pad_port_pwr_en_0 (.pad (port_pwr_en[0]), .c2p (port_pwr_en_c[0]));
+  sg13g2_IOPadOut30mA u_pad_port_pwr_en_1 (.pad (port_pwr_en[1]), .c2p (port_pwr_en_c[1]));
+  sg13g2_IOPadOut30mA u_pad_port_pwr_en_2 (.pad (port_pwr_en[2]), .c2p (port_pwr_en_c[2]));
+  sg13g2_IOPadOut30mA u_pad_port_pwr_en_3 (.pad (port_pwr_en[3]), .c2p (port_pwr_en_c[3]));
   sg13g2_IOPadTriOut16mA u_pad_jtag_tdo (.pad (jtag_tdo), .c2p (jtag_tdo_c), .c2p_en (jtag_tdo_en_c));
 
   // Supply pads, two of each kind on each side

@@ -51,7 +51,7 @@ model = ["tb/usb_ss_phy_lanes.sv", "views/phy/usb_ss_phy_model.sv"]
 
 [[timing.macro_pin]]
 name = ["u_pad_spi_miso/pad", "u_pad_irq_n/pad", "u_pad_suspend/pad", "u_pad_port_pwr_en_*/pad", "u_pad_jtag_tdo/pad"]
-reason = "the 10 pF board load is above the 16 mA pads' own capacitance limit (2.1 pF at the slow corner, 6.5 pF at the fast one) but inside their delay tables, which reach 15 pF, and 10 pF for the tristate pad of jtag_tdo"
+reason = "the 10 pF board load is above the output pads' own capacitance limits (2.6 pF for the 30 mA pads and 2.1 pF for the 16 mA tristate pad of jtag_tdo at the slow corner) but inside their delay tables, which reach 30 pF and 10 pF"
 
 [[timing.analog_port]]
 name = ["lane_tx_p", "lane_tx_n", "lane_rx_p", "lane_rx_n"]
