@@ -132,4 +132,40 @@ FORCE:
 # Simulation and sign-off
 # ---------------------------------------------------------------------------
 
-# Reserved for the simulation, hand-off and sign-off targets
+SIGNOFF_CONFIG := signoff/sshub.toml
+SIGNOFF_CORES ?= 4
+SIGNOFF_OUT := build/signoff
+CI_CHECKS := lock,design,bench,mutants
+
+.PHONY: bench unit model signoff-function signoff-early test-checks ci
+
+# Top-level bench, every run
+bench:
+	BENCH_JOBS=4 BENCH_BUILD_JOBS=4 tests/bench.sh
+
+# Unit benches of the RTL units
+unit:
+	tests/unit/link/run.sh
+	tests/unit/route/run.sh
+	tests/unit/upstream/run.sh
+	tests/unit/control/run.sh
+	python3 tests/unit/infra/run.py
+
+# Protocol models, outside CI
+model:
+	model/murphi/run.sh
+
+# Sign-off's function checks on the RTL
+signoff-function:
+	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/function
+
+# Sign-off's constraint checks on the placed database
+signoff-early: $(BUILD)/6_place.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/6_place.odb -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/early
+
+# The project's own check scripts against their bad cases
+test-checks:
+	tests/cases/run_check_cases.sh
+
+# Everything CI runs
+ci: signoff-function ci-flow signoff-early test-floorplan-check test-gate test-checks
