@@ -20,6 +20,13 @@ proc draw_placement {} {
   gui::set_display_controls "Misc/Scale bar" visible true
   save_image -area $area -resolution $resolution $::build_dir/reports/placement.png
 
+  # Draw a small copy for the README
+  gui::set_display_controls "Misc/Instances/Names" visible false
+  gui::set_display_controls "Misc/Scale bar" visible false
+  save_image -area $area -resolution [expr {$die_side / 480.0}] $::build_dir/reports/placement_small.png
+  gui::set_display_controls "Misc/Instances/Names" visible true
+  gui::set_display_controls "Misc/Scale bar" visible true
+
   # Draw the density map over the same view
   gui::set_display_controls "Heat Maps/Placement Density" visible true
   save_image -area $area -resolution $resolution $::build_dir/reports/density.png
