@@ -402,8 +402,9 @@ Each direction has a transmitter and a receiver with four header buffers.
   LGOOD_n with its number and expects the next. A header with a bad CRC, or
   with a good CRC but an unexpected number, is dropped and the receiver
   sends LBAD once; it then drops every header until it receives LRTY.
-- On LBAD, the transmitter sends LRTY and then resends every
-  unacknowledged header in order, with its original number and payload.
+- On LBAD, the transmitter sends LRTY before any new header and then
+  resends every unacknowledged header in order, with its original number
+  and payload.
 - LGOOD_n must name the oldest unacknowledged header. An LGOOD for any
   other number, an LCRD with the wrong index or an LCRD that would give more
   than four credits takes the link to Recovery.
@@ -523,7 +524,11 @@ Payloads
   Data payloads are forwarded unchanged, with the CRC-32 word that was
   received, in both directions. The deferred and delayed bits of a header
   received from a device (a lower-tier hub) are passed upstream unchanged. Upstream, a device's data packet goes to
-  lane 0 only after its whole payload has been received.
+  lane 0 only after its whole payload has been received. If lane 0 leaves
+  U0 in the middle of a payload that is being passed directly to a
+  downstream port (for Recovery, or a hot or warm reset from the host), the
+  hub ends that payload with DPPABORT, because the rest of it will not
+  arrive.
 
 Upstream order
   The merge offers lane 0, one whole packet at a time, to its sources in the
@@ -652,7 +657,9 @@ Events counted per port: 0 headers received, 1 headers sent, 2 payload
 words received, 3 payload words sent, 4 LBAD sent, 5 LBAD received,
 6 headers resent, 7 Recovery entries, 8 U1 entries, 9 U2 entries, 10 U3
 entries, 11 payload CRC-32 errors, 12 header errors, 13 cycles with a header
-waiting and no credit, 14 cycles in U0, 15 headers deferred.
+waiting and no credit, 14 cycles in U0, 15 headers deferred. Event 7
+counts every entry to Recovery, whichever end started it, so the exit from
+U1, U2 or U3 counts as well.
 
 Mailbox
 -------

@@ -87,7 +87,9 @@ Checks made in every run
      - Interface, Port states and Upstream order
    * - A data payload arrives whole with the CRC-32 word that was sent, or,
        where the hub may not have stored it, as DPPABORT; a header passed
-       directly (delayed bit clear) always brings its payload
+       directly (delayed bit clear) always brings its payload, except a
+       payload that the host itself cut by leaving U0, which must end in
+       DPPABORT
      - Interface, Payloads; Specification, Downstream path
    * - An upstream data packet starts on lane 0 only after its payload has
        ended on its port
@@ -328,7 +330,16 @@ Where the specification leaves a choice, the bench assumes the following.
   its row.
 - The event counters count link events of the downstream port: LBAD sent and
   received one each per LBAD, headers resent once per header, Recovery once
-  per entry from either end.
+  per entry from either end. In the ``retry`` run exactly one header is
+  resent to port 1, because the transaction packet behind the rejected data
+  packet is sent after LRTY as a new header.
+- The bench resets the die twice at power-up, releasing it once and pulling
+  ``rst_n`` low again before each run, so that every internal reset has a
+  falling edge whatever the simulator's start values. It waits a fixed
+  ``lock_cycles`` + 32 cycles between the two, which is not checked against a
+  slower reset release.
+- A host partner that has started a warm reset ignores whatever it receives
+  until the reset ends.
 - After a warm or hot reset on lane 0, a memory test, a soft reset or
   ``rst_n``, a packet already on a downstream lane may still arrive within
   500 to 600 cycles. Anything older that arrives later is an error.
