@@ -10,7 +10,7 @@ SHELL := /bin/bash
 # ---------------------------------------------------------------------------
 
 BUILD := build/flow
-EVENT_COUNTERS ?= 8
+EVENT_COUNTERS ?= 4
 PHY_VIEWS ?= views/phy
 FUNC_SDC ?= constraints/sshub_func.sdc
 RTL_FILES ?= rtl/sshub_pkg.sv $(filter-out rtl/sshub_pkg.sv rtl/usb_ss_phy.sv,$(sort $(wildcard rtl/*.sv)))

@@ -639,7 +639,9 @@ Registers
    * - ``0100`` + 64(*p*-1) + 4*k*
      - EVCNT *p*, *k*
      - RO, write clears
-     - counter *k* of port *p*, 32 bits, wraps
+     - counter *k* of port *p*, 32 bits, wraps; *k* runs from 0 to
+       ``EVENT_COUNTERS`` - 1 (4 in this die), and higher addresses read
+       zero
    * - ``0200`` + 64(*p*-1) + 4*k*
      - EVSEL *p*, *k*
      - RW

@@ -62,7 +62,7 @@ Units
    * - registers, port power and over-current, interrupt
      - ``sshub_regs``
      - PCLK
-   * - event counters, ``EVENT_COUNTERS`` per port
+   * - event counters, ``EVENT_COUNTERS`` per port (4)
      - ``sshub_evcnt``
      - PCLK
    * - TAP and boundary scan
@@ -78,6 +78,19 @@ Units
      - ``sshub_clkmux``, ``sshub_clkgate``, ``sshub_sync``,
        ``sshub_rstsync``, ``sshub_rstctl``
      - all
+
+Size
+----
+
+The plan estimated about 31,000 cells with eight event counters per port,
+and allowed 4 to 12 counters to bring the die near that size. The first
+full-size synthesis, with eight, gave 54,613 cells without the buffers that
+the mapper inserts (flow run 07). Every unit came out larger than its
+estimate, chiefly the links (about 3,900 cells each against 2,700) and the
+upstream buffers, router and merge, whose header registers need many
+flip-flops. ``EVENT_COUNTERS`` is therefore 4, the setting nearest the
+estimate; it takes about 2,700 cells off the count. The function is not cut
+to reach a size: each port still counts any of its 16 events on 4 counters.
 
 Memories
 --------

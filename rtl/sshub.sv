@@ -1,6 +1,6 @@
 // Die top: pad ring, PHY and core
 module sshub #(
-  parameter int EVENT_COUNTERS = 8
+  parameter int EVENT_COUNTERS = 4
 ) (
   // PHY pads
   input  logic       refclk,

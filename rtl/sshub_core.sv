@@ -2,7 +2,7 @@
 module sshub_core
   import sshub_pkg::*;
 #(
-  parameter int EVENT_COUNTERS = 8
+  parameter int EVENT_COUNTERS = 4
 ) (
   // Clocks and resets
   input  logic                   pclk,
