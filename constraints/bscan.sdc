@@ -1,10 +1,12 @@
 # Boundary scan in application
 
-# Leave the boundary-scan capture of the SPI inputs to the shift mode
-# These pins carry SCK budgets here, which mean nothing to the TCK register
-# that samples them. In shift the tester drives them against TCK, and the
-# same pad-to-register path is timed there with the TAP's budget.
-set_false_path -from [get_ports {spi_mosi spi_cs_n}] -to [get_clocks TCK]
+# Bound the boundary-scan capture of the SPI inputs as a crossing
+# SAMPLE takes these pins as a snapshot on TCK, so the path is an SCK to TCK
+# crossing and keeps the 8 ns bound of every crossing. The bound counts the
+# pins' 16 ns SCK input budget, so these two paths cannot meet it; sign-off
+# reports them, and shift times the same pad-to-register paths against TCK.
+set_max_delay 8 -ignore_clock_latency -from [get_ports {spi_mosi spi_cs_n}] -to [get_clocks TCK]
+set_false_path -hold -from [get_ports {spi_mosi spi_cs_n}] -to [get_clocks TCK]
 
 # Leave the EXTEST drive of spi_miso to the shift mode
 # Its SCK budget means nothing to the TCK update stage that drives it in

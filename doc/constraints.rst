@@ -180,11 +180,16 @@ as a comment above it in the constraints.
        the logic behind it (TCK for ``jtag_trst_n``, PCLK for the rest),
        which only gives the timer a clocked path to check, since the bound
        takes the place of the period on every such path.
-   * - ``set_false_path`` from ``spi_mosi`` and ``spi_cs_n`` to TCK
+   * - ``set_max_delay 8 -ignore_clock_latency`` and ``set_false_path -hold``
+       from ``spi_mosi`` and ``spi_cs_n`` to TCK
      - ``func``, ``mbist``
-     - the boundary-scan register samples these pins on TCK, and their SCK
-       budget means nothing to it. ``shift`` times the same path against
-       TCK with the TAP's budget.
+     - the boundary-scan register samples these pins on TCK, an SCK to TCK
+       crossing, which keeps the 8 ns bound of every crossing. The bound
+       counts the pins' 16 ns SCK input budget, so these two paths miss it
+       by about 10 ns whatever the layout: the specification's SPI budget
+       and its 8 ns crossing bound cannot both hold on a pin that the
+       boundary-scan register also samples. ``shift`` times the same path
+       against TCK with the TAP's budget.
    * - ``set_false_path`` from TCK to ``spi_miso``
      - ``func``, ``mbist``
      - the EXTEST drive of the pin comes from the TCK update stage, and
