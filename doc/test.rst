@@ -141,9 +141,11 @@ per cycle, with 14 operations per row:
      - up
      - r0
 
-The 64-row macros use address bits 5:0. A read issued in cycle *n* is
-compared with the wrapper's read register in cycle *n* + 2, and a mismatch
-is recorded at the next edge. A group keeps its first failure and runs to
+The 64-row macros use address bits 5:0. A read issued in cycle *n* reaches
+the wrapper's read register in cycle *n* + 2; its all-zero and all-one
+reductions are registered at the next edge and compared a cycle later, so a
+mismatch is recorded at the end of cycle *n* + 3. The extra stage keeps the
+compare off the path from the macro's read register. A group keeps its first failure and runs to
 the end of its sequence, so its run time never depends on the result.
 
 Start and handshake

@@ -164,7 +164,12 @@ module sshub_mbist_group #(
     end
   end
 
-  // Follow each read to its data, two cycles after the request
+  // Follow each read to its data, two cycles after the request, and to the
+  // registered compare one cycle later
+  logic       read_valid;
+  logic       read_data;
+  logic [1:0] read_macro;
+  logic [7:0] read_addr;
   logic       check_valid [2];
   logic       check_data  [2];
   logic [1:0] check_macro [2];
@@ -172,6 +177,10 @@ module sshub_mbist_group #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      read_valid <= 1'b0;
+      read_data  <= 1'b0;
+      read_macro <= 2'd0;
+      read_addr  <= 8'd0;
       for (int s = 0; s < 2; s++) begin
         check_valid[s] <= 1'b0;
         check_data[s]  <= 1'b0;
@@ -179,10 +188,14 @@ module sshub_mbist_group #(
         check_addr[s]  <= 8'd0;
       end
     end else begin
-      check_valid[0] <= issue_read;
-      check_data[0]  <= bist_data;
-      check_macro[0] <= issue_macro;
-      check_addr[0]  <= bist_addr;
+      read_valid     <= issue_read;
+      read_data      <= bist_data;
+      read_macro     <= issue_macro;
+      read_addr      <= bist_addr;
+      check_valid[0] <= read_valid;
+      check_data[0]  <= read_data;
+      check_macro[0] <= read_macro;
+      check_addr[0]  <= read_addr;
       check_valid[1] <= check_valid[0];
       check_data[1]  <= check_data[0];
       check_macro[1] <= check_macro[0];
@@ -191,14 +204,30 @@ module sshub_mbist_group #(
   end
 
   // Compare read data with all zeros or all ones
+  // Each macro's reduction is registered on its own, near its read register,
+  // because a group's macros stand apart and the compare across them took
+  // the whole read cycle.
   logic [3:0] all_zero;
   logic [3:0] all_one;
   logic       mismatch;
 
   for (genvar m = 0; m < 4; m++) begin : g_compare
     if (m < MACROS) begin : g_used
-      assign all_zero[m] = ~|bist_dout[m];
-      assign all_one[m]  = &bist_dout[m];
+      logic dout_zero;
+      logic dout_one;
+
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          dout_zero <= 1'b1;
+          dout_one  <= 1'b1;
+        end else begin
+          dout_zero <= ~|bist_dout[m];
+          dout_one  <= &bist_dout[m];
+        end
+      end
+
+      assign all_zero[m] = dout_zero;
+      assign all_one[m]  = dout_one;
     end else begin : g_unused
       assign all_zero[m] = 1'b1;
       assign all_one[m]  = 1'b1;

@@ -191,7 +191,6 @@ module sshub_route
   logic             cm_stored;
   logic             cm_region;
   logic             cm_launch;
-  logic [PORTS-1:0] cm_hv;
   logic [PORTS-1:0] cm_acc;
   logic             direct_acc;
   logic             cm_alloc;
@@ -235,7 +234,6 @@ module sshub_route
   logic [PORTS-1:0] itp_pend_next;
   logic [PORTS-1:0] itp_offer;
   logic [PORTS-1:0] itp_offer_next;
-  logic [PORTS-1:0] itp_hv;
   logic [PORTS-1:0] itp_acc;
   logic             itp_any;
 
@@ -261,13 +259,24 @@ module sshub_route
   logic        pr_dfr;
   logic [31:0] pr_dw2;
   logic        pr_low;
+  logic [1:0]  pr_state_next;
+  logic [1:0]  pr_port_next;
   logic        pr_present;
-  logic        pr_ok;
-  logic        pr_hv;
   logic        pr_acc;
   logic        pr_drop;
   logic        pr_sent;
   logic        bus_busy;
+
+  // Header offers, one flip-flop per port
+  logic             itp_now;
+  logic [PORTS-1:0] offer_new;
+  logic [PORTS-1:0] offer_new_next;
+  logic [PORTS-1:0] offer_pr;
+  logic [PORTS-1:0] offer_pr_next;
+  logic [PORTS-1:0] new_hv;
+  logic [PORTS-1:0] new_acc;
+  logic [PORTS-1:0] pr_ok;
+  logic [PORTS-1:0] pr_hv;
 
   // Header bus
   logic [95:0]     hdr_bus;
@@ -519,16 +528,19 @@ module sshub_route
   // Launch the header straight from the capture registers
   assign cm_launch = cm_direct || cm_itp;
 
+  // Offer launches and timestamps to ports whose rt_req is low
   always_comb begin
     for (int p = 0; p < PORTS; p++) begin
-      cm_hv[p]  = ((cm_direct && cm_port == 2'(p)) || (cm_itp && cm_itp_mask[p])) && !rtreq[p];
-      cm_acc[p] = cm_hv[p] && hready[p];
+      new_hv[p]  = offer_new[p] && !rtreq[p];
+      new_acc[p] = new_hv[p] && hready[p];
+      cm_acc[p]  = cm_launch && new_acc[p];
+      itp_acc[p] = !cm_launch && new_acc[p];
     end
   end
 
   // A port lost in the commit cycle itself is cleaned up one cycle later by
   // the release, which keeps the port state off the queue write path.
-  assign direct_acc = cm_direct && cm_acc[cm_port];
+  assign direct_acc = cm_direct && |new_acc;
   assign cm_alloc   = cm_send;
 
   // Hub endpoint
@@ -785,11 +797,6 @@ module sshub_route
   assign itp_any = |itp_offer;
 
   always_comb begin
-    for (int p = 0; p < PORTS; p++) begin
-      itp_hv[p]  = itp_offer[p] && !cm_launch && !rtreq[p];
-      itp_acc[p] = itp_hv[p] && hready[p];
-    end
-
     if (cm_itp) begin
       itp_pend_next = cm_itp_mask & ~cm_acc;
     end else begin
@@ -854,10 +861,30 @@ module sshub_route
   assign pr_low     = rq2[2] && !rq2[1] && !rq2[0];
   assign pr_present = pr_state == PR_SHOW || (pr_state == PR_READ && pr_low);
   assign bus_busy   = cm_valid || itp_any;
-  assign pr_ok      = pr_retry ? (rtreq[pr_port] && rt_tag[pr_port] == pr_tag) : !rtreq[pr_port];
-  assign pr_hv      = pr_present && !bus_busy && pr_ok && in_u0[pr_port];
-  assign pr_acc     = pr_hv && hready[pr_port];
-  assign pr_drop    = pr_present && !bus_busy && !pr_acc;
+
+  // Gate the presentation with the link's own state, rt_req and rt_tag
+  always_comb begin
+    for (int p = 0; p < PORTS; p++) begin
+      pr_ok[p] = pr_retry ? (rtreq[p] && rt_tag[p] == pr_tag) : !rtreq[p];
+      pr_hv[p] = offer_pr[p] && in_u0[p] && pr_ok[p];
+    end
+  end
+
+  assign pr_acc  = |(pr_hv & hready);
+  assign pr_drop = pr_present && !bus_busy && !pr_acc;
+
+  always_comb begin
+    pr_state_next = pr_state;
+    pr_port_next  = pr_port;
+    if (pr_state == PR_IDLE) begin
+      if (pick) begin
+        pr_state_next = pick_itp ? PR_SHOW : PR_READ;
+        pr_port_next  = scan;
+      end
+    end else if (pr_acc || pr_drop) begin
+      pr_state_next = PR_IDLE;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -872,12 +899,12 @@ module sshub_route
       pr_dw2   <= 32'd0;
       scan     <= 2'd0;
     end else begin
+      pr_state <= pr_state_next;
+      pr_port  <= pr_port_next;
       case (pr_state)
         PR_IDLE: begin
           scan <= scan + 2'd1;
           if (pick) begin
-            pr_state <= pick_itp ? PR_SHOW : PR_READ;
-            pr_port  <= scan;
             pr_tag   <= pick_itp ? TAG_ITP : pick_tag;
             pr_issue <= 2'd0;
             pr_retry <= pick_retry;
@@ -890,23 +917,44 @@ module sshub_route
           if (st_pres && !st_first && !st_second) begin
             pr_issue <= pr_issue + 2'd1;
           end
-          if (pr_acc || pr_drop) begin
-            pr_state <= PR_IDLE;
-          end else if (pr_present) begin
+          if (!pr_acc && !pr_drop && pr_present) begin
             pr_issue <= 2'd1;
           end
         end
-        default: begin
-          if (pr_acc || pr_drop) begin
-            pr_state <= PR_IDLE;
-          end
-        end
+        default: ;
       endcase
 
       // Keep DW2 from the first row read
       if (rq2[2] && !rq2[1] && rq2[0]) begin
         pr_dw2 <= hs_dout[31:0];
       end
+    end
+  end
+
+  // Register next cycle's offers, one per port
+  // The links take tx_hvalid into their resend record and training timers
+  // in the same cycle, so each offer leaves from a flip-flop and only the
+  // port's own state, rt_req and rt_tag are gated in on the way out. The
+  // flip-flops hold what the commit registers, the timestamp offers and the
+  // reader state give in that cycle, so the offers are as before.
+  assign itp_now = hdr_in && dec_dest == DEST_ITP;
+
+  always_comb begin
+    for (int p = 0; p < PORTS; p++) begin
+      offer_new_next[p] = (take_direct && dec_port == 2'(p)) || (itp_now && in_u0[p])
+                          || (itp_offer_next[p] && !take_direct && !itp_now);
+      offer_pr_next[p]  = pr_port_next == 2'(p) && !hdr_in && !(|itp_offer_next)
+                          && (pr_state_next == PR_SHOW || (pr_state_next == PR_READ && rq1 == 3'b100));
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      offer_new <= '0;
+      offer_pr  <= '0;
+    end else begin
+      offer_new <= offer_new_next;
+      offer_pr  <= offer_pr_next;
     end
   end
 
@@ -933,7 +981,7 @@ module sshub_route
     end
 
     for (int p = 0; p < PORTS; p++) begin
-      tx_hvalid[p] = cm_hv[p] || itp_hv[p] || (pr_hv && pr_port == 2'(p));
+      tx_hvalid[p] = new_hv[p] || pr_hv[p];
       tx_hdr[p]    = hdr_bus;
       tx_htag[p]   = tag_bus;
       tx_hflags[p] = flags_bus;

@@ -11,3 +11,8 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 09_place_density 0.50,place,-0.95,-4.66,-0.98,640,,1073624
 10_sram_order before,place,-1.21,-12.90,-1.00,613,,1102264
 10_sram_order after,place,-1.14,-11.85,-1.00,747,,1099448
+12_router_offers before 8 counters,place,-11.61,-105.65,-1.00,755,,1099448
+12_router_offers after 8 counters,place,-10.04,-19.97,-1.02,694,,1104418
+12_router_offers before 4 counters,place,-10.05,-19.86,-1.01,662,,1036583
+12_router_offers after 4 counters,place,-9.83,-19.60,-1.04,636,,1039234
+13_placement_repair earlier constraints,place,-0.03,-0.03,-1.01,717,,1039234
