@@ -165,7 +165,7 @@ which ``busy`` rises. The sequence then runs as follows:
    stays high for 14 x rows + 3 cycles.
 #. ``A_BIST_EN`` falls two cycles after the last operation, and done rises
    three cycles after that. The failure fields were last written at least
-   two cycles before done rises.
+   one cycle before done rises.
 #. ``busy`` falls 16 cycles after the last enabled group sets done, and the
    functional reset is released one cycle later.
 
