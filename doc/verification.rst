@@ -8,7 +8,9 @@ the board pins (``port_oc_n``, ``up_vbus``, ``local_pwr``) complete the
 board. A reference model predicts what every lane must carry, and a
 scoreboard compares each packet that a partner accepts with that
 prediction. The bench was written from :doc:`interface` and the pages of this
-specification, without reading the RTL.
+specification, without reading the RTL. The checks added later to answer
+surviving mutants (see Mutant check) were found by reading the RTL, but each
+of them rests on a rule of the specification.
 
 Running the bench
 -----------------
@@ -64,7 +66,9 @@ headers, answer LGOOD, LBAD and LRTY, count credits with the advertisement
 at each U0 entry, enter U1, U2 and U3 and leave them by LFPS, and take part
 in hot and warm resets. A partner can reject or ignore headers, hold its
 receive buffers, lose its LCRDs, corrupt a header or a CRC-32, and add or
-remove SKP symbol pairs on its line.
+remove SKP symbol pairs on its line. It can also hold back its LGOODs and
+release them together, send an LCRD that breaks the credit rules, and put
+idle words between a data packet header and its DPPSTART.
 
 Packets carry a bench identifier in DW2 (bits 31:28 name the source) and a
 payload that follows from it, so the scoreboard can check every header
@@ -99,6 +103,11 @@ Checks made in every run
        header sent without a credit, four LCRDs within 160 cycles of U0
        entry on an idle link
      - Interface, Header flow control; Specification, Credits
+   * - Idle credits: at the end of the run, every partner in U0 holds four
+       credits within 400 cycles once no partner has anything left to send
+       or unacknowledged, so a header slot or payload region that the hub
+       never frees shows as a missing credit
+     - Specification, Credits
    * - Credit rule after the fact: whenever a partner gained a credit, the
        rule must have allowed it against the headers and payloads that the
        hub certainly held then (see Assumptions)
@@ -109,6 +118,9 @@ Checks made in every run
        word outside one, no Recovery, link loss or warm reset that the run
        did not cause
      - Interface, Link protocol
+   * - Every LGO_U1, LGO_U2 or LGO_U3 that a partner sends is answered by
+       LAU or LXU within 1,000 cycles (see Assumptions)
+     - Interface, Link training and power states
    * - PIPE: receiver detection only in P2, transmitter active only in P0
      - Interface, PIPE
    * - SPI: MISO low outside the read data and status fields, reserved
@@ -146,29 +158,43 @@ Cycle counts are PCLK cycles of 8 ns. Each run has its own watchdog.
      - DR-1, DR-10
    * - ``latency``
      - 24 headers, six to each idle port holding a credit, with SKP pairs
-       added and removed on lane 0 in the second half.
+       added and removed on lane 0 in the second half; then 15 data packets
+       to idle ports whose DPPSTART follows DW3 after 1 to 15 idle words.
      - ``FIGURE header_latency_cycles``, the largest latency (limit 17);
-       each header arrives with the delayed bit clear.
+       each header arrives with the delayed bit clear; every late payload
+       arrives whole (Interface, Header packets).
      - DR-12
    * - ``credits``
      - A burst of 24 headers to a port whose device holds its buffers, then
        released one at a time; 16 maximum data packets while every device
        holds two buffers; one data packet stored while both payload regions
-       are free.
+       are free. Then four times a maximum data packet from device 1 and an
+       8-byte one sent while the first is at payload word 32 on lane 0; the
+       host holds back its LGOODs for 0 to 3 transaction packets from device
+       2 until the long packet's header arrives, so that the long packet
+       takes each entry of the lane 0 retry buffer in turn.
      - The host sends exactly 20 of the burst and then holds no credit;
        nothing is lost or reordered; the credit rule after the fact; the
-       stored payload is sent whole.
+       stored payload is sent whole; both packets of each pair arrive whole
+       with their own CRC-32 (Interface, Payloads).
      - DR-1, SR-3
    * - ``retry``
      - A device rejects a maximum data packet and a later header; the host
        rejects a maximum data packet from a device; a corrupted header in
        each direction; bad CRC-32 words both ways; a device whose LCRDs are
-       lost after U0 entry. SKP pairs change on lanes 0 and 2 throughout.
+       lost after U0 entry. Then every event select written with a value of
+       its own; four good data packets from device 3, and a bad and a good
+       one from device 4, with counter 0 of both ports on event 11; an LCRD
+       from device 4 beyond four credits, and one out of order while device
+       4 holds a buffer. SKP pairs change on lanes 0, 2 and 4 throughout.
      - Resent packets arrive once and in order with the original payload
        and CRC-32; LBAD answers each corrupted header; a bad CRC-32 is
        forwarded unchanged; the hub recovers the port with lost credits once
        and delivers; event counters for LBAD sent and received, headers
-       resent and Recovery entries, and a counter write clears it.
+       resent and Recovery entries, and a counter write clears it. Every
+       event select reads back its own value; port 3 counts no payload
+       CRC-32 error and port 4 exactly one; each stray LCRD takes port 4 to
+       Recovery within 300 cycles (Interface, Header flow control).
      - DR-10, SR-1
    * - ``overcurrent``
      - Port 4 powered off and on, port 1 disabled and enabled, an
@@ -182,11 +208,17 @@ Cycle counts are PCLK cycles of 8 ns. Each run has its own watchdog.
    * - ``port_reset``
      - A hot and then a warm reset of port 2 written exactly when payload
        word 100 of its packet is on lane 0, with the host's LBAD for that
-       packet held until after the reset; a hot reset of port 1 and a warm
+       packet held until after the reset; a warm reset of port 4 while its
+       device sends a maximum payload; a hot reset of port 1 and a warm
        reset of port 3 under traffic on every port.
      - The packet on lane 0 completes, lane 0 stays in U0, and the packet is
        resent whole after the LBAD; the reset port trains again and its first
-       packets go through; traffic on the other ports is unaffected.
+       packets go through; traffic on the other ports is unaffected. The
+       device of every reset port sees exactly the hot or warm reset that was
+       written. After the warm reset in mid-payload the idle device 4 holds
+       four credits, so the region of the lost packet was freed, and two
+       maximum packets then go up whole (Specification, Resets and
+       Credits).
      - DR-3
    * - ``spi``
      - A write frame across the rising edge of ``rst_n``; reads while PhyStatus
@@ -202,11 +234,15 @@ Cycle counts are PCLK cycles of 8 ns. Each run has its own watchdog.
    * - ``mbist``
      - Every group started from the TAP under traffic; group G1 alone with a
        stuck-at-0 fault in ``u_upbuf4`` row 200 bit 63; a ``rst_n`` pulse
-       after the second test.
+       after the second test; a start of every group written while
+       ``rst_n`` is low, with TCK kept running after ``rst_n`` rises.
      - The core is in reset during the test; the TAP clears start; done in
        every group and no fail; G1 reports fail, macro 1 and address 200;
        registers at reset values and no packet from before the test appears
-       afterwards; after ``rst_n`` no test runs again.
+       afterwards; after ``rst_n`` no test runs again. The start left from
+       ``rst_n`` is acknowledged and dropped: the core is out of reset in
+       four status frames over 1,200 cycles, start reads 0 and no group
+       reports done (Test and infrastructure units, Reset).
      - DR-5
    * - ``tap``
      - Power-up with TCK idle and ``jtag_trst_n`` low; every instruction and
@@ -232,23 +268,29 @@ Cycle counts are PCLK cycles of 8 ns. Each run has its own watchdog.
    * - ``deferred``
      - Ports in U1 and U2 by timeout and in U3 by request; an ITP with ports
        in U0, U1 and U3; U1 requested by a device with its enable clear and
-       set; a device that misses two headers and enters Recovery; a credit
+       set, and once more while the hub sends that device a maximum payload;
+       a device that misses two headers and enters Recovery; a credit
        returned to a port at 21 offsets around a new header's arrival; the
        host suspending lane 0 to U3 and U1, woken by the host and by
        ``CTRL.up_wake``.
      - Deferred returns upstream and deferred delivery after the wake with
        the delayed bit and no payload; a port in U3 only returns the header;
-       ITP to the ports in U0 alone; LXU then LAU; both missed headers resent
-       in order after Recovery; no overtaking; ``suspend``, STATUS and the
-       lane 0 interrupt.
+       ITP to the ports in U0 alone; LXU then LAU, and exactly one answer to
+       the request made during the payload; both missed headers resent in
+       order after Recovery; no overtaking; ``suspend``, STATUS and the lane
+       0 interrupt.
      - DR-11, DR-12, SR-2, SR-5
    * - ``resets``
      - A hot and then a warm reset from the host under traffic, a header sent
-       on the first credit after each; VBUS removed and restored.
+       on the first credit after each; a hot reset from the host while port 1
+       is disabled, which is enabled afterwards; VBUS removed and restored.
      - Every downstream port is hot-reset once; ``CTRL.depth_valid`` is clear
        and the first header reaches the hub endpoint; IRQ_STATUS bit 6 and
-       ``irq_n``; no packet from before the reset appears afterwards; lane 0
-       disabled without VBUS.
+       ``irq_n``; no packet from before the reset appears afterwards; port 1,
+       disabled during the reset, trains and then stays in U0 for 600 cycles
+       without a hot reset, because a port honours a hot reset only in U0,
+       U1, U2, U3 and Recovery (Link layer, Decisions beyond the interface
+       page); lane 0 disabled without VBUS.
      - SR-4
 
 Resets and the first access after them
@@ -356,6 +398,71 @@ Where the specification leaves a choice, the bench assumes the following.
 - A device's packet counts as ready for the merge once its payload ended
   310 cycles before the packet chosen instead started on lane 0, which
   covers a merge that decides a whole packet ahead.
+- The specification gives no bound for the answer to LGO_U1, LGO_U2 or
+  LGO_U3. The bench allows 1,000 cycles, which covers several maximum
+  packets ahead of the answer.
+- A receiver that waits at most 16 words after the header for DPPSTART
+  takes a DPPSTART after up to 15 idle words, that is as the 16th word after
+  DW3. A later one is not sent by the bench.
+
+Mutant check
+------------
+
+Sign-off's mutant check changes one bit of one operator, condition,
+constant or register in the RTL at a time and repeats the twelve runs. A
+mutant is caught when a run fails. The bars are 26 of 30 mutants drawn over
+all modules and 14 of 20 drawn in control logic. ``signoff run
+signoff/sshub.toml --only bench,mutants`` on these sources gives the
+figures below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Caught
+     - Bar
+   * - all modules
+     - 27 of 30 (90%), two more proved equivalent
+     - 26 of 30
+   * - control logic
+     - 19 of 20 (95%)
+     - 14 of 20
+
+The survivors change nothing that a check of the specification can see,
+for the reasons below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor
+     - Why no run catches it
+   * - The pad reset reaches the PCLK domain without its synchronizer
+       (``sshub_rstsync``, bypass select stuck in test mode)
+     - The PHY model holds ``phy_status`` high from ``rst_n`` until at least
+       the second PCLK edge after ``rst_n`` rises, whatever its lock time.
+       The PhyStatus synchronizer therefore sees the same samples either way,
+       and the PCLK domain is released on the same edge. Only a PHY that
+       locks at the first edge would see the release one cycle earlier, and
+       the specification gives no cycle for the release.
+   * - The clock gate of counter 3 of port 3 is always enabled
+       (``sshub_evcnt_counter``)
+     - The counter and its select keep their values in every cycle without
+       an event, a clear or a select write, so only clock power changes.
+   * - Port 1 keeps taking link commands in U1 (``sshub_link_ltssm``, the U0
+       compare of the flow-control enable also matches U1)
+     - Commands are then taken only in the few cycles after U1 entry, before
+       P1 silences the receive data. Credits and indices taken then are
+       cleared at the flow-control restart that every exit from U1 passes
+       through. Only an LBAD in that window would change anything (event 5).
+       A partner sends none there, because the handshake needs both ends
+       without unacknowledged headers, and the specification does not say
+       whether such an LBAD counts.
+   * - Lane 4 passes a word while a half word is pending even if the word
+       holds only SKP symbols (``sshub_link_rx``, realignment)
+     - While a half word is pending the stream is displaced by two symbols,
+       so every SKP group starts in symbols 2 and 3 of a line word and no
+       word of four SKP symbols can arrive. The ``retry`` run changes SKP
+       pairs on lane 4 and, as expected, does not catch it.
 
 Not covered
 -----------
@@ -365,11 +472,12 @@ Not covered
 - SS.Inactive and the 65,536-cycle training time-outs, the hub's 1,024-cycle
   acknowledgement time-out, detection repeated every 4,096 cycles.
 - Lost or out-of-order LGOOD, link commands with a bad CRC-5, payloads
-  aborted or started late by a partner, and the 16-word wait for DPPSTART.
+  aborted by a partner, and a DPPSTART later than 16 words after the
+  header.
 - U2 reached from U1, LXU for U2 or U3, U1 and U2 requested by a device
   with its own refusal, a device waking a port held in U3.
 - Hub depths above 1 and routing with ``hub_depth`` above 4.
-- Event selections other than the reset values, counters 8 to 15, and
+- Events other than 4 to 7 and 11 on a counter, counters 8 to 15, and
   counter wrap.
 - Mailbox transmit payloads over 240 bytes.
 - Memory faults in groups G0 and G2, more than one fault, and faults in the
