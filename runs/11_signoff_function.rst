@@ -47,4 +47,34 @@ of 30 and 13 of 20 in control logic; four of its survivors sat in counters
      - 13 of 20
      - passed (70% or more)
 
-The miss stands in ``signoff/pending`` until the survivors have tests.
+Each survivor was then traced to what it changes at the die's pins, and the
+bench gained a check for those it can reach (commit 19541cf): the retry
+entries hit in turn by a long upstream packet, a memory test start dropped
+across ``rst_n``, CRC-32 error counting, one reset per port request, event
+select read-back, direct payloads after 1 to 15 idle words, a warm reset in
+mid-payload, stray and out-of-order LCRDs, and four credits held by every
+idle partner at the end of each run. The same command on that commit:
+
+::
+
+   PASS  design       14 of 14 items passed, 2 s
+   PASS  bench        17 of 17 items passed, 24 s
+   PASS  mutants      2 of 2 items passed, 282 s
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - 1bfed50
+     - 19541cf
+   * - all modules
+     - 20 of 30
+     - 27 of 30
+   * - control logic
+     - passed
+     - 19 of 20
+
+Three survivors over all modules remain, and doc/verification.rst gives the
+reason for each: a window of a few cycles after U1 entry in which no
+conforming partner sends LBAD, a clock-gate enable that only costs power,
+and the pad reset synchronizer's bypass, which the PHY's lock time hides.
