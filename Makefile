@@ -129,6 +129,136 @@ clean-flow:
 FORCE:
 
 # ---------------------------------------------------------------------------
+# Physical flow from placement to GDS
+# ---------------------------------------------------------------------------
+
+SHIFT_SDC ?= constraints/sshub_shift.sdc
+SDC_FILES := $(sort $(wildcard constraints/*.sdc))
+BACKEND := flow/setup.tcl flow/corners.tcl section:Design section:Kit section:Corners
+
+export SHIFT_SDC
+
+.PHONY: chains cts shift groute route final
+
+chains: $(BUILD)/7_chains.odb
+cts: $(BUILD)/8_cts.odb
+shift: $(BUILD)/9_shift.odb
+groute: $(BUILD)/10_groute.odb
+route: $(BUILD)/11_route.odb
+final: $(BUILD)/12_final.odb
+
+$(BUILD)/7_chains.stamp: flow/chains.tcl $(BUILD)/6_place.odb FORCE
+	@flow/stamp.sh $@ $(filter-out FORCE,$^) $(BACKEND) section:Chains
+
+$(BUILD)/8_cts.stamp: flow/cts.tcl $(BUILD)/7_chains.odb $(SDC_FILES) FORCE
+	@flow/stamp.sh $@ $(filter-out FORCE,$^) $(BACKEND) section:Clock section:Tracks
+
+$(BUILD)/9_shift.stamp: flow/shift.tcl $(BUILD)/8_cts.odb $(SDC_FILES) FORCE
+	@flow/stamp.sh $@ $(filter-out FORCE,$^) $(BACKEND) section:Clock section:Tracks
+
+$(BUILD)/10_groute.stamp: flow/groute.tcl $(BUILD)/9_shift.odb $(SDC_FILES) FORCE
+	@flow/stamp.sh $@ $(filter-out FORCE,$^) $(BACKEND) section:Clock section:Tracks section:Routing
+
+$(BUILD)/11_route.stamp: flow/route.tcl $(BUILD)/10_groute.odb FORCE
+	@flow/stamp.sh $@ $(filter-out FORCE,$^) $(BACKEND) section:Tracks section:Routing
+
+$(BUILD)/12_final.stamp: flow/finish.tcl $(BUILD)/11_route.odb FORCE
+	@flow/stamp.sh $@ $(filter-out FORCE,$^) $(BACKEND) section:Routing
+
+$(BUILD)/7_chains.odb: $(BUILD)/7_chains.stamp
+	$(call run_openroad,chains)
+
+$(BUILD)/8_cts.odb: $(BUILD)/8_cts.stamp
+	$(call run_openroad,cts)
+
+$(BUILD)/9_shift.odb: $(BUILD)/9_shift.stamp
+	$(call run_openroad,shift)
+
+$(BUILD)/10_groute.odb: $(BUILD)/10_groute.stamp
+	$(call run_openroad,groute)
+
+$(BUILD)/11_route.odb: $(BUILD)/11_route.stamp
+	$(call run_openroad,route)
+
+$(BUILD)/12_final.odb: $(BUILD)/12_final.stamp
+	$(call run_openroad,finish)
+
+# GDS: the final DEF with the kit's cells, pads and SRAMs, a seal ring and fill
+# The PHY is a black box with no layout.
+KIT := $(PDK_ROOT)/ihp-sg13g2
+KIT_KLAYOUT := $(KIT)/libs.tech/klayout
+PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
+STREAM_LEFS := $(KIT)/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef \
+  $(KIT)/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+  $(KIT)/libs.ref/sg13g2_io/lef/sg13g2_io.lef \
+  $(PLATFORM)/lef/bondpad_70x70.lef \
+  $(KIT)/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_64x64_c2_bm_bist.lef \
+  $(KIT)/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef \
+  $(PHY_LEF)
+STREAM_GDS := $(KIT)/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+  $(KIT)/libs.ref/sg13g2_io/gds/sg13g2_io.gds \
+  $(PLATFORM)/gds/bondpad_70x70.gds \
+  $(KIT)/libs.ref/sg13g2_sram/gds/RM_IHPSG13_1P_64x64_c2_bm_bist.gds \
+  $(KIT)/libs.ref/sg13g2_sram/gds/RM_IHPSG13_1P_256x64_c2_bm_bist.gds
+
+.PHONY: gds
+
+gds: $(BUILD)/sshub.gds
+
+$(BUILD)/sealring.gds: $(BUILD)/12_final.odb
+	@echo "Drawing the seal ring"
+	@read -r width height < <(awk '/^DIEAREA/ { print $$7 / 1000, $$8 / 1000 }' $(BUILD)/12_final.def); \
+	  KLAYOUT_PATH=$(KIT_KLAYOUT) PDK=ihp-sg13g2 klayout -n sg13g2 -zz -r $(KIT_KLAYOUT)/tech/scripts/sealring.py \
+	    -rd width=$$width -rd height=$$height -rd output=$@ > $(BUILD)/logs/sealring.log 2>&1 \
+	  || { tail -20 $(BUILD)/logs/sealring.log; exit 1; }
+
+$(BUILD)/sshub.gds: flow/stream.py $(BUILD)/12_final.odb $(BUILD)/sealring.gds
+	@echo "Running stream"
+	@$(TIME) $(BUILD)/logs/stream.time python3 flow/stream.py --top sshub --def $(BUILD)/12_final.def \
+	  --lef $(STREAM_LEFS) --gds $(STREAM_GDS) --map $(KIT_KLAYOUT)/tech/sg13g2.map \
+	  --seal $(BUILD)/sealring.gds --boxes $(BUILD)/12_final.boxes --black-box usb_ss_phy \
+	  --out $@ > $(BUILD)/logs/stream.log 2>&1 || { tail -20 $(BUILD)/logs/stream.log; exit 1; }
+	@echo "Finished stream in $$(cat $(BUILD)/logs/stream.time)"
+
+# Hand-off views, each written in a session of its own
+VIEWS := $(BUILD)/views
+CORNERS := slow typ fast
+VIEW_FILES := $(VIEWS)/sshub.gds $(VIEWS)/sshub.lef $(VIEWS)/sshub.v \
+  $(foreach corner,$(CORNERS),$(VIEWS)/sshub.$(corner).spef $(VIEWS)/sshub_$(corner).lib) \
+  $(foreach mode,$(MODES),$(VIEWS)/sshub_$(mode).sdc)
+
+# Run one view session, keeping its log
+define run_view
+	@echo "Writing $(2)"
+	@$(1) $(OPENROAD) flow/views.tcl > $(BUILD)/logs/view_$(notdir $(2)).log 2>&1 \
+	  || { tail -20 $(BUILD)/logs/view_$(notdir $(2)).log; exit 1; }
+endef
+
+.PHONY: views
+
+views: $(VIEW_FILES)
+
+$(VIEWS)/sshub.gds: $(BUILD)/sshub.gds
+	@mkdir -p $(VIEWS)
+	cp $< $@
+
+$(VIEWS)/sshub.v: $(BUILD)/12_final.odb
+	@mkdir -p $(VIEWS)
+	cp $(BUILD)/12_final.v $@
+
+$(VIEWS)/sshub.lef: flow/views.tcl $(BUILD)/12_final.odb
+	$(call run_view,VIEW=lef,$@)
+
+$(foreach corner,$(CORNERS),$(VIEWS)/sshub.$(corner).spef) &: flow/views.tcl $(BUILD)/12_final.odb
+	$(call run_view,VIEW=spef,$(VIEWS)/sshub.spef)
+
+$(VIEWS)/sshub_%.lib: flow/views.tcl $(VIEWS)/sshub.%.spef $(SDC_FILES)
+	$(call run_view,VIEW=lib CORNER=$*,$@)
+
+$(VIEWS)/sshub_%.sdc: flow/views.tcl $(VIEWS)/sshub.slow.spef $(SDC_FILES)
+	$(call run_view,VIEW=sdc MODE=$*,$@)
+
+# ---------------------------------------------------------------------------
 # Simulation and sign-off
 # ---------------------------------------------------------------------------
 
@@ -137,7 +267,7 @@ SIGNOFF_CORES ?= 4
 SIGNOFF_OUT := build/signoff
 CI_CHECKS := lock,design,bench,mutants
 
-.PHONY: bench unit model signoff-function signoff-early test-checks ci
+.PHONY: bench unit model signoff-function signoff-early signoff test-checks ci
 
 # Top-level bench, every run
 bench:
@@ -162,6 +292,27 @@ signoff-function:
 # Sign-off's constraint checks on the placed database
 signoff-early: $(BUILD)/6_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/6_place.odb -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/early
+
+# Everything from a clean checkout: the flow to GDS and the views, then the
+# sign-off command and the project's own scripts, each of which runs even
+# when one before it fails
+SIGNOFF_JOBS := 6
+signoff: views
+	@status=0; \
+	echo "Running the sign-off command"; \
+	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/sshub || status=1; \
+	echo "Checking the current density"; \
+	python3 scripts/check_current_density.py $(SIGNOFF_OUT)/sshub || status=1; \
+	echo "Simulating the final netlist in four states"; \
+	FOURSTATE_BUILD=$(BUILD)/fourstate scripts/sim_fourstate.sh $(BUILD)/12_final.v || status=1; \
+	echo "Running the bench for its figures"; \
+	$(MAKE) bench || status=1; \
+	python3 scripts/check_figures.py build/bench/run.workload.log build/bench/run.latency.log || status=1; \
+	echo "Reporting the clocks of the final database"; \
+	CLOCKS_DB=$(BUILD)/12_final.odb openroad -no_init -no_splash -exit scripts/report_clocks.tcl || status=1; \
+	echo "Shifting through the scan chains of the final netlist"; \
+	SCAN_BUILD=$(BUILD)/scan scripts/sim_scan.sh $(BUILD)/12_final.v $(BUILD)/reports/chains.txt || status=1; \
+	exit $$status
 
 # The project's own check scripts against their bad cases
 test-checks:

@@ -119,3 +119,53 @@ set macro_strap_pitch 20.0
 
 # Placement
 set place_density 0.62
+
+# Corners: views for hold at the fast corner
+set fast_libs [list \
+  $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $kit_dir/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
+  $kit_dir/sg13g2_sram/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_fast_1p32V_m55C.lib \
+  $kit_dir/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_fast_1p32V_m55C.lib \
+  $phy_views/usb_ss_phy_fast_1p32V_m40C.lib]
+
+# Chains: scan ports, clock roots and stitching
+# Chain i enters at port_oc_n[i] and leaves at port_pwr_en[i].
+set scan_chains 4
+set scan_in_pad u_pad_port_oc_n_
+set scan_out_pad u_pad_port_pwr_en_
+set test_mode_pad u_pad_test_mode
+set scan_clock_roots {u_core.u_pclk_mux.u_cell PCLK u_core.u_sck_mux.u_cell SCK}
+set sync_first_stage {*sync.meta*}
+set scan_strip_height 30.0
+set lockup_cell sg13g2_dllrq_1
+set scan_mux_cell sg13g2_mux2_1
+
+# Clock tree: the kit's fanout limit of 8 binds the tree too
+set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts_root_buffer sg13g2_buf_16
+set cts_cluster_size 8
+set cts_buffer_distance 200
+set tck_pad u_pad_jtag_tck
+set tck_tap_buffer sg13g2_buf_8
+set balance_cell sg13g2_dlygate4sd3_1
+set hold_margin 0.1
+set setup_margin 0.0
+
+# Routing: antennas, fill and the router's threads
+# Detailed routing's result depends on its thread count, so it is fixed.
+set diode_cell sg13g2_antennanp
+set antenna_iterations 5
+set antenna_margin 30
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set route_threads 6
+set droute_antenna_rounds 3
+
+# Views: typical corner, extraction rules and the capacitance scale of each corner
+set typ_libs [list \
+  $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+  $kit_dir/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
+  $kit_dir/sg13g2_sram/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_typ_1p20V_25C.lib \
+  $kit_dir/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_typ_1p20V_25C.lib \
+  $phy_views/usb_ss_phy_typ_1p20V_25C.lib]
+set rcx_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+set rc_scale {slow 1.12 typ 1.0 fast 0.88}

@@ -2,9 +2,28 @@
 include = "signoff/sshub.limits.toml"
 design = "design.json"
 
+# The flow's build folder, which make's BUILD sets
+[vars]
+build = "build/flow"
+
 [files]
-synth = "build/flow/1_synth.v"
-odb = "build/flow/6_place.odb"
+synth = "$build/1_synth.v"
+odb = "$build/12_final.odb"
+gds = "$build/sshub.gds"
+
+# Scan that the back end adds: flops swapped for scan flops before the
+# floorplan, chains stitched after placement, and a test-mode multiplexer
+# in front of each port_pwr_en pad
+[[inserted]]
+hold = { test_mode = 0, scan_en = 0 }
+stage = "layout"
+reason = "the flow swaps every flop outside the TAP for its scan twin, stitches four chains from port_oc_n to port_pwr_en and selects the chain ends at the port_pwr_en pads while test_mode is high"
+
+# Lockup latches between chain segments on different clock trees
+[[allow]]
+what = "latch"
+names = ["u_scan_lockup_*"]
+reason = "a lockup latch, open while its launching clock is low, holds a scan bit for half a TCK period where a chain passes from the SCK tree to the PCLK tree"
 
 # Modes, the main one first
 [[mode]]

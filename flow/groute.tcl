@@ -1,0 +1,67 @@
+# Global routing, repair and antennas
+source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/corners.tcl
+read_stage_corners 9_shift
+set block [ord::get_db_block]
+set db [ord::get_db]
+set ::clock_tree_built 1
+read_sdc $::env(FUNC_SDC)
+set_layer_rules
+set_dont_use $dont_use_cells
+file delete $build_dir/reports/groute.txt
+
+# Put a diode beside each pad input
+# The pads' LEF carries no antenna data, so the router cannot see the gates
+# behind c2p and c2p_en.
+set diode_master [$db findMaster $diode_cell]
+set core [$block getCoreArea]
+set diodes 0
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_IOPad* [[$inst getMaster] getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getName] ni {c2p c2p_en} || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set box [$iterm getBBox]
+    set diode [odb::dbInst_create $block $diode_master u_pad_diode_$diodes]
+    $diode setLocation [expr {min(max([$box xMin], [$core xMin]), [$core xMax])}] \
+      [expr {min(max([$box yMin], [$core yMin]), [$core yMax])}]
+    $diode setPlacementStatus PLACED
+    [$diode findITerm A] connect [$iterm getNet]
+    incr diodes
+  }
+}
+puts "Diodes at pad inputs: $diodes"
+detailed_placement
+global_connect
+
+# Route globally and stop on any overflow
+pin_access
+global_route -congestion_report_file $build_dir/reports/congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_to groute.txt {puts "Global route, before repair"}
+report_corners groute.txt
+
+# Repair with the routed parasitics, then route the changed nets again
+repair_design -slew_margin 10
+repair_timing -setup -setup_margin $setup_margin -verbose
+repair_timing -hold -hold_margin $hold_margin -allow_setup_violations -verbose
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_repair.rpt
+
+# Repair antennas with diodes
+repair_antennas $diode_cell -iterations $antenna_iterations -ratio_margin $antenna_margin
+check_placement -verbose
+report_to groute.txt {check_antennas -report_file $build_dir/reports/groute_antennas.txt}
+
+estimate_parasitics -global_routing
+report_to groute.txt {puts "Global route, after repair"}
+report_corners groute.txt
+report_to groute.txt {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+report_to groute.txt {report_wire_length -global_route -summary}
+report_to groute.txt {report_design_area}
+
+write_stage 10_groute

@@ -1,0 +1,26 @@
+# Detailed routing
+source [file dirname [info script]]/setup.tcl
+read_stage 10_groute
+set_layer_rules
+set_thread_count $route_threads
+file delete $build_dir/reports/route.txt
+
+# Route, then repair antennas and route again while any remain
+set drc_report $build_dir/reports/route_drc.rpt
+detailed_route -output_drc $drc_report -drc_report_iter_step 10 -verbose 1
+for {set round 0} {$round < $droute_antenna_rounds} {incr round} {
+  set violations [check_antennas -report_file $build_dir/reports/route_antennas_$round.txt]
+  puts "Antenna violations after routing round $round: $violations"
+  if {$violations == 0} {
+    break
+  }
+  repair_antennas $diode_cell -iterations 1 -ratio_margin $antenna_margin
+  detailed_route -output_drc $drc_report -drc_report_iter_step 10 -verbose 1
+}
+
+report_to route.txt {check_antennas -report_file $build_dir/reports/route_antennas.txt}
+report_to route.txt {design_is_routed -verbose}
+report_to route.txt {report_wire_length -detailed_route -summary}
+report_to route.txt {report_design_area}
+
+write_stage 11_route
