@@ -61,8 +61,14 @@ Open:
   counters per port, against about 31,000. Every unit came out above its
   estimate; the links, upstream buffers, router and merge most. The core
   grew to 1905 um to keep 52% utilization.
-- Clock trees, routing, GDS, the power and IR analysis and the whole
-  sign-off run are still to come. The design is not signed off.
+- The back-end stages are written and ran once to global routing
+  (`runs/14_backend_first_pass.rst`): four scan chains of 2,634 flops, the
+  clock trees with the TAP's TCK branch balanced in shift, and hold met at
+  the slow corner. PCLK's 3.9 ns insertion delay leaves the PIPE transmit
+  paths 12 ns short, so the tree needs a short branch for the PIPE
+  registers, and global routing had not converged. Routing, GDS, the power
+  and IR analysis and the whole sign-off run are still to come. The design
+  is not signed off.
 
 ## Using it
 
