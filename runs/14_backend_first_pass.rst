@@ -26,10 +26,17 @@ Clock trees
 -----------
 
 After the trees and repair, hold was met at the slow corner (+0.206 ns)
-and nearly at the fast one (-0.039 ns), but setup stood at -12.03 ns at the
-slow corner:
+and nearly at the fast one (-0.039 ns). The worst setup slack, -12.03 ns at
+the slow corner, is the boundary-scan capture of ``spi_cs_n``, one of the
+two SPI paths whose 8 ns bound cannot hold (see the constraints page); the
+run did not report the worst slack of the other endpoints, so setup after
+the tree is not yet judged.
 
 ::
+
+   Startpoint: spi_cs_n (input port clocked by SCK)
+   Endpoint: u_core.u_tap.dr[1]_reg
+   Path Group: path delay
 
    Clock PCLK
       3.95 source latency u_core.g_link[1].u_link.u_ltssm.pipe_powerdown[1]_reg/CLK ^
@@ -39,10 +46,10 @@ slow corner:
 The PCLK tree reaches the link registers about 3.9 ns after the PHY's own
 clock pin. The PIPE transmit paths have 5.2 ns from the PHY's clock edge to
 its input, less the core's insertion delay, so an insertion of 3.9 ns leaves
-about 1.3 ns for the launching register and the wire; the plan assumed
-2.5 ns. The tree must be rebuilt shallower for the PIPE registers (a short
-branch near the PHY, or the links' PIPE registers taken off the main tree),
-which is the next step of the clock work (DR-16 and the transmit budget).
+about 1.3 ns for the launching register and the wire, where the plan
+assumed 2.5 ns of insertion. Whether these paths meet it was not reported
+in this run; a shorter branch for the PIPE registers is the likely next
+step of the clock work (DR-16 and the transmit budget).
 
 In ``shift``, the TAP's TCK branch was balanced to the muxed trees with
 delay cells: TCK arrivals at the TAP's 82 registers moved from a mean of

@@ -65,8 +65,9 @@ Open:
   (`runs/14_backend_first_pass.rst`): four scan chains of 2,634 flops, the
   clock trees with the TAP's TCK branch balanced in shift, and hold met at
   the slow corner. PCLK's 3.9 ns insertion delay leaves the PIPE transmit
-  paths 12 ns short, so the tree needs a short branch for the PIPE
-  registers, and global routing had not converged. Routing, GDS, the power
+  paths about 1.3 ns of their 5.2 ns, so the tree likely needs a short
+  branch for the PIPE registers; setup after the tree is not yet judged,
+  and global routing had not converged. Routing, GDS, the power
   and IR analysis and the whole sign-off run are still to come. The design
   is not signed off.
 
