@@ -265,7 +265,7 @@ $(VIEWS)/sshub_%.sdc: flow/views.tcl $(VIEWS)/sshub.slow.spef $(SDC_FILES)
 SIGNOFF_CONFIG := signoff/sshub.toml
 SIGNOFF_CORES ?= 4
 SIGNOFF_OUT := build/signoff
-CI_CHECKS := lock,design,bench,mutants
+CI_CHECKS := lock,design,bench,coverage,mutants
 
 .PHONY: bench unit model signoff-function signoff-early signoff test-checks ci
 
@@ -312,6 +312,8 @@ signoff: views
 	CLOCKS_DB=$(BUILD)/12_final.odb openroad -no_init -no_splash -exit scripts/report_clocks.tcl || status=1; \
 	echo "Shifting through the scan chains of the final netlist"; \
 	SCAN_BUILD=$(BUILD)/scan scripts/sim_scan.sh $(BUILD)/12_final.v $(BUILD)/reports/chains.txt || status=1; \
+	echo "Running the scan simulation against its bad cases"; \
+	SCAN_NETLIST=$(BUILD)/12_final.v SCAN_CHAINS=$(BUILD)/reports/chains.txt tests/cases/run_scan_cases.sh || status=1; \
 	exit $$status
 
 # The project's own check scripts against their bad cases

@@ -21,19 +21,38 @@ for file in "$netlist" "$report"; do
   fi
 done
 
-# Read the chain lengths that the flow reports
+# Read the chain lengths and lockup latches that the flow reports
 lengths=()
-while read -r chain _ _ flops _; do
+lockups=()
+while read -r chain scan_in scan_out flops latches _; do
+  if ! [[ $chain =~ ^[0-3]$ && $flops =~ ^[0-9]+$ && $latches =~ ^[0-9]+$ ]]; then
+    echo "SCAN FAIL: unreadable line in $report for chain $chain"
+    exit 1
+  fi
+  if [ "$scan_in $scan_out" != "port_oc_n[$chain] port_pwr_en[$chain]" ]; then
+    echo "SCAN FAIL: chain $chain runs from $scan_in to $scan_out, the bench drives port_oc_n[$chain] and reads port_pwr_en[$chain]"
+    exit 1
+  fi
   lengths[chain]=$flops
+  lockups[chain]=$latches
 done < <(grep -E '^[0-9]+ ' "$report")
 if [ ${#lengths[@]} -ne 4 ]; then
   echo "SCAN FAIL: $report gives ${#lengths[@]} chains, not 4"
   exit 1
 fi
+
+# Check each chain's lockup latches against the netlist
+# A lockup latch is open while its launching clock is low, so it passes its
+# bit within the same TCK period and adds no shift cycle.
 total=0
 plusargs=()
 for chain in 0 1 2 3; do
-  echo "scan: chain $chain, ${lengths[chain]} flops in $report"
+  found=$(grep -cE "^ *sg13g2_dllrq_1 u_scan_lockup_${chain}_[0-9]+ " "$netlist")
+  echo "scan: chain $chain, ${lengths[chain]} flops and ${lockups[chain]} lockup latches in $report, $found in the netlist"
+  if [ "$found" -ne "${lockups[chain]}" ]; then
+    echo "SCAN FAIL: chain $chain has $found lockup latches in $netlist, $report gives ${lockups[chain]}"
+    exit 1
+  fi
   total=$((total + lengths[chain]))
   plusargs+=("+length$chain=${lengths[chain]}")
 done
@@ -80,9 +99,11 @@ fi
 
 # Shift the patterns
 echo "scan: simulating"
+start=$SECONDS
 timeout 3600 vvp -n "$build/sim" "${plusargs[@]}" > "$build/run.log" 2>&1
 status=$?
 grep -E '^(scan|ERROR (chain|no))' "$build/run.log"
+echo "scan: simulation took $((SECONDS - start)) s"
 
 # The SRAM models object to the random enables that shifting gives them,
 # which has no bearing on the chains, so their messages are only counted

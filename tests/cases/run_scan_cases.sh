@@ -1,0 +1,64 @@
+#!/usr/bin/env bash
+# Bad inputs for the scan shift simulation
+# Each case edits the chained netlist and must make the simulation fail with
+# the lines of its "# Expect:" comments, none of which may appear on the
+# unmodified netlist. The netlist needs the chains, so this runs after
+# layout and not in CI.
+set -u
+cd "$(dirname "$0")/../.."
+out=build/checks/scan_cases
+netlist=${SCAN_NETLIST:-build/flow/12_final.v}
+chains=${SCAN_CHAINS:-build/flow/reports/chains.txt}
+mkdir -p "$out"
+
+# Shift through the unmodified netlist once, for comparison
+echo "Netlist $netlist"
+SCAN_BUILD=$out/control scripts/sim_scan.sh "$netlist" "$chains" > "$out/control.log" 2>&1
+status=$?
+tail -1 "$out/control.log"
+if [ $status -ne 0 ]; then
+  echo "the unmodified netlist fails"
+  exit 1
+fi
+
+passed=0
+failed=0
+for case in tests/cases/scan_*.sed; do
+  name=$(basename "$case" .sed)
+  log=$out/$name.log
+  echo "Case $name"
+  verdict=pass
+  sed -f "$case" "$netlist" > "$out/$name.v"
+  if cmp -s "$netlist" "$out/$name.v"; then
+    echo "  the sed script changed nothing"
+    verdict=fail
+  elif SCAN_BUILD=$out/$name scripts/sim_scan.sh "$out/$name.v" "$chains" > "$log" 2>&1; then
+    echo "  the check passed"
+    verdict=fail
+  fi
+  expected=$(sed -n 's/^# Expect: //p' "$case")
+  if [ -z "$expected" ]; then
+    echo "  no expected finding"
+    verdict=fail
+  fi
+  while IFS= read -r finding; do
+    [ -n "$finding" ] || continue
+    if ! grep -qF -- "$finding" "$log" 2>/dev/null; then
+      echo "  missing: $finding"
+      verdict=fail
+    elif grep -qF -- "$finding" "$out/control.log"; then
+      echo "  also on the unmodified netlist: $finding"
+      verdict=fail
+    else
+      echo "  found: $finding"
+    fi
+  done <<< "$expected"
+  if [ $verdict = pass ]; then
+    passed=$((passed + 1))
+  else
+    failed=$((failed + 1))
+    tail -5 "$log" 2>/dev/null
+  fi
+done
+echo "$passed passed, $failed failed"
+[ $failed -eq 0 ]
