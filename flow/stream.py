@@ -2,13 +2,21 @@
 # GDS stream with seal ring and fill
 
 import argparse
+import os
 import sys
 
 import klayout.db as db
 
-# Fill layers: GDS layer, shape size and pitch of the large and small tiles
-# in um, and the space kept to the layer's own shapes. Activ and GatPoly
-# share one tile, so that they keep 1.1 um from each other.
+# Kit layers and datatypes
+ACTIV = 1
+GATPOLY = 5
+EDGE_SEAL = (39, 0)
+NO_METAL_FILL = (160, 0)
+FILLER = 22
+NOFILL = 23
+GRID = 0.005
+
+# Metal fill: GDS layer and space to the layer's own shapes, in um
 METALS = [
     ("Metal1", 8, 0.42),
     ("Metal2", 10, 0.42),
@@ -20,11 +28,32 @@ TOP_METALS = [
     ("TopMetal1", 126, 3.0),
     ("TopMetal2", 134, 3.0),
 ]
-FILLER = 22
-ACTIV = 1
-GATPOLY = 5
-EDGE_SEAL = (39, 0)
-FEOL_SPACE = 1.1
+
+# Metal fill squares, larger first: side and pitch in um
+# Each size fills what the larger ones left. The pitches keep 0.42 um
+# between squares, and no square is narrower than the 1.0 um minimum.
+SQUARES = [(3.0, 4.2), (2.0, 2.42), (1.0, 1.42)]
+
+# Metal1 squares between the rails of each row
+# Rows stand on a 3.78 um grid from the die origin, and their rails reach
+# 0.22 um past each row edge, which leaves 2.5 um between the rails'
+# keep-outs: too little for the squares above on a grid of their own. A
+# tile 2.48 um high starts 0.65 um above each row edge and holds a square
+# 2.0 um wide and 2.06 um high, at a pitch of 2.42 um.
+ROW_HEIGHT = 3.78
+RAIL_TILE = (0.65, 2.48)
+RAIL_SQUARE = (2.0, 2.06, 2.42)
+
+# Activ and GatPoly fill tiles, larger first: Activ square, GatPoly bar
+# height and pitch in um
+# Activ squares stand 1.0 um apart, and each GatPoly bar 0.35 um below the
+# next row's squares.
+FEOL_TILES = [(4.8, 2.4, 5.8, 7.8), (2.4, 1.4, 3.4, 4.4)]
+
+# The kit's cells draw NWell up to 0.39 um and pSD up to 0.3 um outside their
+# outlines, so fill keeps 1.6 um from an outline to hold the 1.0 and 1.1 um
+# that the Activ and GatPoly fill rules ask from those layers.
+FEOL_SPACE = 1.6
 
 
 def parse():
@@ -42,13 +71,13 @@ def parse():
 
 
 def read_boxes(path, dbu):
-    boxes = {}
+    boxes = []
     with open(path, encoding="utf-8") as text:
         for line in text:
             fields = line.split()
             if len(fields) == 5:
                 x0, y0, x1, y1 = (round(float(value) / dbu) for value in fields[1:])
-                boxes[fields[0]] = db.Box(x0, y0, x1, y1)
+                boxes.append((fields[0], db.Box(x0, y0, x1, y1)))
     return boxes
 
 
@@ -60,21 +89,43 @@ def fill_cell(layout, name, shapes):
 
 
 # Place tiles over a region, return the parts that no tile covers
-def fill(top, cell, pitch_x, pitch_y, region):
-    remaining = db.Region()
-    tile = db.Box(0, 0, pitch_x, pitch_y)
-    top.fill_region(region, cell.cell_index(), tile, db.Point(0, 0), remaining, db.Vector(0, 0), None)
-    return remaining
+# Polygons too small for any tile come back apart from the leftovers of
+# filled ones, and both go on to the next size. The tiles keep one origin,
+# since a grid of their own for each polygon leaves some off the kit's grid.
+def fill(top, cell, box, step_x, step_y, region, origin=db.Point(0, 0)):
+    leftovers = db.Region()
+    unfilled = db.Region()
+    top.fill_region(region, cell.cell_index(), box, db.Vector(step_x, 0), db.Vector(0, step_y), origin,
+                    leftovers, db.Vector(0, 0), unfilled)
+    return leftovers + unfilled
+
+
+def count_tiles(cell):
+    return sum(parent.child_inst().size() for parent in cell.each_parent_inst())
+
+
+# Count the tiles whose origin is off the kit's 5 nm grid
+def off_grid(cell, grid):
+    count = 0
+    for parent in cell.each_parent_inst():
+        instance = parent.child_inst()
+        corner = instance.trans.disp
+        steps = [instance.a, instance.b] if instance.is_regular_array() else []
+        if any(vector.x % grid or vector.y % grid for vector in [corner] + steps):
+            count += instance.size()
+    return count
 
 
 def main():
     args = parse()
 
     # Read the DEF over the LEF views
+    # KLayout takes relative LEF paths from the DEF's folder and makes a dummy
+    # of any macro it cannot find, so every path is made absolute.
     options = db.LoadLayoutOptions()
     config = options.lefdef_config
-    config.map_file = args.map
-    config.lef_files = args.lef
+    config.map_file = os.path.abspath(args.map)
+    config.lef_files = [os.path.abspath(path) for path in args.lef]
     config.read_lef_with_def = False
     config.produce_cell_outlines = False
     config.produce_placement_blockages = False
@@ -105,10 +156,21 @@ def main():
     errors = 0
     for index in final_top.each_child_cell():
         cell = final.cell(index)
-        if cell.name in args.black_box:
-            print(f"stream: {cell.name} is a black box with no layout")
-        elif cell.is_empty():
+        if cell.is_empty():
             print(f"stream: ERROR {cell.name} has no GDS")
+            errors += 1
+        elif cell.name in args.black_box:
+            devices = db.Region()
+            for layer in (ACTIV, GATPOLY):
+                devices += db.Region(cell.begin_shapes_rec(final.layer(layer, 0)))
+            if devices.is_empty():
+                print(f"stream: {cell.name} is a black box with no devices")
+            else:
+                print(f"stream: ERROR black box {cell.name} draws Activ or GatPoly")
+                errors += 1
+    for name in args.black_box:
+        if final.cell(name) is None:
+            print(f"stream: ERROR black box {name} is not placed")
             errors += 1
     for cell in final.top_cells():
         if cell.cell_index() != final_top.cell_index():
@@ -128,15 +190,23 @@ def main():
         sys.exit("stream: the seal ring encloses nothing")
     print(f"stream: seal ring encloses {inside.bbox()}")
 
-    # Keep fill out of the black boxes, the keep-out, pads and SRAMs
+    # Keep fill out of the black boxes, the keep-out and the bond pads
+    # Metal fill goes into the gaps of the I/O cells, whose ring leaves
+    # Metal2 nearly empty, but no fill goes over a bond pad.
     def microns(value):
         return round(value / final.dbu)
 
-    boxes = read_boxes(args.boxes, final.dbu)
+    def drawn(*layers):
+        region = db.Region()
+        for layer in layers:
+            region += db.Region(final_top.begin_shapes_rec(final.layer(*layer)))
+        return region
+
     blocked = db.Region()
-    for name in ("keepout",) + tuple(name for name in boxes if name.startswith("blackbox")):
-        blocked.insert(boxes[name])
-    pads = db.Region()
+    for name, box in read_boxes(args.boxes, final.dbu):
+        if name == "keepout" or name.startswith("blackbox"):
+            blocked.insert(box)
+    bond_pads = db.Region()
     macros = db.Region()
     cells = db.Region()
     for instance in final_top.each_inst():
@@ -144,58 +214,80 @@ def main():
         if child.cell_index() == seal.cell_index() or child.name.startswith("VIA_"):
             continue
         box = instance.bbox()
-        if child.name.startswith(("sg13g2_IOPad", "sg13g2_Filler", "sg13g2_Corner", "bondpad")):
-            pads.insert(box)
+        if child.name.startswith("bondpad"):
+            bond_pads.insert(box)
         elif child.name.startswith("RM_IHPSG13"):
             macros.insert(box)
         cells.insert(box)
-    pads.merge()
     macros.merge()
     cells.merge()
-    open_area = inside - blocked - pads
+    open_area = inside - blocked - bond_pads
     print(f"stream: {cells.count()} merged cell outlines")
 
-    # Fill Activ and GatPoly outside every cell
+    # Fill Activ and GatPoly outside every cell and the seal ring
     # A GatPoly bar sits in the gap above each Activ square. The fill rules
     # space each filler from drawn Activ and GatPoly, not from the other
     # filler, and 0.25 um is kept between them all the same.
-    pitch_x = microns(5.4)
-    pitch_y = microns(6.6)
-    tile = fill_cell(final, "FILL_FEOL", [
-        (ACTIV, db.Box(0, 0, microns(4.4), microns(4.4))),
-        (GATPOLY, db.Box(0, microns(4.65), microns(4.4), microns(6.05))),
-    ])
-    feol = open_area - cells.sized(microns(FEOL_SPACE))
-    fill(final_top, tile, pitch_x, pitch_y, feol)
-    print("stream: filled Activ and GatPoly")
+    fills = []
+    region = open_area - (cells + seal_ring).sized(microns(FEOL_SPACE)) - drawn((ACTIV, NOFILL), (GATPOLY, NOFILL))
+    for size, bar, pitch_x, pitch_y in FEOL_TILES:
+        tile = fill_cell(final, f"FILL_FEOL_{size:g}", [
+            (ACTIV, db.Box(0, 0, microns(size), microns(size))),
+            (GATPOLY, db.Box(0, microns(size + 0.25), microns(size), microns(size + 0.25 + bar))),
+        ])
+        region = fill(final_top, tile, db.Box(0, 0, microns(pitch_x), microns(pitch_y)),
+                      microns(pitch_x), microns(pitch_y), region)
+        fills.append(tile)
+        print(f"stream: filled Activ and GatPoly with {count_tiles(tile)} tiles of {size:g} um")
 
-    # Fill each metal with squares of falling size, each in what the larger
-    # ones left, 0.42 um from the layer's shapes and from each other
-    squares = [(3.0, 4.2), (1.2, 1.62), (0.6, 1.02)]
+    # Fill each metal with squares of falling size
     for name, layer, space in METALS:
-        shapes = db.Region(final_top.begin_shapes_rec(final.layer(layer, 0)))
-        shapes += db.Region(final_top.begin_shapes_rec(final.layer(layer, 2)))
-        region = open_area - shapes.sized(microns(space))
+        shapes = drawn((layer, 0), (layer, 2))
+        region = open_area - shapes.sized(microns(space)) - drawn((layer, NOFILL), NO_METAL_FILL)
         if name != "Metal5":
             region -= macros
-        for size, pitch in squares:
+        placed = 0
+        for size, pitch in SQUARES:
             margin = microns((pitch - size) / 2)
             cell = fill_cell(final, f"FILL_{name}_{size:g}", [
                 (layer, db.Box(margin, margin, margin + microns(size), margin + microns(size)))])
-            region = fill(final_top, cell, microns(pitch), microns(pitch), region)
-        print(f"stream: filled {name}")
+            region = fill(final_top, cell, db.Box(0, 0, microns(pitch), microns(pitch)),
+                          microns(pitch), microns(pitch), region)
+            fills.append(cell)
+            placed += count_tiles(cell)
+
+            # Fill between the rails once the large squares are placed
+            if name == "Metal1" and size == SQUARES[0][0]:
+                width, height, pitch_x = (microns(value) for value in RAIL_SQUARE)
+                offset, gap = (microns(value) for value in RAIL_TILE)
+                left = (pitch_x - width) // 2
+                bottom = (gap - height) // 2
+                cell = fill_cell(final, f"FILL_{name}_rows", [
+                    (layer, db.Box(left, bottom, left + width, bottom + height))])
+                region = fill(final_top, cell, db.Box(0, 0, pitch_x, gap), pitch_x, microns(ROW_HEIGHT),
+                              region, db.Point(0, offset))
+                fills.append(cell)
+                placed += count_tiles(cell)
+        print(f"stream: filled {name} with {placed} squares")
 
     # Fill the top metals with one size
     size = microns(6.0)
     pitch = microns(9.0)
     for name, layer, space in TOP_METALS:
-        shapes = db.Region(final_top.begin_shapes_rec(final.layer(layer, 0)))
-        shapes += db.Region(final_top.begin_shapes_rec(final.layer(layer, 2)))
-        region = open_area - shapes.sized(microns(space))
+        shapes = drawn((layer, 0), (layer, 2))
+        region = open_area - shapes.sized(microns(space)) - drawn((layer, NOFILL), NO_METAL_FILL)
         margin = (pitch - size) // 2
         cell = fill_cell(final, f"FILL_{name}", [(layer, db.Box(margin, margin, margin + size, margin + size))])
-        fill(final_top, cell, pitch, pitch, region)
-        print(f"stream: filled {name}")
+        fill(final_top, cell, db.Box(0, 0, pitch, pitch), pitch, pitch, region)
+        fills.append(cell)
+        print(f"stream: filled {name} with {count_tiles(cell)} squares")
+
+    # Check that every tile stands on the grid
+    for cell in fills:
+        count = off_grid(cell, microns(GRID))
+        if count:
+            print(f"stream: ERROR {count} tiles of {cell.name} are off the {GRID} um grid")
+            errors += 1
 
     final.write(args.out)
     print(f"stream: wrote {args.out}")
