@@ -184,7 +184,7 @@ $(BUILD)/12_final.odb: $(BUILD)/12_final.stamp
 	$(call run_openroad,finish)
 
 # GDS: the final DEF with the kit's cells, pads and SRAMs, a seal ring and fill
-# The PHY is a black box with no layout.
+# The PHY is a black box drawn from its LEF: outline, pins, labels and pad openings.
 KIT := $(PDK_ROOT)/ihp-sg13g2
 KIT_KLAYOUT := $(KIT)/libs.tech/klayout
 PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
@@ -212,10 +212,14 @@ $(BUILD)/sealring.gds: $(BUILD)/12_final.odb
 	    -rd width=$$width -rd height=$$height -rd output=$@ > $(BUILD)/logs/sealring.log 2>&1 \
 	  || { tail -20 $(BUILD)/logs/sealring.log; exit 1; }
 
-$(BUILD)/sshub.gds: flow/stream.py $(BUILD)/12_final.odb $(BUILD)/sealring.gds
+$(BUILD)/usb_ss_phy.gds: flow/phy_gds.py $(PHY_LEF)
+	@python3 flow/phy_gds.py --lef $(PHY_LEF) --map $(KIT_KLAYOUT)/tech/sg13g2.map --macro usb_ss_phy \
+	  --pad-layer TopMetal2 --out $@ > $(BUILD)/logs/phy_gds.log 2>&1 || { tail -20 $(BUILD)/logs/phy_gds.log; exit 1; }
+
+$(BUILD)/sshub.gds: flow/stream.py $(BUILD)/12_final.odb $(BUILD)/sealring.gds $(BUILD)/usb_ss_phy.gds
 	@echo "Running stream"
 	@$(TIME) $(BUILD)/logs/stream.time python3 flow/stream.py --top sshub --def $(BUILD)/12_final.def \
-	  --lef $(STREAM_LEFS) --gds $(STREAM_GDS) --map $(KIT_KLAYOUT)/tech/sg13g2.map \
+	  --lef $(STREAM_LEFS) --gds $(STREAM_GDS) $(BUILD)/usb_ss_phy.gds --map $(KIT_KLAYOUT)/tech/sg13g2.map \
 	  --seal $(BUILD)/sealring.gds --boxes $(BUILD)/12_final.boxes --black-box usb_ss_phy \
 	  --out $@ > $(BUILD)/logs/stream.log 2>&1 || { tail -20 $(BUILD)/logs/stream.log; exit 1; }
 	@echo "Finished stream in $$(cat $(BUILD)/logs/stream.time)"

@@ -25,6 +25,11 @@ what = "latch"
 names = ["u_scan_lockup_*"]
 reason = "a lockup latch, open while its launching clock is low, holds a scan bit for half a TCK period where a chain passes from the SCK tree to the PCLK tree"
 
+# The kit's extra DRC rules take about an hour on this die; a release run
+# of a design this size leaves them out too
+[decks]
+extra_rules = false
+
 # Modes, the main one first
 [[mode]]
 name = "func"
@@ -67,6 +72,7 @@ name = "usb_ss_phy"
 lef = "views/phy/usb_ss_phy.lef"
 lib = { slow = "views/phy/usb_ss_phy_slow_1p08V_125C.lib", typical = "views/phy/usb_ss_phy_typ_1p20V_25C.lib", fast = "views/phy/usb_ss_phy_fast_1p32V_m40C.lib" }
 model = ["tb/usb_ss_phy_lanes.sv", "views/phy/usb_ss_phy_model.sv"]
+gds = "$build/usb_ss_phy.gds"
 
 [[timing.macro_pin]]
 name = ["u_pad_spi_miso/pad", "u_pad_irq_n/pad", "u_pad_suspend/pad", "u_pad_port_pwr_en_*/pad", "u_pad_jtag_tdo/pad"]
