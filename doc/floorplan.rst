@@ -132,8 +132,12 @@ PHY empty at the present target density.
 SRAM places
 -----------
 
-Every SRAM is R0, with its pins on its south edge, and stands flush with
-the west or east edge of the core. The stack rises from the band's north
+Every SRAM is R0, with its pins on its south edge, and stands 140 um
+(``edge_channel``) from the west or east edge of the core. An SRAM blocks
+Metal2 to Metal4 over its whole area, so a wire can pass it upright only
+beside it, and the channel at the core's side gives the nets between the
+links and the upstream buffers such a way, as the global routing runs in
+the run records showed. The stack rises from the band's north
 edge in the order of the data flow. The header store and the downstream
 payload buffer come first, one above the other on the west side, next to
 the router. The upstream buffers of ports 3 (east) and 2 (west) follow in
@@ -145,52 +149,45 @@ gaps, one above each stacked SRAM:
 
    gap = (side - north row height - band top - stacked heights) / 5
 
-which is 145.1 um at the reference run's core. Each place is then rounded
-down to the site and row grid.
+which is 139.0 um at the core of 1905.12 um. Each place is then rounded
+down to the site and row grid. The core must hold the two north SRAMs
+abreast with both side channels, 2 x (784.48 + 140) um.
 
-.. list-table:: SRAM places, reference run
+.. list-table:: SRAM places at the core of 1905.12 um
    :header-rows: 1
 
    * - Instance
      - Macro
      - Column
      - Origin (core)
-     - Free channel at its pins
    * - ``u_hdrstore``
      - 64x64
      - west
-     - (0, 604.80)
-     - the link band, 304.8 down to the keep-out
+     - (139.68, 604.80)
    * - ``u_dnbuf``
      - 256x64
      - west
-     - (0, 812.70)
-     - 143.5
+     - (139.68, 808.92)
    * - ``u_upbuf3``
      - 256x64
      - east
-     - (1150.56, 1077.30)
-     - the link band, 871.2 down to the PHY
+     - (980.64, 1065.96)
    * - ``u_mailbox``
      - 64x64
      - east
-     - (1150.56, 1341.90)
-     - 145.8
+     - (980.64, 1323.00)
    * - ``u_upbuf2``
      - 256x64
      - west
-     - (0, 1549.80)
-     - 618.3
+     - (139.68, 1527.12)
    * - ``u_upbuf1``
      - 256x64
      - west, north row
-     - (0, 1814.40)
-     - 145.8
+     - (139.68, 1784.16)
    * - ``u_upbuf4``
      - 256x64
      - east, north row
-     - (1150.56, 1814.40)
-     - 408.1
+     - (980.64, 1784.16)
 
 The SRAM step finds each SRAM by its instance name, reads its size from the
 database, and fails when any of these rules breaks:

@@ -90,14 +90,13 @@ proc serpentine {flops} {
 # first stage a second load outside the synchronizer.
 proc keep_sync_inside {flops} {
   set index [expr {[llength $flops] - 1}]
-  while {$index > 0 && [string match $::sync_first_stage [[lindex $flops $index 0] getName]]} {
-    set flops [lreplace $flops [expr {$index - 1}] $index [lindex $flops $index] [lindex $flops [expr {$index - 1}]]]
+  while {$index >= 0 && [string match $::sync_first_stage [[lindex $flops $index 0] getName]]} {
     incr index -1
   }
-  if {[string match $::sync_first_stage [[lindex $flops end 0] getName]]} {
+  if {$index < 0} {
     error "no flop to end the segment on among [llength $flops]"
   }
-  return $flops
+  return [concat [lreplace $flops $index $index] [list [lindex $flops $index]]]
 }
 
 # Collect the scan flops with their place and clock root

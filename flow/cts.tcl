@@ -33,8 +33,11 @@ foreach iterm [$tck getITerms] {
 puts "TAP branch: [llength [$tap_net getITerms]] pins behind u_tck_tap_root"
 
 # Build the trees
+# The trees get no non-default rules, because global routing otherwise
+# drops them one net at a time, each time after a full round of its
+# overflow iterations.
 repair_clock_inverters
-clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load \
+clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load -apply_ndr none \
   -sink_clustering_size $cts_cluster_size -distance_between_buffers $cts_buffer_distance \
   -buf_list $cts_buffers -root_buf $cts_root_buffer
 detailed_placement
@@ -50,7 +53,10 @@ report_to cts.txt {report_clock_skew}
 
 # Repair setup at the slow corner and hold at both
 repair_timing -setup -setup_margin $setup_margin -verbose
-repair_timing -hold -hold_margin $hold_margin -allow_setup_violations -verbose
+repair_timing -hold -hold_margin $hold_margin -verbose
+
+# Repair setup again where a hold buffer on a shared driver slowed a path
+repair_timing -setup -setup_margin $setup_margin -verbose
 detailed_placement
 check_placement -verbose
 global_connect

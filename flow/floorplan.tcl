@@ -74,7 +74,7 @@ foreach {pattern column row} $macro_plan {
     set north_height [expr {max($north_height, $height)}]
   }
 }
-set core_for_width [expr {2.0 * $sram_width}]
+set core_for_width [expr {2.0 * ($sram_width + $edge_channel)}]
 set core_for_height [expr {$phy_depth + $band_height + $stack_height + $north_height}]
 set core_side [expr {max($core_for_utilization, $core_for_width, $core_for_height)}]
 set core_side [snap_up $core_side $grid_step]

@@ -37,20 +37,36 @@ puts "Diodes at pad inputs: $diodes"
 detailed_placement
 global_connect
 
-# Route globally and stop on any overflow
-pin_access
-global_route -congestion_report_file $build_dir/reports/congestion.rpt -verbose
+# Route globally, then stop on any overflow above the allowance
+# ALLOW_OVERFLOW lets a run go on to detailed routing to learn its time and
+# where the congestion lies, and the run's record must say so.
+utl::teeStringBegin
+global_route -allow_congestion -congestion_iterations $groute_iterations \
+  -congestion_report_file $build_dir/reports/congestion.rpt -verbose
+set groute_log [utl::teeStringEnd]
+if {![regexp -line {^Total\s+\d+\s+\d+\s+\S+%\s+\d+ /\s+\d+ /\s+(\d+)} $groute_log - overflow]} {
+  error "no congestion report found in the global router's output"
+}
+set allowed [expr {[info exists ::env(ALLOW_OVERFLOW)] ? $::env(ALLOW_OVERFLOW) : 0}]
+report_to groute.txt {puts "Global route overflow: $overflow, allowed $allowed"}
+if {$overflow > $allowed} {
+  error "global routing left an overflow of $overflow"
+}
 estimate_parasitics -global_routing
 report_to groute.txt {puts "Global route, before repair"}
 report_corners groute.txt
 
 # Repair with the routed parasitics, then route the changed nets again
-repair_design -slew_margin 10
-repair_timing -setup -setup_margin $setup_margin -verbose
-repair_timing -hold -hold_margin $hold_margin -allow_setup_violations -verbose
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_repair.rpt
+# Repair is left out while global_route_repair is 0, and the routed die
+# then carries the repair of the tree stage.
+if {$global_route_repair} {
+  global_route -start_incremental
+  repair_design -slew_margin 10
+  repair_timing -setup -setup_margin $setup_margin -verbose
+  repair_timing -hold -hold_margin $hold_margin -verbose
+  detailed_placement
+  global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/reports/congestion_repair.rpt
+}
 
 # Repair antennas with diodes
 repair_antennas $diode_cell -iterations $antenna_iterations -ratio_margin $antenna_margin

@@ -59,9 +59,9 @@ foreach macro $macros {
   set width [dict get $macro width]
   set height [dict get $macro height]
   if {[dict get $macro column] eq "west"} {
-    set x 0.0
+    set x [snap_down $edge_channel $site_width]
   } else {
-    set x [snap_down [expr {$core_side - $width}] $site_width]
+    set x [snap_down [expr {$core_side - $width - $edge_channel}] $site_width]
   }
   if {[dict get $macro row] eq "north"} {
     set y [snap_down [expr {$core_side - $height}] $row_height]

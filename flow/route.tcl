@@ -7,7 +7,7 @@ file delete $build_dir/reports/route.txt
 
 # Route, then repair antennas and route again while any remain
 set drc_report $build_dir/reports/route_drc.rpt
-detailed_route -output_drc $drc_report -drc_report_iter_step 10 -verbose 1
+detailed_route -output_drc $drc_report -drc_report_iter_step 10 -droute_end_iter $droute_iterations -verbose 1
 for {set round 0} {$round < $droute_antenna_rounds} {incr round} {
   set violations [check_antennas -report_file $build_dir/reports/route_antennas_$round.txt]
   puts "Antenna violations after routing round $round: $violations"
@@ -15,7 +15,7 @@ for {set round 0} {$round < $droute_antenna_rounds} {incr round} {
     break
   }
   repair_antennas $diode_cell -iterations 1 -ratio_margin $antenna_margin
-  detailed_route -output_drc $drc_report -drc_report_iter_step 10 -verbose 1
+  detailed_route -output_drc $drc_report -drc_report_iter_step 10 -droute_end_iter $droute_iterations -verbose 1
 }
 
 report_to route.txt {check_antennas -report_file $build_dir/reports/route_antennas.txt}

@@ -75,6 +75,10 @@ set macro_plan {
   u_upbuf4   east north
 }
 
+# Floorplan: room between each SRAM and the core's side for wires that pass
+# the SRAM upright, since it blocks Metal2 to Metal4
+set edge_channel 140.0
+
 # Floorplan: pad order, west to east on north, south to north on east and west
 set pads_north {
   u_pad_north_iovdd0 u_pad_north_iovss0 u_pad_north_vdd0 u_pad_north_vss0
@@ -153,11 +157,19 @@ set setup_margin 0.0
 
 # Routing: antennas, fill and the router's threads
 # Detailed routing's result depends on its thread count, so it is fixed.
+set groute_iterations 30
+
+# Routing: the first full pass routes without repair at global routing,
+# where nets that detour round the SRAMs put setup and hold far out and the
+# repair of their slews alone ran for over ten minutes
+set global_route_repair 0
+
 set diode_cell sg13g2_antennanp
 set antenna_iterations 5
 set antenna_margin 30
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-set route_threads 6
+set route_threads 12
+set droute_iterations 24
 set droute_antenna_rounds 3
 
 # Views: typical corner, extraction rules and the capacitance scale of each corner

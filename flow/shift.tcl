@@ -139,7 +139,7 @@ report_branches "TCK arrivals after balancing"
 # Repair hold in shift and capture at both corners
 report_to shift.txt {puts "Shift mode before hold repair"}
 report_corners shift.txt
-repair_timing -hold -hold_margin $hold_margin -allow_setup_violations -verbose
+repair_timing -hold -hold_margin $hold_margin -verbose
 detailed_placement
 check_placement -verbose
 global_connect

@@ -16,3 +16,11 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 12_router_offers before 4 counters,place,-10.05,-19.86,-1.01,662,,1036583
 12_router_offers after 4 counters,place,-9.83,-19.60,-1.04,636,,1039234
 13_placement_repair earlier constraints,place,-0.03,-0.03,-1.01,717,,1039234
+15_macro_edge_channels first floorplan,groute,,,,2740,,
+15_macro_edge_channels first floorplan 40 iterations,groute,,,,2477,,
+15_macro_edge_channels A pocket blockages,groute,,,,3164,,
+15_macro_edge_channels B all pocket blockages,groute,,,,19142,,
+15_macro_edge_channels C pockets and 80 um sides,groute,,,,3028,,
+15_macro_edge_channels D pockets and 140 um sides,groute,,,,1558,,
+15_macro_edge_channels H short pockets and 140 um sides,groute,,,,1429,,
+15_macro_edge_channels F 140 um sides,groute,,,,624,,
