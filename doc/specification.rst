@@ -336,3 +336,13 @@ Modes
    * - ``mbist``
      - ``test_mode`` 0, ``scan_en`` 0, memory test running
      - PCLK 8 ns, SCK 40 ns, TCK 50 ns
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 8dbccc7, the last change to ``rtl/``. At that
+RTL all twelve bench runs pass, the bench covers 95.4% of the lines and
+92.6% of the branches, and it catches 27 of 30 mutants over all modules and
+19 of 20 in control logic. From here on an RTL change needs a reason from a
+report, a review finding or a failing test, and the commit that makes it
+names that reason.
