@@ -106,6 +106,15 @@ reports: $(BUILD)/6_place.odb
 	  || { tail -20 $(BUILD)/logs/report.log; exit 1; }
 	@test -s $(BUILD)/reports/placement.png && test -s $(BUILD)/reports/density.csv
 
+# Picture of the routed die
+.PHONY: routed-picture
+routed-picture: $(BUILD)/12_final.odb
+	@rm -f $(BUILD)/reports/routed.png
+	@PICTURE=routed XDG_RUNTIME_DIR=$(abspath $(BUILD))/xdg QT_QPA_PLATFORM=offscreen timeout 600 \
+	  openroad -gui -no_init flow/report.tcl > $(BUILD)/logs/report_routed.log 2>&1 \
+	  || { tail -20 $(BUILD)/logs/report_routed.log; exit 1; }
+	@test -s $(BUILD)/reports/routed.png
+
 # Floorplan and scan targets on the placed database
 check-floorplan: $(BUILD)/6_place.odb
 	$(OPENROAD) scripts/check_floorplan.tcl

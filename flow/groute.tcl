@@ -69,7 +69,12 @@ if {$global_route_repair} {
 }
 
 # Repair antennas with diodes
-repair_antennas $diode_cell -iterations $antenna_iterations -ratio_margin $antenna_margin
+# Each round reroutes globally with the overflow iterations, which took over
+# ten minutes a round here, so the first pass leaves antennas to the rounds
+# after detailed routing.
+if {$antenna_iterations > 0} {
+  repair_antennas $diode_cell -iterations $antenna_iterations -ratio_margin $antenna_margin
+}
 check_placement -verbose
 report_to groute.txt {check_antennas -report_file $build_dir/reports/groute_antennas.txt}
 

@@ -32,7 +32,22 @@ proc draw_placement {} {
   save_image -area $area -resolution $resolution $::build_dir/reports/density.png
 }
 
-if {[catch draw_placement message]} {
+proc draw_routed {} {
+  read_stage 12_final
+  set block [ord::get_db_block]
+  set die_side [expr {[[$block getDieArea] dx] / double([$block getDbUnitsPerMicron])}]
+  set area [list 0 0 $die_side $die_side]
+
+  # Draw the routed die with its signal wires, without fill cells
+  gui::set_display_controls "Nets/Power" visible false
+  gui::set_display_controls "Nets/Ground" visible false
+  gui::set_display_controls "Instances/Physical/*" visible false
+  gui::set_display_controls "Misc/Instances/Names" visible false
+  save_image -area $area -resolution [expr {$die_side / 1600.0}] $::build_dir/reports/routed.png
+}
+
+set picture [expr {[info exists ::env(PICTURE)] ? $::env(PICTURE) : "placement"}]
+if {[catch draw_$picture message]} {
   puts "Error: $message"
   exit 1
 }

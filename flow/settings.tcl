@@ -165,12 +165,12 @@ set groute_iterations 30
 set global_route_repair 0
 
 set diode_cell sg13g2_antennanp
-set antenna_iterations 5
+set antenna_iterations 0
 set antenna_margin 30
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set route_threads 12
-set droute_iterations 24
-set droute_antenna_rounds 3
+set droute_iterations 20
+set droute_antenna_rounds 1
 
 # Views: typical corner, extraction rules and the capacitance scale of each corner
 set typ_libs [list \
