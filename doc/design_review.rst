@@ -126,7 +126,10 @@ First review
    * - DR-16
      - PIPE receive hold at the slow corner.
      - minor
-     - Short clock branch or hold padding.
+     - Hold padding by the tree stage's repair, which met hold on the PIPE
+       inputs at both corners; with 3.8 ns of insertion the PIPE transmit
+       paths kept +0.83 ns, so no short branch is needed
+       (``runs/15_macro_edge_channels.rst``).
      - hold at slow and fast in sign-off (after the clock tree)
    * - DR-17
      - Asynchronous outputs unbounded; the 4 mA pad takes 8.6 ns into 10 pF.

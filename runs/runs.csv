@@ -24,3 +24,5 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 15_macro_edge_channels D pockets and 140 um sides,groute,,,,1558,,
 15_macro_edge_channels H short pockets and 140 um sides,groute,,,,1429,,
 15_macro_edge_channels F 140 um sides,groute,,,,624,,
+16_first_full_pass after the tree,cts,-12.12,-24.19,-0.112,,,
+16_first_full_pass global route,groute,-12.57,-1424.65,-2.396,346,,

@@ -19,57 +19,72 @@ the ports, registers and link protocol are in
 
 ## Targets and results
 
-Figures name the commit and the run that made them. Timing here is at
-global placement with ideal clocks and estimated wires, so every timing
-figure is an estimate; the PHY's timing rests on its own abstract views.
-Nothing here has been routed or signed off yet.
+Figures name the commit and the run that made them. The routed figures come
+from the first full pass of the back end (`runs/16_first_full_pass.rst`),
+which routed the die with global-routing overflow left in it and without
+timing repair after the clock tree stage, so they show where the die stands,
+not a closed design. The PHY's timing rests on its own abstract views.
+The design is not signed off.
 
 | Target (specification) | Measured | Commit, run | State |
 |---|---|---|---|
-| PCLK 125 MHz, slow corner, 240 ps uncertainty, 5% derates: placed setup within 5% of the period (-0.40 ns) | `func` and `mbist`: +0.75 ns on every endpoint but two; the two boundary-scan captures of `spi_cs_n` and `spi_mosi` miss their 8 ns crossing bound by 9.83 ns | 8dbccc7, `runs/12_router_offers.rst` | met but for the two paths; see below |
-| TCK 20 MHz in `shift` | +1.75 ns | 8dbccc7, `runs/12_router_offers.rst` | met at placement |
-| Hold at the slow and fast corners | -1.04 ns at the PHY's PIPE inputs with ideal clocks | 8dbccc7, `runs/12_router_offers.rst` | open: for the clock tree |
-| Constraints by mode, I/O budgets, crossings bounded at 8 ns | sign-off's early run: sdc 34 of 34, constrained 26 of 26, exceptions 3 of 3 | 44dafb8, early run on the placed die | met |
-| Header latency at most 17 cycles | 16 cycles | 1bfed50, bench run `latency` | met |
-| Upstream payload at least 90% of 4 bytes a cycle in the peak workload | 92.8% | 1bfed50, bench run `workload` | met |
-| Downstream payload (reported) | 95.2% | 1bfed50, bench run `workload` | reported |
-| Bench on RTL | 12 of 12 runs; sign-off bench 17 of 17, coverage 3 of 3 | 1bfed50, `runs/11_signoff_function.rst` | met |
-| Mutants: 85% of 30, 70% of 20 in control logic | 27 of 30 (90%), 19 of 20 in control logic | 19541cf, `runs/11_signoff_function.rst` | met |
-| About 31,000 cells; `EVENT_COUNTERS` 4 to 12 | 54,613 cells at 8 (first synthesis); 49,403 at 4, the setting chosen | flow run 07; 8dbccc7 synthesis | see below |
-| Utilization 52% (cells after scan, SRAMs, PHY and keep-out in the core) | 51.8% at the floorplan, 54.1% placed; core 1905.12 um, die 2630.88 um | 8dbccc7, `runs/12_router_offers.rst` | met |
-| Signals on Metal1 to Metal5, grid on TopMetal1, TopMetal2 and Metal5 over the SRAMs, fed by the 12 core supply pads | held by the floorplan check and the CI gate | 8dbccc7 | met at placement |
-| Static IR drop 2% per rail at 1.25 times the peak power (1.6% at the workload) | not measured | | open: needs the routed die |
-| Current density 70% of the DC limits at 1.25 times (56% at the workload) | not measured; the check script exists | | open: needs the routed die |
-| DRC, LVS, antennas, full sign-off in every mode and corner | not run | | open |
+| PCLK 125 MHz, slow corner, 240 ps uncertainty, 5% derates, setup | after the clock tree (placement parasitics): every endpoint met but the two boundary-scan captures of `spi_cs_n` and `spi_mosi` (-12.12 ns against their 8 ns crossing bound); with global-routing parasitics and no repair: -12.57 ns, total -1,424.65 ns | f1571c9, `runs/16_first_full_pass.rst` | open |
+| Hold at the slow and fast corners | after the tree's repair: +0.107 ns slow, -0.112 ns fast; with global-routing parasitics: -2.40 ns slow, -2.20 ns fast | f1571c9, `runs/16_first_full_pass.rst` | open |
+| TCK 20 MHz in `shift`, TAP branch balanced to the muxed trees (DR-9) | setup +1.41 ns, hold +0.10 ns after balancing; TAP mean arrival 3.84 ns against 3.71 ns behind the PCLK mux | f1571c9, `runs/16_first_full_pass.rst` | met after the tree |
+| PIPE transmit within 5.2 ns less insertion, PIPE receive hold (DR-16) | transmit +0.83 ns at 3.83 ns insertion; receive hold met at both corners by padding | 86ece4f, `runs/15_macro_edge_channels.rst` | met after the tree |
+| Constraints by mode, I/O budgets, crossings bounded at 8 ns | sign-off's early run on the placed die passes in CI | 69e9e3a, CI rehearsal | met |
+| Header latency at most 17 cycles | 16 cycles | RTL 8dbccc7, sign-off goals this session | met |
+| Upstream payload at least 90% of 4 bytes a cycle in the peak workload | 92.8% | RTL 8dbccc7, sign-off goals | met |
+| Downstream payload (reported) | 95.2% | RTL 8dbccc7, sign-off goals | reported |
+| Bench, coverage 90% of lines and branches, mutants | bench 17 of 17 items; coverage 95.4% of lines, 92.6% of branches; mutants 27 of 30, 19 of 20 in control logic | RTL 8dbccc7, sign-off function checks | met |
+| Gate-level bench on the synthesized netlist | 12 runs from 4 starts each, all pass | 65b58e6, sign-off gatesim (synthesized netlist only) | met for the synthesized netlist |
+| About 31,000 cells; `EVENT_COUNTERS` 4 to 12 | 49,403 logic cells at 4, the setting chosen; sign-off size check passes | RTL 8dbccc7 | see below |
+| Utilization 52% (cells after scan, SRAMs, PHY and keep-out in the core) | 51.8% at the floorplan, 54.1% placed; core 1905.12 um, die 2630.88 um | f1571c9 | met |
+| Four balanced scan chains, `port_oc_n` to `port_pwr_en` | 4 x 2,634 flops, one lockup latch; the shift simulation passes on the chained netlist of the earlier floorplan and fails on its four bad cases | f1571c9 chains; 4465fc5 simulation | met; not yet run on the final netlist |
+| Signals on Metal1 to Metal5, grid fed by the 12 core supply pads | held by the floorplan check in CI | 69e9e3a | met at placement |
+| Global routing without overflow | 346 after 30 iterations, mostly over the mailbox | f1571c9, `runs/16_first_full_pass.rst` | open |
+| Detailed routing, antennas, fill, GDS, DRC, LVS, static IR drop (1.6% at the workload), current density (56% of the DC limits), whole sign-off run | detailed routing of this pass was still running when these figures were written; DRC rehearsed on the placed die (`runs/16_first_full_pass.rst`) | f1571c9 | open |
 
 ## Status
 
 Closed: the specification and review record, the protocol models, the
-reference model, the full-size RTL of every unit, the PHY's views, the
-self-checking bench (all twelve runs pass on RTL), constraints for the three
-modes, and the flow through global placement on the designed floorplan, with
-placed setup met in every mode except for the two paths below.
+reference model, the full-size RTL of every unit (frozen at 8dbccc7, see
+the specification), the PHY's views, the self-checking bench with 95% line
+and 93% branch coverage, constraints for the three modes, and the flow from
+synthesis through the clock trees on the designed floorplan. Sign-off's
+lock, design, size, bench, coverage, mutants and goals checks pass, and CI
+runs all of them but size and goals.
 
 Open:
 
-- The two boundary-scan captures of `spi_cs_n` and `spi_mosi` run from the
-  specification's 16 ns SPI input budget on SCK into TCK flip-flops. The
-  specification bounds every crossing at 8 ns, and that bound counts the
-  16 ns spent outside the die, so these two paths cannot meet it in any
-  layout. They are constrained as the limits ask and reported as misses.
+- Routing. Every SRAM blocks Metal2 to Metal4, so nets between cells on
+  either side of one must pass round its end, and the global router would
+  rather overflow. Channels of 140 um between the SRAMs and the core's
+  sides brought the overflow from 2,740 to 346 (`runs/15_macro_edge_channels.rst`);
+  what remains lies over the mailbox, between the hub endpoint and the
+  mailbox's pins. The routed die of this pass therefore carries detours
+  and the router's leftover violations, and timing with routed wires is
+  far from met. The next pass should keep each unit's logic on the side
+  of its SRAM's pins and repair timing at global routing.
+- Hold repair after the tree pads each scan input on its own (11,172
+  buffers); padding shared stages would save area and tracks.
+- The two boundary-scan captures of `spi_cs_n` and `spi_mosi` run from
+  the specification's 16 ns SPI input budget on SCK into TCK flip-flops.
+  The specification bounds every crossing at 8 ns, and that bound counts
+  the 16 ns spent outside the die, so these two paths cannot meet it in
+  any layout. They are constrained as the limits ask and listed as misses.
 - The die is larger than the plan's estimate: 49,403 cells with four event
-  counters per port, against about 31,000. Every unit came out above its
-  estimate; the links, upstream buffers, router and merge most. The core
-  grew to 1905 um to keep 52% utilization.
-- The back-end stages are written and ran once to global routing
-  (`runs/14_backend_first_pass.rst`): four scan chains of 2,634 flops, the
-  clock trees with the TAP's TCK branch balanced in shift, and hold met at
-  the slow corner. PCLK's 3.9 ns insertion delay leaves the PIPE transmit
-  paths about 1.3 ns of their 5.2 ns, so the tree likely needs a short
-  branch for the PIPE registers; setup after the tree is not yet judged,
-  and global routing had not converged. Routing, GDS, the power
-  and IR analysis and the whole sign-off run are still to come. The design
-  is not signed off.
+  counters per port, against about 31,000. The core grew to 1905 um to
+  keep 52% utilization.
+- The PHY black box has no layout, so the density windows over its
+  footprint cannot reach the Activ and metal minimums, and it has no core
+  supply pin. The power grid's wide pad straps and its TopVia2 arrays at
+  the pad straps broke the slit and via rules in a DRC rehearsal; the fix
+  is written and checked on the grid alone, and is not yet in the flow.
+- The design is one level, so sign-off has no flat-timing step.
+- The whole sign-off run, the IR and current-density checks, LVS, the
+  hand-off views and the project's checks on the final netlist have not
+  run yet on a routed die.
 
 ## Using it
 
@@ -79,10 +94,13 @@ The project needs the installed `signoff` command (its sign-off), Yosys with
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: sign-off's lock, design, bench and mutant checks, the flow through global placement with its gate checks, sign-off's early constraint run on the placed die, the floorplan check and the own check scripts against their bad cases |
+| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks, the flow through global placement with its gate checks, sign-off's early constraint run on the placed die, the floorplan check and the own check scripts against their bad cases |
 | `make bench` | the twelve top-level bench runs |
 | `make unit` | the unit benches of the RTL units |
 | `make place`, `make reports` | the flow through global placement, and its timing, density map and pictures |
+| `make chains cts shift groute route final gds views` | the back end: scan chains, clock trees, the shift-mode balance, global and detailed routing, fill, the GDS with seal ring and fill, and the hand-off views (GDS, LEF, Liberty per corner, netlist, SPEF, SDC per mode) |
+| `make signoff` | the flow from a clean checkout to the views, then the whole sign-off run and the project's own checks on the final netlist (scan shift and its bad cases, four-state simulation, current density, clocks, bench figures); hours, not in CI |
+| `make routed-picture` | a picture of the routed die |
 | `make model` | the Murphi models of the link and router (about six minutes, not in CI) |
 
 Build outputs go under `build/`. Each flow stage reruns only when the
