@@ -1,12 +1,13 @@
 First full pass: routing the die
 ================================
 
-The flow of commit f1571c9 ran from synthesis to the final database in
-``build/flow`` with ``make route ALLOW_OVERFLOW=2000`` and then ``make final
-gds``. This is the first pass through every stage, and it was run to learn
-where the die stands: global routing kept an overflow of 346, the global
-route stage did no timing repair, and detailed routing stopped after its
-20 iterations with violations left.
+The flow of commit f1571c9 ran from synthesis into detailed routing in
+``build/flow`` with ``ALLOW_OVERFLOW=2000 make route``. This is the first
+pass through the back end on the full die, run to learn where the die
+stands: global routing kept an overflow of 346, the global route stage did
+no timing repair, and detailed routing was stopped in its 19th of 20
+iterations, with violations left, when the session's time ran out. No
+routed database was written.
 
 Stage times
 -----------
@@ -32,8 +33,8 @@ Stage times
      - 208 s
    * - global routing (30 overflow iterations)
      - 823 s
-   * - detailed routing (20 iterations)
-     - about 55 minutes
+   * - detailed routing, 18 iterations
+     - about 75 minutes, stopped in the 19th
 
 Clock trees and shift balance
 -----------------------------
@@ -110,16 +111,19 @@ Detailed routing
 ----------------
 
 Detailed routing on 12 threads went from 24,101 violations after its first
-iteration to 615 after the fourth, and then stayed between 460 and 682 to
-its twentieth; each late iteration took about three and a half minutes.
-The leftover violations sit where the global routes overflowed.
+iteration to 615 after the fourth, and then stayed between 460 and 682
+through its 18th; the middle iterations took about three and a half minutes
+each, and the 19th, which reroutes in larger boxes, had reached half of the
+die after eight minutes, with a CI rehearsal sharing the machine. The run
+was stopped there. Where the violations lie was not read, since the router
+writes its violation report only at the end.
 
 What was not run
 ----------------
 
-When this record was written the antenna round after detailed routing,
-fill, the GDS of the routed die, the hand-off views, the whole sign-off
-run and the project's checks on the final netlist (scan shift, four-state
-simulation, current density, clock report) had not run. sign-off's lock,
+The antenna round after detailed routing, fill, the GDS of the routed die,
+the hand-off views, the whole sign-off run and the project's checks on the
+final netlist (scan shift, four-state simulation, current density, clock
+report) have not run on this floorplan. sign-off's lock,
 design, size, bench, coverage, mutants and goals checks passed on the same
 RTL in this session, and gatesim passed on the synthesized netlist.

@@ -37,13 +37,13 @@ The design is not signed off.
 | Upstream payload at least 90% of 4 bytes a cycle in the peak workload | 92.8% | RTL 8dbccc7, sign-off goals | met |
 | Downstream payload (reported) | 95.2% | RTL 8dbccc7, sign-off goals | reported |
 | Bench, coverage 90% of lines and branches, mutants | bench 17 of 17 items; coverage 95.4% of lines, 92.6% of branches; mutants 27 of 30, 19 of 20 in control logic | RTL 8dbccc7, sign-off function checks | met |
-| Gate-level bench on the synthesized netlist | 12 runs from 4 starts each, all pass | 65b58e6, sign-off gatesim (synthesized netlist only) | met for the synthesized netlist |
+| Gate-level bench on the synthesized netlist | 12 runs from 4 starts each, all pass | RTL 8dbccc7, sign-off gatesim on the synthesized netlist only | met for the synthesized netlist |
 | About 31,000 cells; `EVENT_COUNTERS` 4 to 12 | 49,403 logic cells at 4, the setting chosen; sign-off size check passes | RTL 8dbccc7 | see below |
 | Utilization 52% (cells after scan, SRAMs, PHY and keep-out in the core) | 51.8% at the floorplan, 54.1% placed; core 1905.12 um, die 2630.88 um | f1571c9 | met |
 | Four balanced scan chains, `port_oc_n` to `port_pwr_en` | 4 x 2,634 flops, one lockup latch; the shift simulation passes on the chained netlist of the earlier floorplan and fails on its four bad cases | f1571c9 chains; 4465fc5 simulation | met; not yet run on the final netlist |
 | Signals on Metal1 to Metal5, grid fed by the 12 core supply pads | held by the floorplan check in CI | 69e9e3a | met at placement |
 | Global routing without overflow | 346 after 30 iterations, mostly over the mailbox | f1571c9, `runs/16_first_full_pass.rst` | open |
-| Detailed routing, antennas, fill, GDS, DRC, LVS, static IR drop (1.6% at the workload), current density (56% of the DC limits), whole sign-off run | detailed routing of this pass was still running when these figures were written; DRC rehearsed on the placed die (`runs/16_first_full_pass.rst`) | f1571c9 | open |
+| Detailed routing, antennas, fill, GDS, DRC, LVS, static IR drop (1.6% at the workload), current density (56% of the DC limits), whole sign-off run | detailed routing fell from 24,101 violations to between 460 and 682 and was stopped in its 19th of 20 iterations, so no routed database exists; DRC was rehearsed on the placed die | f1571c9, `runs/16_first_full_pass.rst` | open |
 
 ## Status
 
@@ -62,9 +62,9 @@ Open:
   rather overflow. Channels of 140 um between the SRAMs and the core's
   sides brought the overflow from 2,740 to 346 (`runs/15_macro_edge_channels.rst`);
   what remains lies over the mailbox, between the hub endpoint and the
-  mailbox's pins. The routed die of this pass therefore carries detours
-  and the router's leftover violations, and timing with routed wires is
-  far from met. The next pass should keep each unit's logic on the side
+  mailbox's pins. Detailed routing of this pass therefore kept several
+  hundred violations, and timing with global-routing parasitics is far
+  from met. The next pass should keep each unit's logic on the side
   of its SRAM's pins and repair timing at global routing.
 - Hold repair after the tree pads each scan input on its own (11,172
   buffers); padding shared stages would save area and tracks.
@@ -82,9 +82,10 @@ Open:
   the pad straps broke the slit and via rules in a DRC rehearsal; the fix
   is written and checked on the grid alone, and is not yet in the flow.
 - The design is one level, so sign-off has no flat-timing step.
-- The whole sign-off run, the IR and current-density checks, LVS, the
-  hand-off views and the project's checks on the final netlist have not
-  run yet on a routed die.
+- No routed database exists yet: detailed routing of this pass was
+  stopped in its last iterations. The whole sign-off run, the IR and
+  current-density checks, LVS, the hand-off views and the project's checks
+  on the final netlist are still to run.
 
 ## Using it
 
