@@ -60,15 +60,77 @@ set via_pitch [to_dbu 1.96]
 set via_margin [to_dbu 1.0]
 set clearance [to_dbu 5.0]
 
+# Split feeds wider than the slit limit
+# TopMetal wider than 30 um needs slits. A feed is solid only over its ring
+# line, which is too short for the rule and holds the grid's own straps, and
+# beyond it runs as straps of at most 25 um, 5 um apart, the space that wide
+# TopMetal2 lines with a long parallel run ask for.
+set feed_strap_limit [to_dbu 25.0]
+set feed_strap_gap [to_dbu 5.0]
+set grid [$tech getManufacturingGrid]
+
+# Keep feed vias clear of the grid's own via arrays
+# pdngen has already put arrays where the core straps meet the ring, some
+# under a feed, and a second array on another pitch there would overlap them.
+set cut_reach [expr {[[$tech findLayer TopVia2] getWidth] / 2 + [[$tech findLayer TopVia2] getSpacing]}]
+
+# Return the boxes of a net's TopVia2 vias near a window
+proc top_via_boxes {net x0 y0 x1 y1} {
+  set x0 [expr {$x0 - $::cut_reach}]
+  set y0 [expr {$y0 - $::cut_reach}]
+  set x1 [expr {$x1 + $::cut_reach}]
+  set y1 [expr {$y1 + $::cut_reach}]
+  set boxes {}
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] || [$box xMax] < $x0 || [$box xMin] > $x1 || [$box yMax] < $y0 || [$box yMin] > $y1} {
+        continue
+      }
+      set via [$box getTechVia]
+      if {$via eq "NULL"} {
+        set via [$box getBlockVia]
+      }
+      if {[[$via getTopLayer] getName] eq "TopMetal2"} {
+        lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  return $boxes
+}
+
 proc add_vias {swire x0 y0 x1 y1} {
+  set taken [top_via_boxes [$swire getNet] $x0 $y0 $x1 $y1]
   set count 0
   for {set x [expr {$x0 + $::via_margin}]} {$x <= $x1 - $::via_margin} {incr x $::via_pitch} {
     for {set y [expr {$y0 + $::via_margin}]} {$y <= $y1 - $::via_margin} {incr y $::via_pitch} {
-      odb::dbSBox_create $swire $::via $x $y STRIPE
-      incr count
+      set free 1
+      foreach box $taken {
+        lassign $box bx0 by0 bx1 by1
+        if {$x + $::cut_reach > $bx0 && $x - $::cut_reach < $bx1 && $y + $::cut_reach > $by0 && $y - $::cut_reach < $by1} {
+          set free 0
+          break
+        }
+      }
+      if {$free} {
+        odb::dbSBox_create $swire $::via $x $y STRIPE
+        incr count
+      }
     }
   }
   return $count
+}
+
+# Divide a span into straps no wider than the limit
+proc feed_straps {lo hi} {
+  set span [expr {$hi - $lo}]
+  set count [expr {($span + $::feed_strap_limit + $::feed_strap_gap - 1) / ($::feed_strap_limit + $::feed_strap_gap)}]
+  set width [expr {($span - ($count - 1) * $::feed_strap_gap) / $count / $::grid * $::grid}]
+  set straps {}
+  for {set i 0} {$i < $count} {incr i} {
+    set start [expr {$lo + $i * ($width + $::feed_strap_gap)}]
+    lappend straps [list $start [expr {$start + $width}]]
+  }
+  return $straps
 }
 
 # Return the ring line of a net on a side
@@ -205,16 +267,39 @@ foreach inst [$block getInsts] {
   if {$span eq {} || [lindex $span 1] - [lindex $span 0] < [to_dbu 20.0]} {
     error "no room for the feed of [$inst getName]"
   }
-  lassign $span lo hi
+  # Draw the feed solid over its ring line and as straps beyond it
   set swire [odb::dbSWire_create $net ROUTED]
-  if {$side eq "north"} {
-    odb::dbSBox_create $swire $layer $lo $depth_lo $hi $depth_hi STRIPE
-  } else {
-    odb::dbSBox_create $swire $layer $depth_lo $lo $depth_hi $hi STRIPE
+  switch $side {
+    north {
+      set head [list [$line yMin] [$line yMax]]
+      set tail [list [$line yMax] $depth_hi]
+    }
+    east {
+      set head [list [$line xMin] [$line xMax]]
+      set tail [list [$line xMax] $depth_hi]
+    }
+    west {
+      set head [list [$line xMin] [$line xMax]]
+      set tail [list $depth_lo [$line xMin]]
+    }
+  }
+  set straps [feed_straps {*}$span]
+  set parts [list [concat $span $head]]
+  foreach strap $straps {
+    lappend parts [concat $strap $tail]
+  }
+  foreach part $parts {
+    lassign $part lo hi near far
+    if {$side eq "north"} {
+      odb::dbSBox_create $swire $layer $lo $near $hi $far STRIPE
+    } else {
+      odb::dbSBox_create $swire $layer $near $lo $far $hi STRIPE
+    }
   }
 
   # Drop vias where the feed crosses its ring line on the other layer
   set vias 0
+  lassign $span lo hi
   if {[$line getTechLayer] ne $layer} {
     if {$side eq "north"} {
       incr vias [add_vias $swire $lo [$line yMin] $hi [$line yMax]]
@@ -223,15 +308,19 @@ foreach inst [$block getInsts] {
     }
   }
 
-  # Drop vias onto the pad's VSS rail from a TopMetal2 feed
+  # Drop vias onto the pad's VSS rail from each TopMetal2 strap
   if {$master eq "sg13g2_IOPadVss" && $layer eq $top_metal2} {
-    switch $side {
-      east {incr vias [add_vias $swire [expr {[$box xMin] + [to_dbu 2.0]}] $lo [expr {[$box xMin] + $reach}] $hi]}
-      west {incr vias [add_vias $swire [expr {[$box xMax] - $reach}] $lo [expr {[$box xMax] - [to_dbu 2.0]}] $hi]}
+    foreach strap $straps {
+      lassign $strap lo hi
+      switch $side {
+        east {incr vias [add_vias $swire [expr {[$box xMin] + [to_dbu 2.0]}] $lo [expr {[$box xMin] + $reach}] $hi]}
+        west {incr vias [add_vias $swire [expr {[$box xMax] - $reach}] $lo [expr {[$box xMax] - [to_dbu 2.0]}] $hi]}
+      }
     }
   }
-  puts [format "Feed %-20s %-5s %s on %-9s %5.1f um wide, %d vias" [$inst getName] $side [$net getName] \
-    [$layer getName] [expr {($hi - $lo) / double($dbu)}] $vias]
+  lassign [lindex $straps 0] lo hi
+  puts [format "Feed %-20s %-5s %s on %-9s %d x %4.1f um wide, %d vias" [$inst getName] $side [$net getName] \
+    [$layer getName] [llength $straps] [expr {($hi - $lo) / double($dbu)}] $vias]
   incr feeds
 }
 if {$feeds != 12} {

@@ -79,8 +79,10 @@ Open:
 - The PHY black box has no layout, so the density windows over its
   footprint cannot reach the Activ and metal minimums, and it has no core
   supply pin. The power grid's wide pad straps and its TopVia2 arrays at
-  the pad straps broke the slit and via rules in a DRC rehearsal; the fix
-  is written and checked on the grid alone, and is not yet in the flow.
+  the pad straps broke the slit and via rules in a DRC rehearsal. The flow
+  now splits the straps and keeps the pad vias clear of the grid's own
+  arrays; that was checked with the kit's deck on the grid alone and runs
+  through placement in CI, but not yet in a full DRC run.
 - The design is one level, so sign-off has no flat-timing step.
 - No routed database exists yet: detailed routing of this pass was
   stopped in its last iterations. The whole sign-off run, the IR and
