@@ -45,6 +45,8 @@ set stack_count 0
 foreach macro $macros {
   if {[dict get $macro row] eq "north"} {
     set north_height [expr {max($north_height, [dict get $macro height])}]
+  } elseif {[dict get $macro row] eq "onto"} {
+    set stack_height [expr {$stack_height + [dict get $macro height]}]
   } else {
     set stack_height [expr {$stack_height + [dict get $macro height]}]
     incr stack_count
@@ -53,8 +55,11 @@ foreach macro $macros {
 set gap [expr {($core_side - $north_height - $band_top - $stack_height) / $stack_count}]
 puts [format "Band top at %.1f um, %d stacked SRAMs with gaps of %.1f um" $band_top $stack_count $gap]
 
-# Place the stack upward from the band, then the north row, all pins facing south
+# Place the stack upward from the band, then the north row, pins facing south.
+# An SRAM set onto the one below it is flipped, so that its pins face north
+# and no channel is left between two SRAMs that have no pins on those sides.
 set level $band_top
+set below {}
 foreach macro $macros {
   set width [dict get $macro width]
   set height [dict get $macro height]
@@ -63,17 +68,27 @@ foreach macro $macros {
   } else {
     set x [snap_down [expr {$core_side - $width - $edge_channel}] $site_width]
   }
+  set orientation R0
   if {[dict get $macro row] eq "north"} {
     set y [snap_down [expr {$core_side - $height}] $row_height]
+  } elseif {[dict get $macro row] eq "onto"} {
+    if {$below eq "" || [dict get $below column] ne [dict get $macro column]} {
+      error "[dict get $macro name] is set onto an SRAM of another column"
+    }
+    set y [expr {ceil(($below_top - 1e-6) / $row_height) * $row_height}]
+    set level [expr {$y + $height + $gap}]
+    set orientation MX
   } else {
     set y [snap_down $level $row_height]
     set level [expr {$level + $height + $gap}]
   }
+  set below $macro
+  set below_top [expr {$y + $height}]
   set inst [dict get $macro inst]
-  place_inst -name [$inst getName] -origin [list [expr {$core_x + $x}] [expr {$core_y + $y}]] \
-    -orientation R0 -status FIRM
-  puts [format "%-12s %-5s %-6s at (%7.2f, %7.2f) um in the core, R0" \
-    [dict get $macro name] [dict get $macro column] [dict get $macro row] $x $y]
+  place_inst -name [$inst getName] -location [list [expr {$core_x + $x}] [expr {$core_y + $y}]] \
+    -orientation $orientation -status FIRM
+  puts [format "%-12s %-5s %-6s at (%7.2f, %7.2f) um in the core, %s" \
+    [dict get $macro name] [dict get $macro column] [dict get $macro row] $x $y $orientation]
 }
 
 # Remove rows under the PHY, keep-out and SRAMs

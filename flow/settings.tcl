@@ -65,11 +65,12 @@ set band_height 400.0
 set min_channel 80.0
 
 # Floorplan: SRAM places, the stack in order from the link band upward
+# "onto" sets an SRAM, flipped, on the one below it in its column
 set macro_plan {
   u_hdrstore west stack
   u_dnbuf    west stack
   u_upbuf3   east stack
-  u_mailbox  east stack
+  u_mailbox  east onto
   u_upbuf2   west stack
   u_upbuf1   west north
   u_upbuf4   east north
@@ -152,17 +153,17 @@ set cts_buffer_distance 200
 set tck_pad u_pad_jtag_tck
 set tck_tap_buffer sg13g2_buf_8
 set balance_cell sg13g2_dlygate4sd3_1
-set hold_margin 0.1
+set hold_margin 0.05
 set setup_margin 0.0
 
 # Routing: antennas, fill and the router's threads
 # Detailed routing's result depends on its thread count, so it is fixed.
 set groute_iterations 30
 
-# Routing: the first full pass routes without repair at global routing,
-# where nets that detour round the SRAMs put setup and hold far out and the
-# repair of their slews alone ran for over ten minutes
-set global_route_repair 0
+# Routing: repair at global routing, with the routed parasitics
+# The first full pass ran without it while nets detoured round the SRAMs;
+# with the mailbox set onto the east upstream buffer no overflow is left.
+set global_route_repair 1
 
 set diode_cell sg13g2_antennanp
 set antenna_iterations 0
