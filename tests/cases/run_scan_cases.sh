@@ -2,8 +2,9 @@
 # Bad inputs for the scan shift simulation
 # Each case edits the chained netlist and must make the simulation fail with
 # the lines of its "# Expect:" comments, none of which may appear on the
-# unmodified netlist. The netlist needs the chains, so this runs after
-# layout and not in CI.
+# unmodified netlist. A case names flops by their place on a chain, and
+# scan_case.py resolves those names from the chain reports of the layout.
+# The netlist needs the chains, so this runs after layout and not in CI.
 set -u
 cd "$(dirname "$0")/../.."
 out=build/checks/scan_cases
@@ -23,11 +24,17 @@ fi
 
 passed=0
 failed=0
-for case in tests/cases/scan_*.sed; do
-  name=$(basename "$case" .sed)
+for template in tests/cases/scan_*.sed.in; do
+  name=$(basename "$template" .sed.in)
+  case=$out/$name.sed
   log=$out/$name.log
   echo "Case $name"
   verdict=pass
+  if ! tests/cases/scan_case.py "$template" "$(dirname "$chains")" "$netlist" > "$case"; then
+    echo "  the case could not be written for this layout"
+    verdict=fail
+    : > "$case"
+  fi
   sed -f "$case" "$netlist" > "$out/$name.v"
   if cmp -s "$netlist" "$out/$name.v"; then
     echo "  the sed script changed nothing"
