@@ -56,16 +56,30 @@ estimate_parasitics -global_routing
 report_to groute.txt {puts "Global route, before repair"}
 report_corners groute.txt
 
-# Repair with the routed parasitics, then route the changed nets again
+# Repair with the routed parasitics, then route the whole die again
 # Repair is left out while global_route_repair is 0, and the routed die
-# then carries the repair of the tree stage.
+# then carries the repair of the tree stage. The incremental route is not
+# used: without -allow_congestion at its start it stopped with GRT-0232, and
+# with it it stopped with GRT-0229 (an edge's usage at 65,535). Hold repair
+# here is left out while global_route_hold_repair is 0.
 if {$global_route_repair} {
-  global_route -start_incremental
   repair_design -slew_margin 10
   repair_timing -setup -setup_margin $setup_margin -verbose
-  repair_timing -hold -hold_margin $hold_margin -verbose
+  if {$global_route_hold_repair} {
+    repair_timing -hold -hold_margin $hold_margin -verbose
+  }
   detailed_placement
-  global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/reports/congestion_repair.rpt
+  utl::teeStringBegin
+  global_route -allow_congestion -congestion_iterations $groute_iterations \
+    -congestion_report_file $build_dir/reports/congestion_repair.rpt -verbose
+  set groute_log [utl::teeStringEnd]
+  if {![regexp -line {^Total\s+\d+\s+\d+\s+\S+%\s+\d+ /\s+\d+ /\s+(\d+)} $groute_log - overflow]} {
+    error "no congestion report found in the global router's output after repair"
+  }
+  report_to groute.txt {puts "Global route overflow after repair: $overflow, allowed $allowed"}
+  if {$overflow > $allowed} {
+    error "global routing after repair left an overflow of $overflow"
+  }
 }
 
 # Repair antennas with diodes

@@ -165,6 +165,11 @@ set groute_iterations 30
 # with the mailbox set onto the east upstream buffer no overflow is left.
 set global_route_repair 1
 
+# Routing: hold repair at global routing took 45 minutes on 1,944 endpoints,
+# most of them scan inputs behind the gated clock branches, and is left to
+# the rounds after detailed routing
+set global_route_hold_repair 0
+
 set diode_cell sg13g2_antennanp
 set antenna_iterations 0
 set antenna_margin 30
