@@ -309,11 +309,14 @@ signoff-early: $(BUILD)/6_place.odb
 # Everything from a clean checkout: the flow to GDS and the views, then the
 # sign-off command and the project's own scripts, each of which runs even
 # when one before it fails
-SIGNOFF_JOBS := 6
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves
+# the main figures.
+SIGNOFF_JOBS ?= 6
+SIGNOFF_FLAGS ?=
 signoff: views
 	@status=0; \
 	echo "Running the sign-off command"; \
-	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/sshub || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/sshub || status=1; \
 	echo "Checking the current density"; \
 	python3 scripts/check_current_density.py $(SIGNOFF_OUT)/sshub || status=1; \
 	echo "Simulating the final netlist in four states"; \

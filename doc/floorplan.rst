@@ -132,26 +132,31 @@ PHY empty at the present target density.
 SRAM places
 -----------
 
-Every SRAM is R0, with its pins on its south edge, and stands 140 um
-(``edge_channel``) from the west or east edge of the core. An SRAM blocks
-Metal2 to Metal4 over its whole area, so a wire can pass it upright only
-beside it, and the channel at the core's side gives the nets between the
-links and the upstream buffers such a way, as the global routing runs in
-the run records showed. The stack rises from the band's north
-edge in the order of the data flow. The header store and the downstream
-payload buffer come first, one above the other on the west side, next to
-the router. The upstream buffers of ports 3 (east) and 2 (west) follow in
-mid-core at different heights, with the mailbox between the east one and
-the north edge. The north row holds the upstream buffers of ports 1 and 4.
-No two SRAMs of the stack share a height. The height between the band's
-top and the north row, less the stacked SRAMs, is shared equally among five
-gaps, one above each stacked SRAM:
+Every SRAM but the mailbox is R0, with its pins on its south edge, and
+stands 140 um (``edge_channel``) from the west or east edge of the core. An
+SRAM blocks Metal2 to Metal4 over its whole area, so a wire can pass it
+upright only beside it, and the channel at the core's side gives the nets
+between the links and the upstream buffers such a way, as the global
+routing runs in the run records showed. The stack rises from the band's
+north edge in the order of the data flow. The header store and the
+downstream payload buffer come first, one above the other on the west side,
+next to the router. The upstream buffers of ports 3 (east) and 2 (west)
+follow in mid-core at different heights. The mailbox is set onto the east
+one, flipped (MX), with its pins facing north toward the hub endpoint and
+SPI: between two SRAMs that have no pins on the sides that face each other,
+a channel only filled with logic whose nets all had to leave it westward,
+and global routing overflowed there (see the run records). The north row
+holds the upstream buffers of ports 1 and 4. No two SRAMs of different
+columns share a height. The height between the band's top and the north
+row, less the stacked SRAMs, is shared equally among four gaps, one above
+each stacked SRAM or pair:
 
-   gap = (side - north row height - band top - stacked heights) / 5
+   gap = (side - north row height - band top - stacked heights) / 4
 
-which is 139.0 um at the core of 1905.12 um. Each place is then rounded
-down to the site and row grid. The core must hold the two north SRAMs
-abreast with both side channels, 2 x (784.48 + 140) um.
+which is 173.8 um at the core of 1905.12 um. Each place is then rounded
+down to the site and row grid, and the mailbox stands on the first row
+above the buffer's top edge. The core must hold the two north SRAMs abreast
+with both side channels, 2 x (784.48 + 140) um.
 
 .. list-table:: SRAM places at the core of 1905.12 um
    :header-rows: 1
@@ -167,19 +172,19 @@ abreast with both side channels, 2 x (784.48 + 140) um.
    * - ``u_dnbuf``
      - 256x64
      - west
-     - (139.68, 808.92)
+     - (139.68, 842.94)
    * - ``u_upbuf3``
      - 256x64
      - east
-     - (980.64, 1065.96)
+     - (980.64, 1134.00)
    * - ``u_mailbox``
-     - 64x64
-     - east
-     - (980.64, 1323.00)
+     - 64x64, MX
+     - east, on ``u_upbuf3``
+     - (980.64, 1254.96)
    * - ``u_upbuf2``
      - 256x64
      - west
-     - (139.68, 1527.12)
+     - (139.68, 1493.10)
    * - ``u_upbuf1``
      - 256x64
      - west, north row
@@ -188,6 +193,8 @@ abreast with both side channels, 2 x (784.48 + 140) um.
      - 256x64
      - east, north row
      - (980.64, 1784.16)
+
+The origin is the lower-left corner of the SRAM's box.
 
 The SRAM step finds each SRAM by its instance name, reads its size from the
 database, and fails when any of these rules breaks:

@@ -2,6 +2,10 @@
 include = "signoff/sshub.limits.toml"
 design = "design.json"
 
+# A die of 2.6 mm with about 80,000 cells after layout: every tool's time-out
+# is multiplied by four
+patience = 4
+
 # The flow's build folder, which make's BUILD sets
 [vars]
 build = "build/flow"
