@@ -368,6 +368,45 @@ floorplan rules or leaves the die, a supply pin on no net, and a supply net
 that ``check_power_grid`` finds open. The PHY's analog lane outputs have no
 timing arc by design, and the gate lists them rather than counting them.
 
+Back end
+--------
+
+``make chains cts shift groute route final gds views`` takes the placed
+die on to the hand-off views, each stage in the same way as above.
+
+.. list-table:: Back-end stages and their times, run of commit 3e4abac
+   (runs/17), 2 threads but detailed routing (12)
+   :header-rows: 1
+
+   * - Target
+     - Step
+     - Time
+   * - ``chains``
+     - four chains stitched by place, lockup latches between trees
+     - 4 s
+   * - ``cts``
+     - the TAP's TCK branch, trees for PCLK, SCK and TCK, setup and hold
+       repair at both corners, setup again
+     - 211 s
+   * - ``shift``
+     - the TAP branch balanced to the muxed trees, hold repair in shift
+     - 229 s
+   * - ``groute``
+     - pad-input diodes, global routing with 30 overflow iterations,
+       repair of slew, capacitance, fanout and setup with its parasitics,
+       and a second global routing of the repaired die
+     - 1,164 s
+   * - ``route``
+     - detailed routing, one round of antenna diodes and routing again
+     - 1,393 s
+   * - ``final``
+     - fill cells, the final database, DEF and netlist
+     - 36 s
+
+Global routing stops on any overflow above ``ALLOW_OVERFLOW`` (0 unless
+set), after either of its two routes. It repairs no hold: that took 45
+minutes at this stage and is left to a round after detailed routing.
+
 Floorplan check
 ---------------
 

@@ -11,13 +11,35 @@ out=build/checks/scan_cases
 netlist=${SCAN_NETLIST:-build/flow/12_final.v}
 chains=${SCAN_CHAINS:-build/flow/reports/chains.txt}
 mkdir -p "$out"
+rm -f "$out"/*.status "$out"/*.log
 
-# Shift through the unmodified netlist once, for comparison
+# Write each case's netlist, then shift through the unmodified netlist and
+# every case side by side, each simulation on one core
+declare -A wrote
+for template in tests/cases/scan_*.sed.in; do
+  name=$(basename "$template" .sed.in)
+  wrote[$name]=yes
+  if ! tests/cases/scan_case.py "$template" "$(dirname "$chains")" "$netlist" > "$out/$name.sed"; then
+    wrote[$name]=no
+    : > "$out/$name.sed"
+  fi
+  sed -f "$out/$name.sed" "$netlist" > "$out/$name.v"
+done
+
 echo "Netlist $netlist"
-SCAN_BUILD=$out/control scripts/sim_scan.sh "$netlist" "$chains" > "$out/control.log" 2>&1
-status=$?
+( SCAN_BUILD=$out/control scripts/sim_scan.sh "$netlist" "$chains" > "$out/control.log" 2>&1
+  echo $? > "$out/control.status" ) &
+for template in tests/cases/scan_*.sed.in; do
+  name=$(basename "$template" .sed.in)
+  if ! cmp -s "$netlist" "$out/$name.v"; then
+    ( SCAN_BUILD=$out/$name scripts/sim_scan.sh "$out/$name.v" "$chains" > "$out/$name.log" 2>&1
+      echo $? > "$out/$name.status" ) &
+  fi
+done
+wait
+
 tail -1 "$out/control.log"
-if [ $status -ne 0 ]; then
+if [ "$(cat "$out/control.status" 2>/dev/null)" != 0 ]; then
   echo "the unmodified netlist fails"
   exit 1
 fi
@@ -30,16 +52,14 @@ for template in tests/cases/scan_*.sed.in; do
   log=$out/$name.log
   echo "Case $name"
   verdict=pass
-  if ! tests/cases/scan_case.py "$template" "$(dirname "$chains")" "$netlist" > "$case"; then
+  if [ "${wrote[$name]}" != yes ]; then
     echo "  the case could not be written for this layout"
     verdict=fail
-    : > "$case"
   fi
-  sed -f "$case" "$netlist" > "$out/$name.v"
   if cmp -s "$netlist" "$out/$name.v"; then
     echo "  the sed script changed nothing"
     verdict=fail
-  elif SCAN_BUILD=$out/$name scripts/sim_scan.sh "$out/$name.v" "$chains" > "$log" 2>&1; then
+  elif [ "$(cat "$out/$name.status" 2>/dev/null)" = 0 ]; then
     echo "  the check passed"
     verdict=fail
   fi
