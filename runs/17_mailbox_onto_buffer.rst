@@ -114,3 +114,14 @@ moved nets after the repair had sized for the first, so slews over the
 limit are left on the output pads (their Liberty limit, see
 ``[[timing.macro_pin]]``) and on a few dozen nets of the link transmitters.
 Hold is left to a round after detailed routing.
+
+Detailed routing
+----------------
+
+From that global route, detailed routing on 12 threads reached no
+violations after its seventh iteration (22,336, 4,668, 4,121, 76, 9, 9,
+0), in about 15 minutes, where the first pass had stalled at several
+hundred. One round of antenna repair put in 420 diodes for 155 nets, and
+the second routing ended clean after four iterations; ten nets still break
+the antenna rule. The stage took 1,393 s. The sign-off run on this
+database is ``runs/18_first_signoff.rst``.

@@ -26,3 +26,8 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 15_macro_edge_channels F 140 um sides,groute,,,,624,,
 16_first_full_pass after the tree,cts,-12.12,-24.19,-0.112,,,
 16_first_full_pass global route,groute,-12.57,-1424.65,-2.396,346,,
+17_mailbox_onto_buffer after the tree,cts,-12.155,-24.22,-0.168,,,
+17_mailbox_onto_buffer global route before repair,groute,-12.315,-2019.29,-0.639,0,,
+17_mailbox_onto_buffer global route after repair,groute,-12.28,-175.28,-0.81,0,,
+17_mailbox_onto_buffer detailed route,route,,,,,0,
+18_first_signoff extracted,signoff,-11.959,-393.3,-0.732,,552,1432133
