@@ -114,8 +114,13 @@ What the failures say
 - sdc: the TAP and SPI budgets are set from the mean clock arrival for
   their minimum as well as their maximum, which the check reads as easing
   hold by that arrival.
-- crossings: the entries of the configuration were written before any
-  routed netlist existed, and 177 crossings in func match none of them.
+- crossings: the entries of the configuration named registers without
+  the ``_reg`` of the netlist's register cells, and 177 crossings in func
+  matched none of them. With the names as the netlist gives them
+  (``NAME_reg``, or ``NAME[*]_reg`` for a vector), a run of the crossings
+  check alone on the same database (``signoff run --only crossings``,
+  separate output folder) passed every item, 21 of 21 but the pending row
+  that it no longer needed.
 - ir and macros: the PHY's black-box LEF has no supply pins. Until it has,
   the static drop and the current density cannot be measured; the
   project's current-density script fails for want of current files.

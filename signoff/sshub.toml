@@ -92,7 +92,7 @@ reason = "the PHY's lane pads carry serial data at 5 Gb/s, which the PHY alone t
 scheme = "other"
 modes = ["shift"]
 from = ["u_phy.pipe*_phy_status"]
-to = ["u_core.u_rstctl.u_phy_sync.meta"]
+to = ["u_core.u_rstctl.u_phy_sync.meta_reg"]
 reason = "in shift the PHY keeps PCLK while the synchronizer shifts on TCK, so its capture of PhyStatus is a value the tester masks"
 
 [[crossing]]
@@ -105,25 +105,25 @@ reason = "in test mode rst_n drives every reset directly, and the shift mode tim
 scheme = "other"
 modes = ["func", "mbist"]
 from = ["spi_cs_n", "spi_mosi", "rst_n", "up_vbus", "local_pwr", "port_oc_n"]
-to = ["u_core.u_tap.dr"]
+to = ["u_core.u_tap.dr[*]_reg"]
 reason = "SAMPLE and EXTEST capture the board pins as a snapshot, as IEEE 1149.1 allows, and a board test holds them still around Capture-DR"
 
 [[crossing]]
 scheme = "other"
 from = ["spi_sck"]
-to = ["u_core.u_tap.dr", "u_core.u_tap.tdo"]
+to = ["u_core.u_tap.dr[*]_reg", "u_core.u_tap.tdo_reg"]
 reason = "SAMPLE and EXTEST capture the SCK pin as a snapshot, as IEEE 1149.1 allows, and a board test holds it still around Capture-DR"
 
 [[crossing]]
 scheme = "other"
-from = ["u_core.u_regs.irq", "u_core.u_regs.suspend", "u_core.u_regs.port_pwr_en", "u_core.u_spi.u_frame.miso"]
-to = ["u_core.u_tap.dr"]
+from = ["u_core.u_regs.irq_reg", "u_core.u_regs.suspend_reg", "u_core.u_regs.port_pwr_en[*]_reg", "u_core.u_spi.u_frame.miso_reg"]
+to = ["u_core.u_tap.dr[*]_reg"]
 reason = "SAMPLE captures the core's board outputs as a snapshot, as IEEE 1149.1 allows"
 
 [[crossing]]
 scheme = "other"
 modes = ["func", "mbist"]
-from = ["u_core.u_tap.bs_pad_out", "u_core.u_tap.extest"]
+from = ["u_core.u_tap.bs_pad_out[*]_reg", "u_core.u_tap.extest_reg"]
 to = ["spi_miso", "irq_n", "suspend", "port_pwr_en"]
 reason = "EXTEST drives the board pins from the TCK update stages, and the shift mode times these paths against TCK"
 
@@ -153,26 +153,26 @@ reason = "IEEE 1149.1 test reset of the TAP alone, which the board releases with
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core.u_tap.mbist_start", "u_core.u_tap.mbist_group_en", "u_core.u_mbist.ack", "u_core.u_mbist.u_group*.done"]
+from = ["u_core.u_tap.mbist_start_reg", "u_core.u_tap.mbist_group_en[*]_reg", "u_core.u_mbist.ack_reg", "u_core.u_mbist.u_group*.done_reg"]
 reason = "memory test request and handshake between the TAP and the engines"
 
 [[crossing]]
 scheme = "static"
-from = ["u_core.u_mbist.u_group*.fail", "u_core.u_mbist.u_group*.fail_addr", "u_core.u_mbist.u_group*.fail_macro"]
-to = ["u_core.u_tap.dr"]
+from = ["u_core.u_mbist.u_group*.fail_reg", "u_core.u_mbist.u_group*.fail_addr[*]_reg", "u_core.u_mbist.u_group*.fail_macro[*]_reg"]
+to = ["u_core.u_tap.dr[*]_reg"]
 reason = "an engine settles its failure fields before its done bit rises and holds them until the next start, and MBIST_STATUS is read only once done reads 1"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core.u_spi.u_frame.req_toggle", "u_core.u_spi.u_bridge.ack_toggle", "u_core.u_rstctl.busy_q"]
+from = ["u_core.u_spi.u_frame.req_toggle_reg", "u_core.u_spi.u_bridge.ack_toggle_reg", "u_core.u_rstctl.busy_q_reg"]
 reason = "SPI request and answer toggles, and the core's reset state for the status byte"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_core.u_spi.u_frame.req_we", "u_core.u_spi.u_frame.req_addr", "u_core.u_spi.u_frame.req_wdata"]
+from = ["u_core.u_spi.u_frame.req_we_reg", "u_core.u_spi.u_frame.req_addr[*]_reg", "u_core.u_spi.u_frame.req_wdata[*]_reg"]
 reason = "request fields held by the frame logic until the bridge answers, and taken only after the request toggle has passed its synchronizer"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_core.u_spi.u_bridge.resp_ready", "u_core.u_spi.u_bridge.resp_data"]
+from = ["u_core.u_spi.u_bridge.resp_ready_reg", "u_core.u_spi.u_bridge.resp_data[*]_reg"]
 reason = "answer fields held by the bridge until the next request, and used only after the answer toggle has passed its synchronizer"
