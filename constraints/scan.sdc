@@ -2,10 +2,13 @@
 
 set tck [at_mean_arrival TCK]
 
+# As in tap.sdc, the earliest inputs count from the TCK pin's edge, the rest
+# from the mean clock arrival.
+
 # Take the other board inputs 20 ns after the TCK edge
 # The tester drives scan data, scan_en and the resets from TCK.
 set_input_delay {*}$tck -max 20.0 [get_ports {spi_cs_n spi_mosi rst_n up_vbus local_pwr jtag_trst_n scan_en port_oc_n[*]}]
-set_input_delay {*}$tck -min 0.0 [get_ports {spi_cs_n spi_mosi rst_n up_vbus local_pwr jtag_trst_n scan_en port_oc_n[*]}]
+set_input_delay -clock TCK -min 0.0 [get_ports {spi_cs_n spi_mosi rst_n up_vbus local_pwr jtag_trst_n scan_en port_oc_n[*]}]
 
 # Have the other board outputs valid 25 ns after the TCK edge
 set_output_delay {*}$tck -max 25.0 [get_ports {spi_miso irq_n suspend port_pwr_en[*]}]

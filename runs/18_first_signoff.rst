@@ -111,9 +111,15 @@ What the failures say
 - DRC: besides the density windows, 520 NW.b1 markers lie along the top
   edge of ``u_upbuf2``, where the first row of cells stands 2.2 um above
   the SRAM's edge. The row cut needs a halo.
-- sdc: the TAP and SPI budgets are set from the mean clock arrival for
+- sdc: the TAP and SPI budgets were set from the mean clock arrival for
   their minimum as well as their maximum, which the check reads as easing
-  hold by that arrival.
+  hold by that arrival. With the input minimums counted from the pin's
+  clock, a run of the sdc check alone on the same database
+  (``signoff run --only sdc``, separate output folder, 604 s) passed the
+  input items, 31 of 34; the three output items still read the budgets
+  3.15 ns (TCK) and 1.90 ns (SCK) short, and setting the output maximum
+  from the pin's clock in place of the mean arrival did not change that
+  reading, so it was left as it was.
 - crossings: the entries of the configuration named registers without
   the ``_reg`` of the netlist's register cells, and 177 crossings in func
   matched none of them. With the names as the netlist gives them

@@ -34,7 +34,7 @@ own abstract views. The design is not signed off.
 | Hold at the slow and fast corners | func: -0.61 ns slow (401 endpoints), -0.73 ns fast (993); removal -0.33 ns fast (158); no hold repair after the tree stage | f21c04f, `runs/18_first_signoff.rst` | open |
 | TCK 20 MHz in `shift`, TAP branch balanced to the muxed trees (DR-9) | shift setup met (+1.44 ns at the slow corner); hold -0.61 ns slow, -0.73 ns fast; TCK port skew 1.70 ns against 1.5 ns | f21c04f, `runs/18_first_signoff.rst` | open |
 | PIPE transmit within 5.2 ns less insertion, PIPE receive hold (DR-16) | transmit +0.83 ns at 3.83 ns insertion; receive hold met at both corners by padding (placement parasitics) | 86ece4f, `runs/15_macro_edge_channels.rst` | met after the tree; not yet read from the extracted run |
-| Constraints by mode, I/O budgets, crossings bounded at 8 ns | sign-off's early run on the placed die passes in CI; on the routed die, sign-off's sdc check fails the TAP and SPI budgets (min 3.15 ns and 1.90 ns against the pin, where at most 0 is allowed); the crossings check passes once its entries name the netlist's register cells | f21c04f, `runs/18_first_signoff.rst`; crossings alone at the commit that renamed the entries | open (sdc) |
+| Constraints by mode, I/O budgets, crossings bounded at 8 ns | sign-off's early run on the placed die passes in CI; on the routed die, sign-off's sdc check failed the TAP and SPI input minimums (3.15 ns and 1.90 ns after the pin, at most 0 allowed), which now count from the pin and pass in a run of that check alone; the output budgets still read 3.15 ns and 1.90 ns short; the crossings check passes once its entries name the netlist's register cells | f21c04f, `runs/18_first_signoff.rst`; crossings alone at the commit that renamed the entries | open (sdc) |
 | Header latency at most 17 cycles | 16 cycles | RTL 8dbccc7, sign-off goals | met |
 | Upstream payload at least 90% of 4 bytes a cycle in the peak workload | 92.8% | RTL 8dbccc7, sign-off goals | met |
 | Downstream payload (reported) | 95.2% | RTL 8dbccc7, sign-off goals | reported |
@@ -79,9 +79,11 @@ Open, each with its figure in `signoff/pending`:
   the 16 ns spent outside the die, so these two paths cannot meet it in
   any layout. They are constrained as the limits ask and listed as misses.
 - Constraints after the tree: sign-off's sdc check reads the TAP and SPI
-  port budgets as starting 3.15 ns and 1.90 ns after the pin's edge (the
-  minimum is set from the mean clock arrival as well as the maximum). It
-  had not run on a built tree before.
+  output budgets as 3.15 ns and 1.90 ns short against the pin, whether
+  they are set from the mean clock arrival or from the pin's clock; the
+  cause is not found yet. The input minimums, which the whole run also
+  failed, now count from the pin, and pass in a run of the check alone. The
+  flow has not been rerun with them, so hold at those inputs is unrepaired.
 - The PHY black box has no layout and no supply pins: the density windows
   over its footprint cannot reach the Activ and metal minimums, sign-off's
   macros check fails its supply, and the IR check cannot count its
