@@ -78,7 +78,12 @@ Budgets
 
 Port delays count from the mean clock arrival at the registers
 (``at_mean_arrival`` of the sign-off library), so the budget inside the die
-runs from the clock edge at the registers, not at the pad.
+runs from the clock edge at the registers, not at the pad. The one
+exception is each input's minimum delay, which counts from the pin's clock
+edge: counted from the later arrival at the registers it would ease hold on
+that input by the tree's insertion delay, and sign-off's sdc check fails it
+(3.15 ns on TCK and 1.90 ns on SCK at the slow corner in the first whole
+run, ``runs/18_first_signoff.rst``).
 
 .. list-table::
    :header-rows: 1
