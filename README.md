@@ -38,7 +38,7 @@ own abstract views. The design is not signed off.
 | Header latency at most 17 cycles | 16 cycles | RTL 8dbccc7, sign-off goals | met |
 | Upstream payload at least 90% of 4 bytes a cycle in the peak workload | 92.8% | RTL 8dbccc7, sign-off goals | met |
 | Downstream payload (reported) | 95.2% | RTL 8dbccc7, sign-off goals | reported |
-| Bench, coverage 90% of lines and branches, mutants | bench 17 of 17 items; coverage 95.4% of lines, 92.6% of branches; mutants pass | f21c04f, sign-off run | met |
+| Bench, coverage 90% of lines and branches, mutants | bench 17 of 17 items; coverage 95.4% of lines, 92.6% of branches; mutants caught 90% of 30 and 95% of 20 in control logic | f21c04f, sign-off run | met |
 | Gate-level bench on the synthesized and final netlists, MBIST in gatesim | gatesim 24 of 24 items | f21c04f, sign-off run | met |
 | Final netlist equal to the synthesized one and to the RTL | equiv 6 of 6, rtl 6 of 6 items | f21c04f, sign-off run | met |
 | About 31,000 cells; `EVENT_COUNTERS` 4 to 12 | 49,403 logic cells at 4, the setting chosen; sign-off size check passes | RTL 8dbccc7 | see below |
