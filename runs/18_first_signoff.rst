@@ -103,8 +103,14 @@ What the failures say
   an MBIST comparator and the LTSSM timer of link 1) run through single
   small gates driving 160 to 480 fF at the extracted slow corner, where
   repair at global routing saw far less; and the PCLK mux alone adds
-  0.77 ns with 301 fF on its output. A repair round on the routed
-  database with the extracted parasitics is the next step.
+  0.77 ns with 301 fF on its output. Those read in the final database join
+  cells on both sides of a thin SRAM: ``_125461_`` (a ``nand2_2`` at
+  (874.6, 948.8) um, just south of ``u_hdrstore``) drives three loads at
+  y = 1,047 to 1,055 um, north of it, and ``_165175_`` and ``_125452_``
+  cross it the other way, so each wire passes round the SRAM's end. The
+  placer does not know that an SRAM blocks Metal2 to Metal4. A repair round
+  on the routed database with the extracted parasitics is the next step,
+  and the placement of logic around the thin SRAMs the one after.
 - Hold: 401 endpoints at the slow corner and 993 at the fast one miss, by
   up to 0.73 ns; hold was repaired after the tree stage, with placement
   parasitics, and not since.

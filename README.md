@@ -69,8 +69,10 @@ Open, each with its figure in `signoff/pending`:
 
 - Timing. Setup misses beyond the boundary-scan pair reach -4.09 ns at the
   slow corner, on nets whose extracted loads (160 to 480 fF) are far above
-  what the flow's estimates gave; hold misses reach -0.73 ns, since hold is
-  not repaired after the tree stage. The next pass needs a repair round on
+  what the flow's estimates gave; those read so far join cells on both
+  sides of a thin SRAM (`u_hdrstore`), so the wire passes round its end.
+  Hold misses reach -0.73 ns, since hold is not repaired after the tree
+  stage. The next pass needs a repair round on
   the routed database with extracted parasitics, and a look at the clock
   tree, whose PCLK arrivals spread over 1.2 ns.
 - The two boundary-scan captures of `spi_cs_n` and `spi_mosi` run from
