@@ -407,8 +407,11 @@ placed die on to the hand-off views, each stage in the same way as above.
      - the TAP's TCK branch; a ``buf_16`` beside the PCLK mux and beside
        each clock gate; trees for PCLK, SCK and TCK with a buffer every
        400 um; every clock net split to at most 8 loads; the early leaf
-       nets of PCLK delayed to the 90th percentile; setup and hold repair
-       at both corners, setup again (``runs/19_clock_trees.rst``)
+       nets of PCLK delayed to the 90th percentile; tree buffers that a
+       macro parts from their loads moved to the loads' side, and leaf
+       buffers sized to their load; setup and hold repair at both
+       corners, setup again (``runs/19_clock_trees.rst``,
+       ``runs/21_repair_estimates.rst``)
    * - ``shift``
      - the TAP branch balanced to the muxed trees, hold repair in shift
    * - ``groute``
@@ -426,6 +429,15 @@ placed die on to the hand-off views, each stage in the same way as above.
        routed die is kept if the changed nets do not route clean
    * - ``final``
      - fill cells, the final database, DEF and netlist
+
+The repair sessions of the tree, shift, global-routing and ECO stages read
+the mode's constraints with the clock derate set to 1.0 and the data derate
+kept, and repair to a hold and a setup margin of 0.1 ns. In these sessions,
+with parasitics loaded, OpenROAD's timer credits no clock reconvergence
+pessimism, so the derate on the shared tree would count against every
+path. Every estimate takes Metal5 at 0.20 fF/um, fitted to the extracted
+capacitance of the closure run's die, in place of the platform's 0.086
+(``runs/21_repair_estimates.rst``).
 
 Global routing stops on any overflow above ``ALLOW_OVERFLOW`` (0 unless
 set), after any of its routes. It repairs no hold: that took 45 minutes at

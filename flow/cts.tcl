@@ -4,7 +4,7 @@ source [file dirname [info script]]/corners.tcl
 read_stage_corners 7_chains
 set block [ord::get_db_block]
 set db [ord::get_db]
-read_sdc $::env(FUNC_SDC)
+read_repair_sdc $::env(FUNC_SDC)
 set_layer_rules
 set_dont_use $dont_use_cells
 file delete $build_dir/reports/cts.txt
@@ -121,12 +121,137 @@ foreach net [$block getNets] {
   }
 }
 puts "Clock nets split: $splits buffers"
+
+# Move each tree buffer that a macro parts from its loads to their side
+# The tree builder puts a buffer at its loads' centre, and where that falls
+# on an SRAM the legalizer takes it to the nearer row, which can be the far
+# side: there a leaf buffer south of the u_upbuf3 and u_mailbox stack drove
+# registers north of it round the stack's end, with 327 ps of slew at
+# sign-off. A buffer whose loads all lie on one side of every macro that
+# stands between them and the buffer goes to the centre of its loads, or
+# just outside the macro if that centre lies on it.
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+set clearance [expr {round(2 * $row_height * [$block getDbUnitsPerMicron])}]
+set moved_buffers 0
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set output [$inst findITerm X]
+  set net [$output getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set points {}
+  foreach iterm [$net getITerms] {
+    if {$iterm ne $output} {
+      set box [[$iterm getInst] getBBox]
+      lappend points [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+  }
+  if {![llength $points]} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  set cx [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}]
+  set cy [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]
+  set height [[$inst getMaster] getHeight]
+  set new_y $y
+  # Two passes, since stacked macros can each stand in the way
+  for {set pass 0} {$pass < 2} {incr pass} {
+    foreach box $macro_boxes {
+      lassign $box x0 y0 x1 y1
+      if {$cx < $x0 || $cx > $x1} {
+        continue
+      }
+      set above 0
+      set below 0
+      foreach point $points {
+        incr above [expr {[lindex $point 1] > $y1}]
+        incr below [expr {[lindex $point 1] < $y0}]
+      }
+      if {$above == [llength $points] && $new_y < $y1} {
+        set new_y [expr {max($cy, $y1 + $clearance)}]
+      } elseif {$below == [llength $points] && $new_y + $height > $y0} {
+        set new_y [expr {min($cy, $y0 - $clearance - $height)}]
+      }
+    }
+  }
+  if {$new_y != $y} {
+    $inst setLocation $cx $new_y
+    incr moved_buffers
+  }
+}
+puts "Tree buffers moved to their loads' side of a macro: $moved_buffers"
 detailed_placement
 global_connect
 
 # Time the built trees with the port budgets at the mean arrival
 set ::clock_tree_built 1
-read_sdc $::env(FUNC_SDC)
+read_repair_sdc $::env(FUNC_SDC)
+estimate_parasitics -placement
+
+# Size each leaf buffer of the trees to its load
+# The tree builder gave every buffer the kit's largest, buf_16, leaves too,
+# where a leaf drives about 35 fF: sixteen of them round the PHY's
+# north-east corner drew enough current to take a Metal1 rail there to 66%
+# of its DC limit. A leaf buffer, one that drives no other buffer, takes the
+# smallest size whose load at the slow corner lies within its bound; at the
+# typical corner buf_4 gives about 75 ps of slew at 60 fF and buf_8 at
+# 120 fF, half the sign-off limit. The buffers above the leaves stay at
+# buf_16: sized down as well, they made the trees 0.45 ns slower.
+proc net_load {net} {
+  sta::redirect_string_begin
+  report_net -digits 4 [$net getName]
+  set text [sta::redirect_string_end]
+  # One figure, or a range whose upper end is taken
+  set number {[0-9.]+(?:e[-+]?[0-9]+)?}
+  if {![regexp "Total capacitance: ($number)(?:-($number))?" $text - low high]} {
+    error "no total capacitance reported for [$net getName]: $text"
+  }
+  return [expr {$high eq {} ? $low : $high}]
+}
+set resized {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni {sg13g2_buf_8 sg13g2_buf_16}} {
+    continue
+  }
+  set net [[$inst findITerm X] getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set leaf 1
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+      set leaf 0
+      break
+    }
+  }
+  if {!$leaf} {
+    continue
+  }
+  set load [net_load $net]
+  set size sg13g2_buf_16
+  foreach {candidate bound} $clock_buffer_sizes {
+    if {$load <= $bound} {
+      set size $candidate
+      break
+    }
+  }
+  if {$size ne [[$inst getMaster] getName]} {
+    $inst swapMaster [$db findMaster $size]
+    dict incr resized $size
+  }
+}
+puts "Leaf buffers sized to their load: $resized"
+detailed_placement
+global_connect
 estimate_parasitics -placement
 
 # Return the late PCLK arrival at the slow corner of each register clock pin

@@ -80,8 +80,8 @@ if {[info exists ::env(ECO_MEASURE)]} {
   }
   read_extracted $stage
   set ::clock_tree_built 1
-  read_sdc [dict get $mode_sdc $mode]
-  report_figures "$::env(ECO_LABEL), $mode mode, extracted"
+  read_repair_sdc [dict get $mode_sdc $mode]
+  report_figures "$::env(ECO_LABEL), $mode mode, extracted, clocks not derated"
   if {[info exists ::env(ECO_VIOLATORS)]} {
     report_to eco_violators_$mode.txt {report_check_types -max_slew -max_capacitance -max_fanout -violators -scenes slow}
     report_to eco_violators_$mode.txt {report_checks -path_delay max -group_path_count 5 -format end -scenes slow}
@@ -255,7 +255,7 @@ set_layer_rules
 set_dont_use $dont_use_cells
 read_extracted $input_stage
 set ::clock_tree_built 1
-read_sdc $mode_sdc_func
+read_repair_sdc $mode_sdc_func
 est::set_parasitics_src detailed_routing
 
 for {set round 1} {$round <= $eco_rounds} {incr round} {
@@ -299,7 +299,10 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   # the resizer leaves alone keep their extracted parasitics.
   remove_fillers
   est::set_parasitics_src placement
+  set test_controls [get_ports {scan_en test_mode}]
+  unset_case_analysis $test_controls
   repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+  set_case_analysis 0 $test_controls
   report_to eco.txt {puts "Round $round: [expr {[llength [$block getInsts]] - $cell_count}] cells added by design repair"}
   report_corners eco.txt
 
@@ -365,6 +368,12 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   report_to eco.txt {puts "Round $round: $moved new cells moved off an SRAM to its side"}
 
   # Legalize new and resized cells only, with the others locked
+  set placed_at {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $cells_before [$inst getName]] && [[$inst getMaster] isCore]} {
+      dict set placed_at [$inst getName] [$inst getLocation]
+    }
+  }
   set locked {}
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED" && ![cell_changed $inst]} {
@@ -377,6 +386,18 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     $inst setPlacementStatus PLACED
   }
   check_placement -verbose
+  # Report how far legalization took the new cells from where repair put them
+  set far 0
+  set farthest 0.0
+  dict for {name place} $placed_at {
+    lassign $place x0 y0
+    lassign [[$block findInst $name] getLocation] x1 y1
+    set distance [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double([$block getDbUnitsPerMicron])}]
+    set farthest [expr {max($farthest, $distance)}]
+    incr far [expr {$distance > 20.0}]
+  }
+  report_to eco.txt {puts [format "Round %d: %d new cells, %d moved over 20 um by legalization, the farthest %.1f um" \
+    $round [dict size $placed_at] $far $farthest]}
 
   # Clear the wires of every changed net and route them again
   set touched [touched_nets]

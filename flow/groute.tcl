@@ -5,7 +5,7 @@ read_stage_corners 9_shift
 set block [ord::get_db_block]
 set db [ord::get_db]
 set ::clock_tree_built 1
-read_sdc $::env(FUNC_SDC)
+read_repair_sdc $::env(FUNC_SDC)
 set_layer_rules
 set_dont_use $dont_use_cells
 file delete $build_dir/reports/groute.txt
@@ -70,7 +70,13 @@ for {set round 1} {$round <= $global_route_repair} {incr round} {
     report_to groute.txt "puts {Global route, before repair round $round}"
     report_corners groute.txt
   }
+  # Free the test controls for design repair, as placement does: the mode
+  # holds them constant, repair_design skips constant nets, and test_mode
+  # reaches the scan-out muxes beside the output pads since stitching
+  set test_controls [get_ports {scan_en test_mode}]
+  unset_case_analysis $test_controls
   repair_design -slew_margin 10
+  set_case_analysis 0 $test_controls
   repair_timing -setup -setup_margin $setup_margin -verbose
   if {$global_route_hold_repair} {
     repair_timing -hold -hold_margin $hold_margin -verbose

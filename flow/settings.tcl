@@ -165,8 +165,14 @@ set balance_cell sg13g2_dlygate4sd3_1
 set clock_balance_cell sg13g2_buf_2
 set clock_balance_step 0.09
 set clock_balance_percentile 0.9
-set hold_margin 0.05
-set setup_margin 0.0
+# Estimates: wire capacitance (pF/um) set again over the platform's (see setup.tcl)
+set layer_capacitance {Metal5 2.0e-04}
+# Tree buffers: the smallest size whose load (pF, slow corner) is within its bound
+set clock_buffer_sizes {sg13g2_buf_4 0.06 sg13g2_buf_8 0.12}
+# Margins of the repair sessions, which derate data but not clocks: they
+# stand for the early and late derate on the branches after two clocks part
+set hold_margin 0.1
+set setup_margin 0.1
 
 # Routing: antennas, fill and the router's threads
 # Detailed routing's result depends on its thread count, so it is fixed.

@@ -5,7 +5,7 @@ read_stage_corners 8_cts
 set block [ord::get_db_block]
 set db [ord::get_db]
 set ::clock_tree_built 1
-read_sdc $::env(SHIFT_SDC)
+read_repair_sdc $::env(SHIFT_SDC)
 set_layer_rules
 set_dont_use $dont_use_cells
 estimate_parasitics -placement

@@ -80,3 +80,20 @@ What is not checked
 The check does not read the SPEF, so it does not show that every other
 net was extracted. That is left to sign-off's item, which lists only these
 21. The ``tool:`` row is a candidate and is not in ``signoff/pending``.
+
+Again with signoff 1.6d
+-----------------------
+
+Sign-off's parasitics check was run alone (``--only parasitics``) on the
+closure run's final database (commit a0af5dd) with signoff 1.6d. It listed
+the same 21 nets at all three corners.
+
+A scratch copy of that database was then given a wire on each of the 21
+nets: one Metal5 segment, 0.2 um wide, along the overlap of the port's and
+the PHY pin's shapes, with the port and the pin attached to its two ends,
+as the router writes a wire. The check, run alone on that copy, stopped in
+its extraction with ``[ERROR ODB-0420] tmg_conn::detachTilePins: tilepin
+inside iterm``: the extractor's connectivity pass refuses a port that lies
+inside the shape of the instance pin that it joins, which is where the
+specification puts these ports. The copy is not kept, and the tool row
+stays with the stand-in check.
