@@ -177,3 +177,21 @@ fill polygons than before, so its time and result are unknown. The kit's
 extra rules were not run, as in every sign-off run of this die. The fill
 ran on the routed die of the first sign-off run, not on a database routed
 with the new antenna rounds.
+
+Again with signoff 1.6d
+-----------------------
+
+Sign-off's drc check was run alone (``--only drc``) with signoff 1.6d on
+the closure run's GDS (commit a0af5dd, ``runs/20_closure_run.rst``). It
+failed the same six density rules at the same two windows, (1200, 400)
+and (1600, 400) um, and nothing else; the PHY is not among the cells that
+it notes as black boxes not checked inside, which are the kit's.
+
+A black box, as sign-off describes one, has a LEF, a Liberty and a model,
+and no GDS. A scratch copy of the configuration without the PHY's ``gds``
+entry was run on the same die with ``--only drc,lvs,macros``: macros 15 of
+15, LVS 27 of 27 (noting ``usb_ss_phy`` as a black box with no transistors
+drawn), and drc again the same six rules at the same two windows. So the
+deck counts the footprint as bare die whichever way the PHY is declared;
+the configuration keeps the PHY's GDS, which the final GDS merges, and the
+tool row stays with ``scripts/check_density.py`` standing in.

@@ -39,3 +39,6 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,hold_buffers,clock_skew_ns
 20_closure_run detailed route,route,,,,,0,,,
 20_closure_run extracted before the ECO,eco,-3.303,-534.53,-0.608,,,,,
 20_closure_run extracted after the ECO,eco,-16.202,-867.1,-0.192,,0,,1885,
+21_repair_estimates t1 after the tree (clock derate 1.0 in repair),cts,,,,,,,403,
+21_repair_estimates t2 after the tree (margins 0.1; leaf buffers sized),cts,0.121,0.0,0.1,,,,722,
+21_repair_estimates t2 global route after two repair rounds (platform Metal5),groute,-0.472,-9.45,-0.608,0,,,,
