@@ -140,6 +140,13 @@ foreach inst [$block getInsts] {
 set clearance [expr {round(2 * $row_height * [$block getDbUnitsPerMicron])}]
 set moved_buffers 0
 foreach inst [$block getInsts] {
+  # Only the tree builder's and the splitting's buffers: the buffers beside
+  # the clock gates and the PCLK mux stay there, since a gate's weak output
+  # then drove the wire to a buffer moved 266 to 415 um away, 0.32 pF and
+  # 1.45 ns at the slow corner in the clean run of commit 47020b2
+  if {![string match clkbuf_* [$inst getName]] && ![string match u_clock_split_* [$inst getName]]} {
+    continue
+  }
   if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
     continue
   }

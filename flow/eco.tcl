@@ -299,10 +299,27 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   # the resizer leaves alone keep their extracted parasitics.
   remove_fillers
   est::set_parasitics_src placement
+  # Keep design repair off the nets into a kept cell too
+  # repair_design stops with RSZ-3006 when it would buffer a net with a kept
+  # cell among its loads, rather than skipping the net.
+  set fed_nets {}
+  foreach inst $kept_cells {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {[$iterm isInputSignal] && $net ne "NULL" && ![$net isDoNotTouch] && ![$net isSpecial]} {
+        $net setDoNotTouch 1
+        lappend fed_nets $net
+      }
+    }
+  }
+  report_to eco.txt "puts {Round $round: [llength $fed_nets] nets into the kept cells kept from design repair}"
   set test_controls [get_ports {scan_en test_mode}]
   unset_case_analysis $test_controls
   repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
   set_case_analysis 0 $test_controls
+  foreach net $fed_nets {
+    $net setDoNotTouch 0
+  }
   report_to eco.txt {puts "Round $round: [expr {[llength [$block getInsts]] - $cell_count}] cells added by design repair"}
   report_corners eco.txt
 
