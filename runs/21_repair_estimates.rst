@@ -243,3 +243,39 @@ few broadcast nets of the links' ``hold_hdr`` registers.
 
 The clean run that carries all of these changes, with Metal5 at its fitted
 capacitance, is recorded in the next run's record.
+
+First clean run with these changes, stopped at the ECO
+------------------------------------------------------
+
+``make signoff`` started in a clean clone at commit 47020b2. Synthesis to
+detailed routing ran through (synth 92 s, place 282 s, cts 134 s, shift
+191 s, groute 841 s, route 2,107 s). Its figures:
+
+- Tree stage: 722 hold buffers and 3,790 balancing buffers, as in t2.
+- Global routing: -6.18 ns before repair with Metal5 at its fitted
+  capacitance, -1.52 ns before the second round, -1.08 ns (-30.9 ns in
+  all) after it, with no overflow.
+- Detailed routing: no violations, no antenna left after the diode rounds,
+  62% utilization by the cells (the closure run's routed die: 69% after
+  its ECO round).
+- Extracted, before the ECO (func, clocks not derated): setup -0.848 ns,
+  58 endpoints, -27.85 ns in all (closure run: -3.303 ns, 623 endpoints);
+  52 slew, 68 capacitance violators at the slow corner (510 and 187).
+
+Two faults stopped it:
+
+- Hold read -0.985 ns at the slow corner on ``u_upbuf2``'s word registers:
+  the move of tree buffers had also taken four of the buffers beside the
+  clock gates, those of ``u_upbuf2``'s gates, 266 to 415 um away from
+  their gates, so that a gate's own output drove 0.32 pF (1.45 ns, 2.0 ns
+  of slew). The move now takes only the tree builder's and the splitting's
+  buffers.
+- The ECO stage stopped in ``repair_design`` with RSZ-3006 (it would buffer
+  a net whose loads include a cell kept from repair, and stops rather than
+  skip the net). The nets into the kept cells are now kept from design
+  repair too; on this run's routed die the repair then went through
+  (10 buffers on 41 nets).
+
+make was started again in the same clone at commit 0d82717, which changes
+only ``flow/cts.tcl`` and ``flow/eco.tcl``, so it reran from the tree
+stage.
