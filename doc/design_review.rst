@@ -257,9 +257,9 @@ Review of the revised plan
        and 0.5% for the PHY's PIPE-side network behind its pins. Sign-off
        holds the grid to 1.2% at the workload, and the integration notes
        require the PHY's share.
-     - Sign-off's IR check at 1.2%: 0.56% on VDD and 0.62% on VSS in the
-       closure run (``runs/20_closure_run.rst``), and :doc:`integration`,
-       Supplies.
+     - Sign-off's IR check at 1.2%: 0.489% on VDD and 0.538% on VSS in the
+       release run (``runs/22_release_run.rst``; 0.56% and 0.62% in the
+       closure run), and :doc:`integration`, Supplies.
    * - PR-4
      - Dropping sign-off's signal-layer limit left no signal-layer check.
        Sign-off counted the die's ports on their TopMetal2 bond pads, so a
@@ -267,4 +267,5 @@ Review of the revised plan
      - Each die port stands on the Metal5 shape of its pad's pin, the PHY's
        pad pins get a Metal5 shape, and the limit stays at Metal5.
      - Sign-off's routing check: 6 of 6 items pass in the closure run
-       (``runs/20_closure_run.rst``), with every die port on Metal5.
+       (``runs/20_closure_run.rst``) and the release run
+       (``runs/22_release_run.rst``), with every die port on Metal5.

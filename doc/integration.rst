@@ -323,10 +323,12 @@ of VDD, 6 mV at 1.2 V, at 1.25 times its workload current. Sign-off holds
 the die's grid to 1.2% at the workload, which is the 1.5% share scaled to
 the workload's current.
 
-Sign-off's power run in the first whole sign-off run gave 103.0 mW for the
-die at the workload at the typical corner, before the PHY's 25 mW was
-counted. Both figures are estimates, and neither includes what the PHY
-draws from its own supply pads.
+Sign-off's power run on the release run's die (``runs/22_release_run.rst``)
+gave 110.9 mW for the die at the workload at the typical corner, the PHY's
+25 mW included, with a static drop of 0.489% on VDD and 0.538% on VSS.
+Both power figures are estimates (typical corner, no glitches, the PHY's
+share from its views), and neither includes what the PHY draws from its
+own supply pads.
 
 Board
 -----

@@ -108,10 +108,12 @@ die from the run's ``ir/NET.voltage.csv`` files.
 Measured drop and density
 -------------------------
 
-The closure run (``runs/20_closure_run.rst``) is the first whole run of the
-flow with the PHY's supply pins and stubs. Its power run counted 135 mW
-at the typical corner, the PHY's 25 mW among them. Sign-off's IR check
-passes, and the project's current density check fails at one spot.
+The release run (``runs/22_release_run.rst``, commit 0d82717) counted
+110.9 mW at the typical corner on the bench's ``test=workload`` run, the
+peak traffic of four downstream ports streaming up while the upstream port
+streams down, with 100% of 232,842 pins annotated from that run; the PHY's
+25 mW is among it. Sign-off's IR check and the project's current density
+check pass.
 
 .. list-table::
    :header-rows: 1
@@ -121,29 +123,33 @@ passes, and the project's current density check fails at one spot.
      - Worst current density
      - Where
    * - VDD
-     - 6.69 mV, 0.56 %
-     - 66.3 %, Metal1
-     - a rail at (1795.01, 585.40) um, beside the TopMetal1 strap at
-       x = 1800 um just east of the PHY's north-east corner
+     - 5.87 mV, 0.489 %
+     - 42.5 %, Metal1
+     - a rail at (1796.69, 616.88) um, beside the TopMetal1 strap at
+       x = 1800 um east of the PHY's north-east corner
    * - VSS
-     - 7.40 mV, 0.62 %
-     - 45.0 %, Metal1
-     - a rail at (1819.74, 611.87) um, by the same strap
+     - 6.45 mV, 0.538 %
+     - 35.2 %, Metal1
+     - a rail at (1809.71, 597.68) um, by the same strap
 
-Every layer above Metal1 stays at or below 14.9 % (TopMetal2, in a west
-VSS pad's feed). The drop keeps more than half of its 1.2 % limit, but the
-Metal1 rails beside the strap east of the PHY carry more than their 56 %.
-The earlier probe (``runs/ir_first_drop.rst``: the routed die of the first
-whole sign-off run with the new PHY views patched in) read 51.7 % at the
-same place at 128 mW. More straps or a second rail layer over the first
-rows east of the PHY are the fix to make.
+Every layer above Metal1 stays at or below 12.4 % (VSS TopMetal2, in a west
+pad's feed); the worst vias are the TopVia1 arrays at 10.7 %. The drop is
+at the PHY's pins, where its current climbs the straps.
+
+The closure run (``runs/20_closure_run.rst``) had read 66.3 % on the same
+Metal1 rails at 135.1 mW. The grid did not change: the tree stage had made
+every clock buffer a ``buf_16``, leaves too, and sixteen of them stood
+round the PHY's north-east corner. With the leaves sized to their loads,
+and the tree stage's hold buffers down from 10,146 to 651, the die drew
+24 mW less and those rails a third less current
+(``runs/21_repair_estimates.rst``).
 
 .. figure:: ../runs/ir_map.png
    :width: 600
 
    Worst drop in each 7.3 um pixel, VDD on the left and VSS on the right,
    from blue at no drop to red at the limit of 14.4 mV (white above it,
-   which no pixel reaches), closure run (``runs/20_closure_run.rst``). Dark pixels
+   which no pixel reaches), release run (``runs/22_release_run.rst``). Dark pixels
    hold no node, as over the SRAMs, the keep-out, the PHY and the pad
    ring.
 
@@ -162,8 +168,5 @@ What rests on an estimate
   with the PHY's own views.
 - The power is that of the typical corner and of the workload, without
   glitches.
-- The measured database is the earlier routed die with the PHY's stubs
-  added afterwards. A whole sign-off run of a die routed with the new views
-  has not been made.
 - The PHY's own network and its 0.5% share are not modelled. The solver
   lumps the PHY into one node on its pins.

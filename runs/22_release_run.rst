@@ -59,9 +59,9 @@ Stage times
    * - views
      - about 3 minutes
    * - sign-off command
-     - SIGNOFF_TIME
+     - about 33 minutes (LVS 1,971 s and DRC 1,721 s side by side)
    * - the project's checks after it
-     - SCRIPTS_TIME
+     - about 10 minutes
 
 From synthesis to the final database the flow took about 75 minutes, the
 closure run's two hours less its hold buffers: the ECO round changed 1,441
@@ -129,4 +129,150 @@ the same two misses, added 12 cells, and left every figure as it was, so
 Sign-off
 --------
 
-SIGNOFF_RESULT
+The command ended ``SIGNOFF OPEN``: 23 checks passed, and the five that
+failed are all on ``signoff/pending`` (lock, frozen, rebuilt, levels,
+faults and record N/A). make itself ended with an error, from one of the
+project's scan bad cases (below).
+
+.. list-table:: Checks
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - design, bench, coverage, mutants, gatesim, size, equiv, rtl,
+       structure, crossings, placement, macros, grid, routing, antenna,
+       power, ir, lvs, corners, sdc, constrained, exceptions, goals
+     - pass (bench 17 of 17, gatesim 24 of 24, equiv 6 of 6, crossings 21
+       of 21, sdc 34 of 34, constrained 26 of 26, lvs 27 of 27)
+   * - slack
+     - open, 58 of 63: setup at the slow corner misses only the EXTEST
+       drive of ``port_pwr_en[2]``, -0.177 ns against its 8 ns bound in
+       func and mbist; hold at the fast corner misses
+       ``u_core.u_hdrstore.dout[58]_reg`` to ``dout[56]_reg/SCD`` by
+       0.049 ns (func, mbist), and in shift that path and four
+       ``scan_en`` inputs, 0.181 ns in all
+   * - clocks
+     - open, 18 of 21: clock slew 176.3 ps at the typical corner on 6 of
+       10,619 pins, behind one ``u_upbuf2`` leaf; port skew passes (TCK in
+       shift 0.956 ns against 1.5)
+   * - electrical
+     - open, 16 of 28: 33 pins over slew and 66 over capacitance at the
+       slow corner (closure run: 508 and 173), worst 3.89 ns at the four
+       links' ``hold_hdr[8]_reg/D``; the tristate pad of ``jtag_tdo`` at
+       10.25 pF against its tables' 10 pF
+   * - drc
+     - open, a tool row: the six density rules at the two windows over the
+       PHY's empty footprint, nothing else
+   * - parasitics
+     - open, a tool row: the 21 nets joined in place at the PHY
+
+.. list-table:: Slack by mode and corner (ns)
+   :header-rows: 1
+
+   * - Mode
+     - setup slow / typical / fast
+     - hold slow / typical / fast
+   * - func, mbist
+     - -0.177 / 1.925 / 2.936
+     - 0.192 / 0.107 / -0.049
+   * - shift
+     - 0.536 / 2.346 / 3.351
+     - 0.106 / 0.059 / -0.049
+
+Against the closure run: setup from -15.92 to -0.177 ns, and every PCLK
+path now meets it (the worst, the hub endpoint's ``tx_hdr`` registers, at
++0.07 ns in the ECO's own figures); hold misses fall from 1 endpoint in
+func and 28 in shift to 1 and 5.
+
+Figures: 49,403 logic cells (sign-off's count, buffers and ties aside),
+69,421 placed cells, 62.6% utilization by cells and SRAMs, 5,063 mm of
+wire and 524,156 vias, no router violation. Power 110.9 mW at the typical
+corner on the bench's ``test=workload`` run (closure run: 135.1 mW), with
+100% of 232,842 pins annotated from that run; the PHY's 25 mW is its
+views' estimate. Static drop: VDD 0.489% (5.87 mV), VSS 0.538% (6.45 mV)
+against 1.2%, fed by the 12 core supply pads.
+
+The project's checks
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - density without the PHY's footprint
+     - pass: lowest window 30.85% (Activ, at (400, 400) um); over the die
+       Activ 39.04%, Metal1 to Metal5 47.2 to 55.2%
+   * - nets joined in place
+     - pass: 45 nets without a wire, 0 errors
+   * - current density at 56% of the DC limits
+     - pass: worst VDD Metal1 42.5% at (1796.69, 616.88) um (closure run:
+       66.3% there), VSS Metal1 35.2%; every other layer at or below
+       12.4% (VSS TopMetal2)
+   * - four-state simulation of the final netlist
+     - pass: no control output unknown in or after reset
+   * - bench figures
+     - pass: 16 cycles of header latency, 92.8% upstream and 95.2%
+       downstream payload
+   * - clocks on sign-off's parasitics
+     - pass (every clock reaches its registers); figures below
+   * - scan shift through the final netlist
+     - pass: 4 chains of 2,634 flops, 2,890 bits each, no wrong or unknown
+       bit
+   * - scan bad cases
+     - 3 of 4 caught; ``scan_broken_chain`` changed nothing, since its
+       edit looked for ``test_mode_c`` on the output mux's select, which
+       design repair now buffers. The case was rewritten to take any net
+       on that select (commit f725981) and run again on this run's final
+       netlist (``tests/cases/run_scan_cases.sh`` in the clone at f725981): 4 of
+       4 caught, the unmodified netlist passing
+
+.. list-table:: PCLK arrival after ``refclk`` at the registers, slow
+   corner, sign-off's parasitics (``scripts/report_clocks.tcl``)
+   :header-rows: 1
+
+   * - Run
+     - min
+     - mean
+     - max
+     - max less min
+     - mean insertion (less the PHY's 1.354 ns)
+   * - closure run (a0af5dd)
+     - 2.951
+     - 3.986
+     - 5.026
+     - 2.075
+     - 2.63
+   * - this run
+     - 2.862
+     - 3.802
+     - 4.579
+     - 1.717
+     - 2.45
+
+The plan's mean insertion of at most 2.5 ns is met; its skew of at most
+0.3 ns is not. This run's tree is the third attempt at that skew (the
+tree builder's own options, ``runs/19_clock_trees.rst``; strong roots,
+buffered gates, splitting and balancing, run 20; leaf sizing and the moved
+buffers, this run), so the target stays open with its best figure,
+1.717 ns. What limits it: balancing pads only the leaf nets below the 90th
+percentile, on placement parasitics, and the routed tree is slower than
+that estimate where its nets pass round the SRAMs. On this run's shift
+database, with placement parasitics, the same script read 2.826 to
+3.877 ns, a spread of 1.05 ns.
+
+``signoff run --release``
+-------------------------
+
+Run on the same database with ``--release --out`` a folder of its own,
+while the project's checks ran: ``SIGNOFF FAIL`` (24 passed; failed drc,
+parasitics, slack, clocks and electrical, the release bars allowing
+nothing open; record passed, 19 of 19 against the ``runs/signoff.csv``
+that the first run wrote).
+
+``make model``
+--------------
+
+Run once more at commit 47020b2 (8 threads): 3 of 3 models, no error, in
+539 s (link 3,548,424 states in 37 s, route 2,833,560 in 228 s,
+route_credits 11,854,080 in 264 s).

@@ -42,3 +42,10 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,hold_buffers,clock_skew_ns
 21_repair_estimates t1 after the tree (clock derate 1.0 in repair),cts,,,,,,,403,
 21_repair_estimates t2 after the tree (margins 0.1; leaf buffers sized),cts,0.121,0.0,0.1,,,,722,
 21_repair_estimates t2 global route after two repair rounds (platform Metal5),groute,-0.472,-9.45,-0.608,0,,,,
+22_release_run after the tree,cts,0.121,0.0,0.1,,,,651,
+22_release_run global route before repair,groute,-5.782,-935.84,-0.436,0,,,,
+22_release_run global route after two repair rounds,groute,-0.371,-4.24,-0.518,0,,,,
+22_release_run detailed route,route,,,,,0,,,
+22_release_run extracted before the ECO (clocks not derated),eco,-0.734,-3.18,-0.281,,,,,
+22_release_run extracted after the ECO (clocks not derated),eco,-0.196,-0.2,-0.02,,0,,716,
+22_release_run sign-off (slow setup; fast hold; PCLK spread from report_clocks),signoff,-0.177,,-0.049,,0,,,1.717

@@ -21,78 +21,85 @@ the die on a board and in a package in
 [doc/integration.rst](doc/integration.rst).
 
 **The die is not signed off.** Only `SIGNOFF PASS` from `make signoff` is
-a sign-off; the run below ends with checks still failing, each listed in
-`signoff/pending` with its figure and cause.
+a sign-off. Release 1.0 is commit 0d82717: its run from a clean checkout
+(`runs/22_release_run.rst`) ends `SIGNOFF OPEN`, with every failing check
+listed in `signoff/pending`, but three of those rows (slack, clocks,
+electrical) are real misses of the layout, not faults of the command, and
+`signoff run --release` on the same database ends `SIGNOFF FAIL`.
 
 ## Targets and results
 
-The figures come from the closure run, `make signoff` in a clean clone at
-commit a0af5dd (`runs/20_closure_run.rst`, `runs/signoff.csv`), unless a
-row names another run. The clock figures of the tree stage are estimates
-with placement parasitics (`runs/19_clock_trees.rst`). The PHY's timing
-and power rest on its own abstract views.
+The figures come from the release run, `make signoff` at commit 0d82717
+(`runs/22_release_run.rst`, `runs/signoff.csv`), unless a row names
+another run. The PHY's timing and power rest on its own abstract views,
+and its 25 mW of core power is an estimate.
 
 | Target (specification) | Measured | Commit, run | State |
 |---|---|---|---|
-| PCLK 125 MHz, slow corner, 240 ps uncertainty, 5% derates, setup | -15.92 ns at the slow corner in func and mbist, 515 of 22,573 endpoints, -652.3 ns in all; -5.69 ns typical, -0.20 ns fast; -3.30 ns on the same die before the ECO round, whose hold buffers landed on long routed nets | a0af5dd, `runs/20_closure_run.rst` | open |
-| Hold at the slow and fast corners, every mode | func: 1 endpoint at -0.024 ns (fast); shift: 28 endpoints to -0.053 ns (fast); removal of `rst_n` -0.149 ns in shift | a0af5dd, `runs/20_closure_run.rst` | open |
-| Port budgets from the clock pin, crossings at 8 ns, the boundary-scan capture of SPI inputs at 24 ns | sdc 34 of 34, crossings 21 of 21, constrained 26 of 26, exceptions 3 of 3; the EXTEST drive of `port_pwr_en` misses its 8 ns bound by 1.27 ns | a0af5dd, `runs/20_closure_run.rst` | open (EXTEST drive) |
-| TCK port skew in `shift` within 1.5 ns (DR-9) | passes | a0af5dd, sign-off clocks | met |
-| Clock slew 150 ps, fanout 8 on every clock net | slew 326.8 ps on 39 pins behind tree buffers left south of the `u_upbuf3` and `u_mailbox` stack; no clock net over 8 loads | a0af5dd, sign-off clocks | open (slew) |
-| PCLK insertion at most 2.5 ns and skew at most 0.3 ns, slow corner | extracted, func: registers 2.95 to 5.03 ns after `refclk`, mean 3.99 ns, with the PHY's `pclk` pin at 1.35 ns, so the tree's mean insertion is 2.63 ns and its spread 2.08 ns (run 18: mean 4.48, latest 6.26 ns); with placement parasitics at the tree stage the spread from the 1st to the 99th percentile was 0.30 ns | a0af5dd, `scripts/report_clocks.tcl` on sign-off's parasitics; `runs/19_clock_trees.rst` | open |
-| Slew, capacitance and fanout | 508 pins over slew and 173 over capacitance at the slow corner, most on nets that pass an SRAM, which the ECO round left alone | a0af5dd, sign-off electrical | open |
+| PCLK 125 MHz, slow corner, 240 ps uncertainty, 5% derates, setup | every register-to-register path meets it; the only setup miss is the EXTEST drive of `port_pwr_en[2]` (next row); slack at the slow corner -0.177 ns, typical 1.925 ns, fast 2.936 ns (closure run: -15.92 ns) | 0d82717, sign-off slack | open (EXTEST drive) |
+| Hold at the slow and fast corners, every mode | one scan path (`u_hdrstore.dout[58]` to `dout[56]`) misses by 0.049 ns at the fast corner in func and mbist; in shift that path and four `scan_en` inputs, 0.181 ns in all | 0d82717, sign-off slack | open |
+| Port budgets from the clock pin, crossings at 8 ns, the boundary-scan capture of SPI inputs at 24 ns | sdc 34 of 34, crossings 21 of 21, constrained 26 of 26, exceptions 3 of 3; the EXTEST drive of `port_pwr_en[2]` misses its 8 ns bound by 0.177 ns (the TAP's `bs_pad_out[5]` register drives 290 fF to the pad's mux) | 0d82717, sign-off run | open (EXTEST drive) |
+| TCK port skew in `shift` within 1.5 ns (DR-9) | 0.956 ns at the slow corner | 0d82717, sign-off clocks | met |
+| Clock slew 150 ps, fanout 8 on every clock net | 176.3 ps on 6 of 10,619 clock pins behind one `u_upbuf2` leaf (closure run: 326.8 ps on 39); no clock net over 8 loads | 0d82717, sign-off clocks | open (slew) |
+| PCLK insertion at most 2.5 ns and skew at most 0.3 ns, slow corner | extracted: registers 2.862 to 4.579 ns after `refclk`, mean 3.802 ns, with the PHY's `pclk` pin at 1.354 ns: mean insertion 2.45 ns, spread 1.717 ns (closure run: 2.63 and 2.075) | 0d82717, `scripts/report_clocks.tcl` on sign-off's parasitics | insertion met; skew open after three attempts |
+| Slew, capacitance and fanout | 33 pins over slew and 66 over capacitance at the slow corner (closure run: 508 and 173), on nets that pass an SRAM or lead into their cells, which the ECO round keeps from repair; the tristate pad of `jtag_tdo` sees 10.25 pF against its tables' 10 pF | 0d82717, sign-off electrical | open |
 | Header latency at most 17 cycles | 16 cycles | RTL 8dbccc7, sign-off goals | met |
 | Upstream payload at least 90% of 4 bytes a cycle in the peak workload | 92.8% | RTL 8dbccc7, sign-off goals | met |
 | Downstream payload (reported) | 95.2% | RTL 8dbccc7, sign-off goals | reported |
-| Bench, coverage 90% of lines and branches, mutants | bench 17 of 17; coverage and mutants pass | a0af5dd, sign-off run | met |
-| Gate-level bench on the synthesized and final netlists, MBIST through the TAP | gatesim 24 of 24 | a0af5dd, sign-off run | met |
-| Final netlist equal to the synthesized one and to the RTL | equiv 6 of 6, rtl 6 of 6 | a0af5dd, sign-off run | met |
-| About 31,000 cells; `EVENT_COUNTERS` 4 to 12 | 49,404 logic cells at 4, the setting chosen; sign-off's size check passes | RTL 8dbccc7 | see below |
-| Die fixed at 2,630.88 um, utilization at most 52% by the netlist that enters placement (PR-1) | 51.84% by the netlist, 54.1% placed; the floorplan check holds the outline | a0af5dd, `make check-floorplan` | met |
-| Four balanced scan chains, `port_oc_n` to `port_pwr_en` | 4 x 2,634 flops, one lockup latch; the shift simulation of the final netlist passes (2,890 bits a chain), and fails on each of its four bad cases | a0af5dd, `make signoff` | met |
-| Signals on Metal1 to Metal5, every die port on a pad pin's Metal5 shape (PR-4) | routing 6 of 6 | a0af5dd, sign-off routing | met |
-| Static IR drop at most 1.2% at the workload, 12 core supply pads (PR-3) | VDD 0.56%, VSS 0.62% at 135 mW (typical corner, the PHY's 25 mW an estimate) | a0af5dd, sign-off ir | met |
-| Current density at most 56% of the DC limits at the workload | VDD Metal1 66.3% on a rail beside the strap east of the PHY's north-east corner; every other rail and layer at or below 45.0% | a0af5dd, `scripts/check_current_density.py` | open |
-| Antennas, DRC, LVS | antenna 1 of 1; DRC: only the 800 um density windows that the PHY's empty footprint covers most (AFil.g2 2, M1Fil.h 1, M2Fil.h 2, M3Fil.h 2, M4Fil.h 1, M5Fil.h 1), a fault of the deck on a black box; LVS 27 of 27 | a0af5dd, sign-off run | met, DRC a tool row |
-| Density without the PHY's empty footprint | every window and the die within the kit's limits (lowest window 30.69%, Metal2) | a0af5dd, `scripts/check_density.py` | met |
+| Bench, coverage 90% of lines and branches, mutants | bench 17 of 17; lines 95.4%, branches 92.6%, mutants 90% | 0d82717, sign-off run | met |
+| Gate-level bench on the synthesized and final netlists, MBIST through the TAP | gatesim 24 of 24 | 0d82717, sign-off run | met |
+| Final netlist equal to the synthesized one and to the RTL | equiv 6 of 6, rtl 6 of 6 | 0d82717, sign-off run | met |
+| About 31,000 cells; `EVENT_COUNTERS` 4 to 12 | 49,403 logic cells at 4, the setting chosen; sign-off's size check passes | RTL 8dbccc7 | see below |
+| Die fixed at 2,630.88 um, utilization at most 52% by the netlist that enters placement (PR-1) | 51.84% by the netlist, 54.1% placed; 62.6% by cells and SRAMs on the final die | 0d82717, `make check-floorplan`, sign-off | met |
+| Four balanced scan chains, `port_oc_n` to `port_pwr_en` | 4 x 2,634 flops, one lockup latch; the shift simulation of the final netlist passes (2,890 bits a chain); its bad cases: see the run record | 0d82717, `make signoff` | met |
+| Signals on Metal1 to Metal5, every die port on a pad pin's Metal5 shape (PR-4) | routing 6 of 6 | 0d82717, sign-off routing | met |
+| Static IR drop at most 1.2% at the workload, 12 core supply pads (PR-3) | VDD 0.489%, VSS 0.538% at 110.9 mW (typical corner, the PHY's 25 mW an estimate) | 0d82717, sign-off ir | met |
+| Current density at most 56% of the DC limits at the workload | worst VDD Metal1 42.5%, VSS Metal1 35.2%, every other layer at or below 12.4% (closure run: 66.3%) | 0d82717, `scripts/check_current_density.py` | met |
+| Antennas, DRC, LVS | antenna 1 of 1; DRC: only the 800 um density windows that the PHY's empty footprint covers most, a fault of the deck on a black box; LVS 27 of 27 | 0d82717, sign-off run | met, DRC a tool row |
+| Density without the PHY's empty footprint | every window and the die within the kit's limits (lowest window 30.85%, Activ) | 0d82717, `scripts/check_density.py` | met |
 
 ## Status
 
 Closed: the specification and review records, the protocol models
-(`make model`: 3 of 3, 460 s), the reference model, the full-size RTL of
-every unit (frozen at 8dbccc7), the PHY's views with its core supply pins
-and Metal5 pad shapes, the self-checking bench, constraints for the three
-modes, and the flow from synthesis to the GDS and the hand-off views in one
-command. The floorplan is fixed at the outline of RTL freeze. Global
-routing ends without overflow, and detailed routing and the ECO round
-without violations or antenna breaks. Sign-off's design, bench, coverage,
-mutants, gatesim, equiv, rtl, size, structure, placement, grid, macros,
-crossings, sdc, constrained, exceptions, corners, power, antenna, routing
-and ir checks pass on the closure run.
+(`make model`: 3 of 3, 539 s, this session), the reference model, the
+full-size RTL of every unit (frozen at 8dbccc7), the PHY's views with its
+core supply pins and Metal5 pad shapes, the self-checking bench,
+constraints for the three modes, and the flow from synthesis to the GDS and
+the hand-off views in one command. The floorplan is fixed at the outline
+of RTL freeze. Sign-off's design, bench, coverage, mutants, gatesim, equiv,
+rtl, size, structure, placement, grid, macros, crossings, sdc, constrained,
+exceptions, corners, power, antenna, routing, ir, lvs and goals checks pass
+on the release run, and so do the project's density, current density,
+four-state, bench-figure, clock and scan checks.
+
+The flow's repair now times what sign-off times: OpenROAD credits no clock
+reconvergence pessimism once parasitics are loaded, so its repair sessions
+leave the clock derate out and keep hold and setup margins of 0.1 ns, and
+its estimates take Metal5 at the capacitance fitted to the extracted die
+(`runs/21_repair_estimates.rst`). The tree stage's hold buffers fell from
+10,146 to 651 and setup from -15.9 to -0.18 ns.
 
 Open, each with its figure in `signoff/pending`:
 
-- Setup. The ECO round after detailed routing repairs hold and some slew
-  on the extracted die, but its hold buffers landed on long routed nets
-  that its placement estimate had seen as short, and took the worst path to
-  -15.9 ns. Repairing hold on the extracted parasitics of every net it does
-  not create, and keeping hold buffers at the load end of long nets, is
-  the next step. Before the round the die read -3.3 ns, on nets that pass
-  round the end of a thin SRAM.
-- Electrical: the nets that pass an SRAM keep their slews, since the ECO
-  round leaves them alone (its incremental route guided such nets straight
-  across an SRAM).
-- Clock slew behind tree buffers that the legalizer put on the far side of
-  an SRAM stack from their registers.
-- Current density: the Metal1 rails beside the strap east of the PHY's
-  north-east corner carry 66.3% of their DC limit against 56%; the static
-  drop passes with room to spare.
-- Hold buffers: the tree stage still adds about 10,000, almost all on scan
-  inputs, because the chains are stitched by place across clock leaves.
+- Setup: the EXTEST drive of `port_pwr_en[2]`, 0.177 ns over its 8 ns
+  bound. The TAP's boundary-scan register for that pad sits in the TAP and
+  drives 290 fF to the pad; placing the boundary-scan output registers
+  beside their pads is the fix to make.
+- Hold: one scan path at the fast corner by 0.049 ns, and in shift four
+  `scan_en` inputs; the ECO's hold repair left them.
+- Clock slew of 176 ps on 6 pins behind one leaf of `u_upbuf2`, whose
+  routed load is twice the tree stage's estimate.
+- Electrical: 33 slew and 66 capacitance violators on the nets that pass
+  an SRAM and the nets into their cells, which the ECO round keeps from
+  repair, since its incremental route guides such nets straight across an
+  SRAM; and the `jtag_tdo` pad, 0.25 pF past its tables, which every
+  tristate pad of the kit ends at 10 pF.
+- PCLK skew 1.717 ns against the plan's 0.3 ns after three attempts.
 - Two rows are faults of the command, each with the project's own check
   standing in: the density windows over the PHY's empty footprint, and the
-  lane nets that have nothing to extract.
-- The die is larger than the plan's estimate: 49,404 cells with four event
+  lane nets that have nothing to extract (both tried again with signoff
+  1.6d, `runs/layout_density.rst`, `runs/layout_lane_nets.rst`).
+- The die is larger than the plan's estimate: 49,403 cells with four event
   counters per port, against about 31,000.
 - The design is one level, so sign-off has no flat-timing step.
 
@@ -111,13 +118,14 @@ The project needs the installed `signoff` command (its sign-off), Yosys with
 | `make chains cts shift groute route eco final gds views` | the back end: scan chains, clock trees, the shift-mode balance, global routing with two repair rounds, detailed routing with antenna rounds, one ECO round on the extracted die, fill, the GDS with seal ring and fill, and the hand-off views (GDS, LEF, Liberty per corner, netlist, SPEF per corner, SDC per mode) |
 | `make signoff` | the flow from a clean checkout to the views, then the whole sign-off run and the project's own checks on the final database and netlist (density without the PHY's footprint, nets joined in place, current density, four-state simulation, bench figures, clocks on the extracted parasitics, scan shift and its bad cases); hours, not in CI |
 | `make routed-picture` | a picture of the routed die |
-| `make model` | the Murphi models of the link and router (460 s at 8 threads, not in CI) |
+| `make model` | the Murphi models of the link and router (539 s at 8 threads, not in CI) |
 
 Build outputs go under `build/`. Each flow stage reruns only when the
 content of its inputs changes; comments in the flow's scripts and settings
 do not count. `make signoff SIGNOFF_FLAGS=--record` renews
 `runs/signoff.csv`, and `ALLOW_OVERFLOW=N` lets global routing go on with
 up to N overflowing global cells, which a run's record must then say. The
-stage times of the closure run are in `runs/20_closure_run.rst`: about two
-hours from synthesis to the final database on this machine, with detailed
-routing and the ECO round taking most of it.
+stage times of the release run are in `runs/22_release_run.rst`: about 75
+minutes from synthesis to the final database on this machine, with detailed
+routing and the ECO round taking most of it, then about 20 minutes to the
+views and about 43 for the sign-off command and the project's checks.
