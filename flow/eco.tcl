@@ -40,6 +40,18 @@ proc design_violators {corner} {
   return $counts
 }
 
+# Return a net's largest total capacitance over the loaded corners (pF)
+proc extracted_load {net} {
+  sta::redirect_string_begin
+  report_net -digits 4 [$net getName]
+  set text [sta::redirect_string_end]
+  set number {[0-9.]+(?:e[-+]?[0-9]+)?}
+  if {![regexp "Total capacitance: ($number)(?:-($number))?" $text - low high]} {
+    error "no total capacitance reported for [$net getName]: $text"
+  }
+  return [expr {$high eq {} ? $low : $high}]
+}
+
 # Report slack, misses and violators in the current mode
 proc report_figures {label} {
   report_to eco.txt "puts {$label}"
@@ -244,18 +256,27 @@ proc route_changes {} {
 }
 
 # Load the routed die with its extracted parasitics
-set input_stage 11_route
-set output_stage 11_eco
-set mode_sdc_func [dict get $mode_sdc func]
-file delete $build_dir/reports/eco.txt
-measure $input_stage "Before the ECO"
+# The func pass repairs design rules, setup and hold in func; the shift
+# pass, a session of its own on the func pass's die, repairs hold only, in
+# shift, where the scan enable and the scan inputs are timed against TCK.
+set eco_pass [expr {[info exists ::env(ECO_PASS)] ? $::env(ECO_PASS) : "func"}]
+if {$eco_pass eq "func"} {
+  set input_stage 11_route
+  set output_stage 11_eco
+  file delete $build_dir/reports/eco.txt
+  measure $input_stage "Before the ECO"
+} else {
+  set input_stage 11_eco
+  set output_stage 11_eco
+  set eco_rounds 1
+}
 read_stage_corners $input_stage
 set block [ord::get_db_block]
 set_layer_rules
 set_dont_use $dont_use_cells
 read_extracted $input_stage
 set ::clock_tree_built 1
-read_repair_sdc $mode_sdc_func
+read_repair_sdc [dict get $mode_sdc $eco_pass]
 est::set_parasitics_src detailed_routing
 
 for {set round 1} {$round <= $eco_rounds} {incr round} {
@@ -263,16 +284,60 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   if {$round > 1} {
     read_extracted $output_stage
   }
-  report_figures "Round $round before repair, in the repair session"
+  report_figures "Round $round before repair, in the $eco_pass repair session"
   lassign [snapshot] cells_before nets_before
   set cell_count [llength [$block getInsts]]
+
+  # Size each leaf buffer of the clock trees to its extracted load
+  # The tree stage sizes leaves on placement parasitics; a leaf whose routed
+  # load outgrew its bound there (the release run's u_upbuf2 leaf: a buf_8
+  # at 197 fF, 176 ps of clock slew) takes the size that the same bounds
+  # give its extracted load. Leaves are only sized up.
+  if {$eco_pass eq "func"} {
+    set resized {}
+    foreach inst [$block getInsts] {
+      set master [[$inst getMaster] getName]
+      if {$master ni {sg13g2_buf_4 sg13g2_buf_8}} {
+        continue
+      }
+      set net [[$inst findITerm X] getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+        continue
+      }
+      set leaf 1
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+          set leaf 0
+          break
+        }
+      }
+      if {!$leaf} {
+        continue
+      }
+      set load [extracted_load $net]
+      set size sg13g2_buf_16
+      foreach {candidate bound} $clock_buffer_sizes {
+        if {$load <= $bound} {
+          set size $candidate
+          break
+        }
+      }
+      if {[lsearch -exact {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} $size] > [lsearch -exact {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} $master]} {
+        $inst swapMaster [[ord::get_db] findMaster $size]
+        dict lappend resized $size [format "%s %.3f pF" [$inst getName] $load]
+      }
+    }
+    report_to eco.txt "puts {Round $round: clock leaf buffers sized up to their extracted load: $resized}"
+  }
 
   # Keep repair off the nets that pass an SRAM and off their cells
   # Such a net is routed round the SRAM's end. Once its wire is cleared, the
   # incremental global route guides it straight across the SRAM, and the
   # detailed router stalls on shorts with the SRAM's supply pins: the trial
-  # run kept 14 to 28 of them on one such net after 20 iterations.
-  set kept_nets [straddling_nets]
+  # run kept 14 to 28 of them on one such net after 20 iterations. That
+  # trial's incremental route ended with congestion allowed; it now ends
+  # without, and eco_keep_straddling chooses whether such nets are kept.
+  set kept_nets [expr {$eco_keep_straddling ? [straddling_nets] : {}}]
   set kept_cells {}
   foreach net $kept_nets {
     $net setDoNotTouch 1
@@ -313,10 +378,12 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     }
   }
   report_to eco.txt "puts {Round $round: [llength $fed_nets] nets into the kept cells kept from design repair}"
-  set test_controls [get_ports {scan_en test_mode}]
-  unset_case_analysis $test_controls
-  repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
-  set_case_analysis 0 $test_controls
+  if {$eco_pass eq "func"} {
+    set test_controls [get_ports {scan_en test_mode}]
+    unset_case_analysis $test_controls
+    repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+    set_case_analysis 0 $test_controls
+  }
   foreach net $fed_nets {
     $net setDoNotTouch 0
   }
@@ -326,7 +393,9 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   # Repair setup by sizing, swapping and cloning only, then hold
   # repair_timing takes the global routes again on a routed die, so it is
   # kept from rebuffering for the same reason.
-  repair_timing -setup -setup_margin $setup_margin -skip_buffering -skip_buffer_removal -verbose
+  if {$eco_pass eq "func"} {
+    repair_timing -setup -setup_margin $setup_margin -skip_buffering -skip_buffer_removal -verbose
+  }
 
   # Free the kept cells for hold repair, which only adds buffers
   # With every load of a driver kept, it stopped with RSZ-3009 (no loads for
@@ -341,7 +410,9 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   foreach inst $kept_cells {
     $inst setDoNotTouch 1
   }
-  repair_timing -setup -setup_margin $setup_margin -skip_buffering -skip_buffer_removal -verbose
+  if {$eco_pass eq "func"} {
+    repair_timing -setup -setup_margin $setup_margin -skip_buffering -skip_buffer_removal -verbose
+  }
   foreach net $kept_nets {
     $net setDoNotTouch 0
   }
@@ -461,15 +532,30 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   # Shorts and opens would fail DRC and LVS, where unrepaired timing only
   # fails timing.
   if {$violations > 0 || $unrouted > 0} {
-    report_to eco.txt "puts {Round $round left $violations routing violations and $unrouted nets without a wire, so it is rejected and the die of the round before kept}"
-    if {$round == 1} {
+    report_to eco.txt "puts {Round $round of the $eco_pass pass left $violations routing violations and $unrouted nets without a wire, so it is rejected and the die of the round before kept}"
+    if {$round == 1 && $input_stage ne $output_stage} {
       file copy -force $build_dir/$input_stage.odb $build_dir/$output_stage.odb
     }
-    exit
+    break
   }
 
   write_stage $output_stage
-  measure $output_stage "After round $round" [expr {$round == $eco_rounds}]
+  measure $output_stage "After round $round of the $eco_pass pass" [expr {$round == $eco_rounds}]
+}
+
+# Repair hold in shift, in a session of its own on the func pass's die
+if {$eco_pass eq "func" && $eco_shift_hold} {
+  set ::env(ECO_PASS) shift
+  set start [clock seconds]
+  set log $build_dir/logs/eco_shift.log
+  set failed [catch {exec openroad -no_init -exit $eco_script > $log 2>@1} message]
+  unset ::env(ECO_PASS)
+  if {$failed} {
+    error "the ECO's shift pass failed (see $log): $message"
+  }
+  puts [exec grep -E {^Round|^(slow|fast) corner} $log]
+  puts "Shift pass in [expr {[clock seconds] - $start}] s"
+  exit
 }
 
 report_to eco.txt {design_is_routed -verbose}

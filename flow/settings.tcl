@@ -213,3 +213,10 @@ set rc_scale {slow 1.12 typ 1.0 fast 0.88}
 set eco_rounds 1
 set eco_slew_margin 10
 set eco_cap_margin 10
+# Keep repair off the nets with pins on both sides of an SRAM (1) or not (0)
+# Kept in the release run, those nets carried every slew and capacitance
+# violator it left, the fast hold miss and the EXTEST drive; the changed
+# nets' global route now ends without congestion allowed (eco.tcl).
+set eco_keep_straddling 0
+# Repair hold in shift after the func pass, in a session of its own (1)
+set eco_shift_hold 1
