@@ -52,6 +52,70 @@ proc extracted_load {net} {
   return [expr {$high eq {} ? $low : $high}]
 }
 
+# Return the nets whose extracted load breaks a slew or capacitance limit at
+# the slow corner, by their drivers, leaving out clock nets and the nets
+# that a pad or a port drives
+proc overloaded_nets {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators -scenes slow
+  set text [sta::redirect_string_end]
+  set nets {}
+  foreach line [split $text \n] {
+    if {![string match *(VIOLATED)* $line]} {
+      continue
+    }
+    set name [lindex [split [string trim $line]] 0]
+    if {[llength [get_ports -quiet $name]]} {
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] != 1} {
+      error "no pin for the violator $name in: $line"
+    }
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]]} {
+      continue
+    }
+    set driver {}
+    foreach pin [$net getITerms] {
+      if {[$pin isOutputSignal]} {
+        set driver $pin
+      }
+    }
+    if {$driver eq {} || [string match sg13g2_IOPad* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    if {[lsearch -exact $nets $net] < 0} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
+# Put a buffer at a net's driver, driving every load of the net
+# The new cell stands on its driver until the legalization below.
+proc buffer_at_driver {net master name} {
+  set driver {}
+  foreach pin [$net getITerms] {
+    if {[$pin isOutputSignal]} {
+      set driver $pin
+    }
+  }
+  if {$driver eq {}} {
+    error "no driver on [$net getName]"
+  }
+  set buffer [odb::dbInst_create $::block $master $name]
+  lassign [[$driver getInst] getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set feed [odb::dbNet_create $::block ${name}_in]
+  $driver disconnect
+  $driver connect $feed
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm X] connect $net
+  return $buffer
+}
+
 # Report slack, misses and violators in the current mode
 proc report_figures {label} {
   report_to eco.txt "puts {$label}"
@@ -363,6 +427,28 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   # routed die routes nothing. Steiner trees serve instead, and the nets that
   # the resizer leaves alone keep their extracted parasitics.
   remove_fillers
+
+  # Buffer each net that its extracted load still takes over a slew or
+  # capacitance limit, at its driver
+  # Design repair below sees such a net on its extracted parasitics but
+  # plans its buffers on a Steiner tree, which crosses a thin SRAM where the
+  # route goes round its end, and so finds nothing to do: at commit f57f922
+  # the ECO left three sg13g2_a22oi_1, a cell with no larger size,
+  # each driving four links' hold_hdr registers below u_hdrstore through
+  # 0.29 pF at 3.9 ns of slew, and 50 cells just over 0.30 pF. Off by
+  # default: its trial (runs/23_eco_passes.rst) left 11 slew and 12
+  # capacitance violators in place of 28 and 62, but hold buffers and two
+  # new long nets took one path to -0.87 ns, for a second round to repair.
+  if {$eco_pass eq "func" && $eco_buffer_overloaded} {
+    # insert_buffer is not used: with the detailed placer not started it
+    # stopped with a floating point exception in Opendp::pointOffMacro.
+    set buffered 0
+    foreach net [overloaded_nets] {
+      buffer_at_driver $net [[ord::get_db] findMaster $eco_drive_buffer] eco_drive_$buffered
+      incr buffered
+    }
+    report_to eco.txt "puts {Round $round: $buffered nets over a slew or capacitance limit on their extracted load buffered at their drivers}"
+  }
   est::set_parasitics_src placement
   # Keep design repair off the nets into a kept cell too
   # repair_design stops with RSZ-3006 when it would buffer a net with a kept

@@ -220,3 +220,7 @@ set eco_cap_margin 10
 set eco_keep_straddling 0
 # Repair hold in shift after the func pass, in a session of its own (1)
 set eco_shift_hold 1
+# Buffer each net over a slew or capacitance limit on its extracted load at
+# its driver before design repair (1), with this buffer, or not (0)
+set eco_buffer_overloaded 0
+set eco_drive_buffer sg13g2_buf_8
