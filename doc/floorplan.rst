@@ -422,11 +422,13 @@ placed die on to the hand-off views, each stage in the same way as above.
      - detailed routing, then up to four rounds of antenna diodes, each
        followed by detailed routing again
    * - ``eco``
-     - extraction at the slow and fast corners, one round of slew,
-       capacitance, setup and hold repair on the extracted parasitics,
-       and detailed routing of the changed nets, with antenna rounds; the
-       nets that pass an SRAM and their cells are kept from repair, and the
-       routed die is kept if the changed nets do not route clean
+     - extraction at the slow and fast corners; leaf clock buffers sized
+       up to their extracted load; one round of slew, capacitance, setup
+       and hold repair in func on the extracted parasitics, and detailed
+       routing of the changed nets, with antenna rounds; then a pass of its
+       own that repairs hold in shift on the func pass's die and routes
+       its changes; the die before a pass is kept if the pass's changed
+       nets do not route clean (``runs/23_eco_passes.rst``)
    * - ``final``
      - fill cells, the final database, DEF and netlist
 

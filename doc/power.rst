@@ -113,7 +113,10 @@ The release run (``runs/22_release_run.rst``, commit 0d82717) counted
 peak traffic of four downstream ports streaming up while the upstream port
 streams down, with 100% of 232,842 pins annotated from that run; the PHY's
 25 mW is among it. Sign-off's IR check and the project's current density
-check pass.
+check pass. The run after it, at commit f57f922
+(``runs/23_eco_passes.rst``), whose ECO stage changed only signal nets and
+clock leaf sizes, counted 111.0 mW and read the same worst drops and the
+same worst densities, at the same places.
 
 .. list-table::
    :header-rows: 1
@@ -149,7 +152,8 @@ and the tree stage's hold buffers down from 10,146 to 651, the die drew
 
    Worst drop in each 7.3 um pixel, VDD on the left and VSS on the right,
    from blue at no drop to red at the limit of 14.4 mV (white above it,
-   which no pixel reaches), release run (``runs/22_release_run.rst``). Dark pixels
+   which no pixel reaches), run at f57f922 (``runs/23_eco_passes.rst``), whose
+   worst drops are the release run's. Dark pixels
    hold no node, as over the SRAMs, the keep-out, the PHY and the pad
    ring.
 

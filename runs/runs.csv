@@ -49,3 +49,8 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,hold_buffers,clock_skew_ns
 22_release_run extracted before the ECO (clocks not derated),eco,-0.734,-3.18,-0.281,,,,,
 22_release_run extracted after the ECO (clocks not derated),eco,-0.196,-0.2,-0.02,,0,,716,
 22_release_run sign-off (slow setup; fast hold; PCLK spread from report_clocks),signoff,-0.177,,-0.049,,0,,,1.717
+23_eco_passes extracted before the ECO (clocks not derated; the release run's figures repeated),eco,-0.734,-3.18,-0.281,,,,,
+23_eco_passes extracted after the func pass (clocks not derated),eco,0.065,0.0,0.075,,0,,706,
+23_eco_passes extracted after the shift pass (clocks not derated; shift fast hold 0.067),eco,0.065,0.0,0.092,,0,,,
+23_eco_passes trial buffering overloaded nets (after its func pass; not adopted),eco,-0.866,-0.87,-0.019,,0,,,
+23_eco_passes sign-off (slow setup; fast hold; PCLK spread from report_clocks),signoff,0.043,,0.014,,0,,,1.751

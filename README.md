@@ -25,43 +25,49 @@ a sign-off. Release 1.0 is commit 0d82717: its run from a clean checkout
 (`runs/22_release_run.rst`) ends `SIGNOFF OPEN`, with every failing check
 listed in `signoff/pending`, but three of those rows (slack, clocks,
 electrical) are real misses of the layout, not faults of the command, and
-`signoff run --release` on the same database ends `SIGNOFF FAIL`.
+`signoff run --release` on the same database ends `SIGNOFF FAIL`. The run
+after it, at commit f57f922 (`runs/23_eco_passes.rst`), closes setup and
+hold in every mode and corner; two rows (clocks, electrical) remain real
+misses.
 
 ## Targets and results
 
-The figures come from the release run, `make signoff` at commit 0d82717
-(`runs/22_release_run.rst`, `runs/signoff.csv`), unless a row names
-another run. The PHY's timing and power rest on its own abstract views,
+Rows that name f57f922 come from `make signoff` at that commit
+(`runs/23_eco_passes.rst`, `runs/signoff.csv`), which reran the ECO stage
+and everything after it on a build whose stages up to detailed routing are
+those of 0d82717, repeated exactly. Rows that name 0d82717 come from the
+release run (`runs/22_release_run.rst`); its stages up to routing are the
+same. The PHY's timing and power rest on its own abstract views,
 and its 25 mW of core power is an estimate.
 
 | Target (specification) | Measured | Commit, run | State |
 |---|---|---|---|
-| PCLK 125 MHz, slow corner, 240 ps uncertainty, 5% derates, setup | every register-to-register path meets it; the only setup miss is the EXTEST drive of `port_pwr_en[2]` (next row); slack at the slow corner -0.177 ns, typical 1.925 ns, fast 2.936 ns (closure run: -15.92 ns) | 0d82717, sign-off slack | open (EXTEST drive) |
-| Hold at the slow and fast corners, every mode | one scan path (`u_hdrstore.dout[58]` to `dout[56]`) misses by 0.049 ns at the fast corner in func and mbist; in shift that path and four `scan_en` inputs, 0.181 ns in all | 0d82717, sign-off slack | open |
-| Port budgets from the clock pin, crossings at 8 ns, the boundary-scan capture of SPI inputs at 24 ns | sdc 34 of 34, crossings 21 of 21, constrained 26 of 26, exceptions 3 of 3; the EXTEST drive of `port_pwr_en[2]` misses its 8 ns bound by 0.177 ns (the TAP's `bs_pad_out[5]` register drives 290 fF to the pad's mux) | 0d82717, sign-off run | open (EXTEST drive) |
-| TCK port skew in `shift` within 1.5 ns (DR-9) | 0.956 ns at the slow corner | 0d82717, sign-off clocks | met |
-| Clock slew 150 ps, fanout 8 on every clock net | 176.3 ps on 6 of 10,619 clock pins behind one `u_upbuf2` leaf (closure run: 326.8 ps on 39); no clock net over 8 loads | 0d82717, sign-off clocks | open (slew) |
-| PCLK insertion at most 2.5 ns and skew at most 0.3 ns, slow corner | extracted: registers 2.862 to 4.579 ns after `refclk`, mean 3.802 ns, with the PHY's `pclk` pin at 1.354 ns: mean insertion 2.45 ns, spread 1.717 ns (closure run: 2.63 and 2.075) | 0d82717, `scripts/report_clocks.tcl` on sign-off's parasitics | insertion met; skew open after three attempts |
-| Slew, capacitance and fanout | 33 pins over slew and 66 over capacitance at the slow corner (closure run: 508 and 173), on nets that pass an SRAM or lead into their cells, which the ECO round keeps from repair; the tristate pad of `jtag_tdo` sees 10.25 pF against its tables' 10 pF | 0d82717, sign-off electrical | open |
+| PCLK 125 MHz, slow corner, 240 ps uncertainty, 5% derates, setup | every path meets it in func, shift and mbist; worst slack 0.043 ns at the slow corner, 1.931 ns typical, 2.933 ns fast (release run: -0.177 ns; closure run: -15.92 ns) | f57f922, sign-off slack (63 of 63 with the release run's row taken out) | met |
+| Hold at the slow and fast corners, every mode | every path meets it; worst 0.019 ns at the fast corner in func and mbist, 0.014 ns in shift (release run: -0.049 ns, 6 endpoints) | f57f922, sign-off slack | met |
+| Port budgets from the clock pin, crossings at 8 ns, the boundary-scan capture of SPI inputs at 24 ns | sdc 34 of 34, crossings 21 of 21, constrained 26 of 26, exceptions 3 of 3; the EXTEST drive of `port_pwr_en[2]` arrives at 7.60 ns against its 8 ns bound (release run: 8.18 ns) | f57f922, sign-off run | met |
+| TCK port skew in `shift` within 1.5 ns (DR-9) | 0.950 ns at the slow corner | f57f922, sign-off clocks | met |
+| Clock slew 150 ps, fanout 8 on every clock net | 170.9 ps on 6 of 10,619 clock pins at registers of one `u_upbuf2` region, whose leaves the ECO sized up to `buf_16` (release run: 176.3 ps; closure run: 326.8 ps on 39); sign-off's fanout items pass | f57f922, sign-off clocks | open (slew) |
+| PCLK insertion at most 2.5 ns and skew at most 0.3 ns, slow corner | extracted: registers 2.818 to 4.569 ns after `refclk`, mean 3.795 ns, with the PHY's `pclk` pin at 1.354 ns: mean insertion 2.44 ns, spread 1.751 ns (release run: 2.45 and 1.717; closure run: 2.63 and 2.075) | f57f922, `scripts/report_clocks.tcl` on sign-off's parasitics | insertion met; skew open after three attempts, best 1.717 ns (release run) |
+| Slew, capacitance and fanout | 19 pins over slew and 54 over capacitance at the slow corner (release run: 33 and 66; closure run: 508 and 173), the worst 3.93 ns behind three `sg13g2_a22oi_1` whose nets go round the end of `u_hdrstore`; the tristate pad of `jtag_tdo` sees 10.25 pF against its tables' 10 pF | f57f922, sign-off electrical | open |
 | Header latency at most 17 cycles | 16 cycles | RTL 8dbccc7, sign-off goals | met |
 | Upstream payload at least 90% of 4 bytes a cycle in the peak workload | 92.8% | RTL 8dbccc7, sign-off goals | met |
 | Downstream payload (reported) | 95.2% | RTL 8dbccc7, sign-off goals | reported |
-| Bench, coverage 90% of lines and branches, mutants | bench 17 of 17; lines 95.4%, branches 92.6%, mutants 90% | 0d82717, sign-off run | met |
-| Gate-level bench on the synthesized and final netlists, MBIST through the TAP | gatesim 24 of 24 | 0d82717, sign-off run | met |
-| Final netlist equal to the synthesized one and to the RTL | equiv 6 of 6, rtl 6 of 6 | 0d82717, sign-off run | met |
+| Bench, coverage 90% of lines and branches, mutants | bench 17 of 17; lines 95.4%, branches 92.6%, mutants 90% | 0d82717 and f57f922, sign-off run | met |
+| Gate-level bench on the synthesized and final netlists, MBIST through the TAP | gatesim 24 of 24 | f57f922, sign-off run | met |
+| Final netlist equal to the synthesized one and to the RTL | equiv 6 of 6, rtl 6 of 6 | f57f922, sign-off run | met |
 | About 31,000 cells; `EVENT_COUNTERS` 4 to 12 | 49,403 logic cells at 4, the setting chosen; sign-off's size check passes | RTL 8dbccc7 | see below |
 | Die fixed at 2,630.88 um, utilization at most 52% by the netlist that enters placement (PR-1) | 51.84% by the netlist, 54.1% placed; 62.6% by cells and SRAMs on the final die | 0d82717, `make check-floorplan`, sign-off | met |
-| Four balanced scan chains, `port_oc_n` to `port_pwr_en` | 4 x 2,634 flops, one lockup latch; the shift simulation of the final netlist passes (2,890 bits a chain); its bad cases: see the run record | 0d82717, `make signoff` | met |
-| Signals on Metal1 to Metal5, every die port on a pad pin's Metal5 shape (PR-4) | routing 6 of 6 | 0d82717, sign-off routing | met |
-| Static IR drop at most 1.2% at the workload, 12 core supply pads (PR-3) | VDD 0.489%, VSS 0.538% at 110.9 mW (typical corner, the PHY's 25 mW an estimate) | 0d82717, sign-off ir | met |
-| Current density at most 56% of the DC limits at the workload | worst VDD Metal1 42.5%, VSS Metal1 35.2%, every other layer at or below 12.4% (closure run: 66.3%) | 0d82717, `scripts/check_current_density.py` | met |
-| Antennas, DRC, LVS | antenna 1 of 1; DRC: only the 800 um density windows that the PHY's empty footprint covers most, a fault of the deck on a black box; LVS 27 of 27 | 0d82717, sign-off run | met, DRC a tool row |
-| Density without the PHY's empty footprint | every window and the die within the kit's limits (lowest window 30.85%, Activ) | 0d82717, `scripts/check_density.py` | met |
+| Four balanced scan chains, `port_oc_n` to `port_pwr_en` | 4 x 2,634 flops, one lockup latch; the shift simulation of the final netlist passes (2,890 bits a chain); its bad cases: see the run record | f57f922, `make signoff` | met |
+| Signals on Metal1 to Metal5, every die port on a pad pin's Metal5 shape (PR-4) | routing 6 of 6 | f57f922, sign-off routing | met |
+| Static IR drop at most 1.2% at the workload, 12 core supply pads (PR-3) | VDD 0.489%, VSS 0.538% at 111.0 mW (typical corner, the PHY's 25 mW an estimate; release run: the same drops at 110.9 mW) | f57f922, sign-off ir | met |
+| Current density at most 56% of the DC limits at the workload | worst 42.5% (release run: VDD Metal1 42.5%, VSS Metal1 35.2%, every other layer at or below 12.4%; closure run: 66.3%) | f57f922, `scripts/check_current_density.py` | met |
+| Antennas, DRC, LVS | antenna 1 of 1; DRC: only the 800 um density windows that the PHY's empty footprint covers most, a fault of the deck on a black box; LVS 27 of 27 | f57f922, sign-off run | met, DRC a tool row |
+| Density without the PHY's empty footprint | every window and the die within the kit's limits (lowest window 30.86%, Activ) | f57f922, `scripts/check_density.py` | met |
 
 ## Status
 
 Closed: the specification and review records, the protocol models
-(`make model`: 3 of 3, 539 s, this session), the reference model, the
+(`make model`: 3 of 3, 539 s, at commit 47020b2), the reference model, the
 full-size RTL of every unit (frozen at 8dbccc7), the PHY's views with its
 core supply pins and Metal5 pad shapes, the self-checking bench,
 constraints for the three modes, and the flow from synthesis to the GDS and
@@ -69,32 +75,39 @@ the hand-off views in one command. The floorplan is fixed at the outline
 of RTL freeze. Sign-off's design, bench, coverage, mutants, gatesim, equiv,
 rtl, size, structure, placement, grid, macros, crossings, sdc, constrained,
 exceptions, corners, power, antenna, routing, ir, lvs and goals checks pass
-on the release run, and so do the project's density, current density,
-four-state, bench-figure, clock and scan checks.
+on the release run and on the run at f57f922, and so do the project's
+density, current density, four-state, bench-figure, clock and scan checks.
+Sign-off's slack check passes on the run at f57f922: setup and hold are
+met in every mode and corner.
 
 The flow's repair now times what sign-off times: OpenROAD credits no clock
 reconvergence pessimism once parasitics are loaded, so its repair sessions
 leave the clock derate out and keep hold and setup margins of 0.1 ns, and
 its estimates take Metal5 at the capacitance fitted to the extracted die
 (`runs/21_repair_estimates.rst`). The tree stage's hold buffers fell from
-10,146 to 651 and setup from -15.9 to -0.18 ns.
+10,146 to 651 and setup from -15.9 to -0.18 ns. The ECO stage then
+stopped keeping the nets that pass an SRAM from repair, sizes the clock
+leaves to their extracted load, and repairs hold in shift in a pass of its
+own, which closed the last setup and hold misses
+(`runs/23_eco_passes.rst`).
 
 Open, each with its figure in `signoff/pending`:
 
-- Setup: the EXTEST drive of `port_pwr_en[2]`, 0.177 ns over its 8 ns
-  bound. The TAP's boundary-scan register for that pad sits in the TAP and
-  drives 290 fF to the pad; placing the boundary-scan output registers
-  beside their pads is the fix to make.
-- Hold: one scan path at the fast corner by 0.049 ns, and in shift four
-  `scan_en` inputs; the ECO's hold repair left them.
-- Clock slew of 176 ps on 6 pins behind one leaf of `u_upbuf2`, whose
-  routed load is twice the tree stage's estimate.
-- Electrical: 33 slew and 66 capacitance violators on the nets that pass
-  an SRAM and the nets into their cells, which the ECO round keeps from
-  repair, since its incremental route guides such nets straight across an
-  SRAM; and the `jtag_tdo` pad, 0.25 pF past its tables, which every
-  tristate pad of the kit ends at 10 pF.
-- PCLK skew 1.717 ns against the plan's 0.3 ns after three attempts.
+- Clock slew of 170.9 ps on 6 pins at registers of one `u_upbuf2`
+  region, whose leaf buffers the ECO sized up to `buf_16` for their
+  extracted load. The stronger driver took only 5 ps off, so what remains
+  is taken to lie in the wire to those registers (not yet measured pin by
+  pin); splitting the leaf, or moving its buffer among them, comes next.
+- Electrical: 19 slew and 54 capacitance violators at the slow corner. The
+  worst are three `sg13g2_a22oi_1`, a cell with no larger size, whose nets
+  to the four links go round the end of `u_hdrstore`; design repair plans
+  its buffers on Steiner trees across the SRAM and sees nothing to do. A
+  trial that buffers such nets at their drivers cleared most of them but
+  made one path miss setup by 0.87 ns, so it waits, off, for a second ECO
+  round (`eco_buffer_overloaded`). The `jtag_tdo` pad sees 0.25 pF past its
+  tables, which every tristate pad of the kit ends at 10 pF.
+- PCLK skew against the plan's 0.3 ns: 1.751 ns in this run, 1.717 ns at
+  best (release run), after three attempts.
 - Two rows are faults of the command, each with the project's own check
   standing in: the density windows over the PHY's empty footprint, and the
   lane nets that have nothing to extract (both tried again with signoff
@@ -115,7 +128,7 @@ The project needs the installed `signoff` command (its sign-off), Yosys with
 | `make bench` | the twelve top-level bench runs |
 | `make unit` | the unit benches of the RTL units and the TAP's EXTEST bench |
 | `make place`, `make reports` | the flow through global placement, and its timing, density map and pictures |
-| `make chains cts shift groute route eco final gds views` | the back end: scan chains, clock trees, the shift-mode balance, global routing with two repair rounds, detailed routing with antenna rounds, one ECO round on the extracted die, fill, the GDS with seal ring and fill, and the hand-off views (GDS, LEF, Liberty per corner, netlist, SPEF per corner, SDC per mode) |
+| `make chains cts shift groute route eco final gds views` | the back end: scan chains, clock trees, the shift-mode balance, global routing with two repair rounds, detailed routing with antenna rounds, one ECO round on the extracted die in func and a hold pass in shift, fill, the GDS with seal ring and fill, and the hand-off views (GDS, LEF, Liberty per corner, netlist, SPEF per corner, SDC per mode) |
 | `make signoff` | the flow from a clean checkout to the views, then the whole sign-off run and the project's own checks on the final database and netlist (density without the PHY's footprint, nets joined in place, current density, four-state simulation, bench figures, clocks on the extracted parasitics, scan shift and its bad cases); hours, not in CI |
 | `make routed-picture` | a picture of the routed die |
 | `make model` | the Murphi models of the link and router (539 s at 8 threads, not in CI) |
