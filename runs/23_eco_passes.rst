@@ -184,7 +184,13 @@ arrives at 7.60 ns against its 8 ns bound (release run: 8.18 ns).
        pins in every mode, worst
        ``u_core.g_upbuf[2].u_upbuf_ctl.g_region[0].words_q[0]_reg/CLK``
        (release run: 176.3 ps); TCK port skew in shift 0.950 ns against
-       1.5 ns
+       1.5 ns. Read afterwards on the final database with sign-off's
+       typical SPEF: the leaf ``clkbuf_3_7__f_...g_region[0].region_clk``,
+       a ``buf_16`` since the ECO, stands at (1835, 1484) um, south of
+       ``u_upbuf3`` and ``u_mailbox``; four of its five registers stand
+       north of them at y = 1722 to 1763 um, and its net carries 0.202 pF
+       of wire round the SRAMs. The tree stage's move of buffers to their
+       loads' side did not take this leaf, whose loads lie on both sides.
    * - electrical
      - 16 of 28: at the slow corner 19 pins over slew (release run: 33),
        worst 3.927 ns at ``g_link[1].u_link.u_tx.hold_hdr[8]_reg/D``, and 54

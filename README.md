@@ -95,9 +95,10 @@ Open, each with its figure in `signoff/pending`:
 
 - Clock slew of 170.9 ps on 6 pins at registers of one `u_upbuf2`
   region, whose leaf buffers the ECO sized up to `buf_16` for their
-  extracted load. The stronger driver took only 5 ps off, so what remains
-  is taken to lie in the wire to those registers (not yet measured pin by
-  pin); splitting the leaf, or moving its buffer among them, comes next.
+  extracted load. The stronger driver took only 5 ps off: the leaf stands
+  south of the `u_upbuf3` and `u_mailbox` SRAMs and four of its five
+  registers north of them, so its net goes round the SRAMs with 0.20 pF of
+  wire. Moving such a leaf to its registers' side comes next.
 - Electrical: 19 slew and 54 capacitance violators at the slow corner. The
   worst are three `sg13g2_a22oi_1`, a cell with no larger size, whose nets
   to the four links go round the end of `u_hdrstore`; design repair plans
