@@ -27,9 +27,11 @@ everything after it.
 What the release run's ECO left, and why
 ----------------------------------------
 
-- Every slew and capacitance violator, the fast hold miss and the EXTEST
-  drive lay on the 830 nets with pins on both sides of an SRAM, or on the
-  3,687 nets into their cells, which the ECO kept from repair. The rule
+- The ECO kept 830 nets with pins on both sides of an SRAM, their 3,002
+  cells and the 3,687 nets into those cells from repair, and the release
+  run's record found its slew and capacitance violators on such nets. The
+  fast hold miss and the EXTEST drive, which its repair also left, were
+  not traced net by net; that they lay there too is an inference. The rule
   came from a trial whose incremental global route ended with congestion
   allowed and guided such nets straight across an SRAM; the route has
   since ended without congestion allowed.
@@ -94,18 +96,22 @@ The ECO stage
 The func pass added 42 cells in design repair and 748 in all (706 hold
 buffers), cleared 1,587 nets and routed them with no violation in 1,801 s;
 6 new cells moved more than 20 um in legalization, the farthest 26.0 um.
-The shift pass found 26 hold endpoints below its margin, added 25 cells,
+The shift pass found 26 hold endpoints below its margin, added 25 cells
+(the resizer's summary counts 10 hold buffers),
 and routed 50 nets with no violation in 675 s. The stage took 3,160 s.
 
 Of the 28 slew and 62 capacitance violators that remain in the ECO's
 count, 8 and 8 are the output pads' ``pad`` pins against the pads' own
-limits with the board's 10 pF; the rest are three ``sg13g2_a22oi_1``
-cells, a cell with no larger size, each driving the ``hold_hdr``
-registers of the four links below ``u_hdrstore`` through 0.29 pF at
-3.9 ns of slew, and about 50 drivers just over their 0.30 pF limit. Design
-repair sees these nets on their extracted parasitics but plans its buffers
-on a Steiner tree, which crosses the thin SRAM where the route goes round
-its end, and so finds nothing to do.
+limits with the board's 10 pF. Of the other 20 slew pins, 15 lie on the
+nets of three ``sg13g2_a22oi_1``, a cell with no larger size, each
+driving the ``hold_hdr`` registers of the four links below ``u_hdrstore``
+through 0.29 pF at 3.9 ns of slew, and 5 are within 0.11 ns of the limit;
+the other 54 capacitance pins are drivers just over their 0.30 pF limit,
+the worst at 0.364 pF. Design repair found these nets (its log counts 40
+slew and 118 capacitance violations before it ran) and left them; the
+reading here is that it plans its buffers on a Steiner tree, which crosses
+the thin SRAM where the route goes round its end, and so sees nothing to
+fix.
 
 Trial: buffers at the drivers of the overloaded nets (not adopted)
 -----------------------------------------------------------------
@@ -133,8 +139,9 @@ nets with no violation.
      - 28, 62 (8, 8)
      - 11, 12 (8, 8)
 
-The violators went, but hold repair put three delay cells on a path of
-``u_core.u_route`` (``dw0[4]_reg`` to ``dec_dest[1]_reg``) on which two
+The violators went, and the trial's shift pass then met hold (fast,
+0.087 ns in func), but setup stayed at -0.866 ns: hold repair put three
+delay cells on a path of ``u_core.u_route`` (``dw0[4]_reg`` to ``dec_dest[1]_reg``) on which two
 nets became 0.17 and 0.18 pF long, with 3.11 ns of slew at a
 ``sg13g2_nand4_1``: setup -0.87 ns. One round cannot repair the nets that
 its own repair makes, so the step waits for a second ECO round that sizes
