@@ -35,7 +35,8 @@ misses.
 Rows that name f57f922 come from `make signoff` at that commit
 (`runs/23_eco_passes.rst`, `runs/signoff.csv`), which reran the ECO stage
 and everything after it on a build whose stages up to detailed routing are
-those of 0d82717, repeated exactly. Rows that name 0d82717 come from the
+those of 0d82717, run again on this machine (the ECO's first measurement
+read the release run's figures exactly). Rows that name 0d82717 come from the
 release run (`runs/22_release_run.rst`); its stages up to routing are the
 same. The PHY's timing and power rest on its own abstract views,
 and its 25 mW of core power is an estimate.
@@ -43,7 +44,7 @@ and its 25 mW of core power is an estimate.
 | Target (specification) | Measured | Commit, run | State |
 |---|---|---|---|
 | PCLK 125 MHz, slow corner, 240 ps uncertainty, 5% derates, setup | every path meets it in func, shift and mbist; worst slack 0.043 ns at the slow corner, 1.931 ns typical, 2.933 ns fast (release run: -0.177 ns; closure run: -15.92 ns) | f57f922, sign-off slack (63 of 63 with the release run's row taken out) | met |
-| Hold at the slow and fast corners, every mode | every path meets it; worst 0.019 ns at the fast corner in func and mbist, 0.014 ns in shift (release run: -0.049 ns, 6 endpoints) | f57f922, sign-off slack | met |
+| Hold at the slow and fast corners, every mode | every path meets it; worst 0.019 ns at the fast corner in func and mbist, 0.014 ns in shift (release run: -0.049 ns, 1 endpoint in func and 5 in shift) | f57f922, sign-off slack | met |
 | Port budgets from the clock pin, crossings at 8 ns, the boundary-scan capture of SPI inputs at 24 ns | sdc 34 of 34, crossings 21 of 21, constrained 26 of 26, exceptions 3 of 3; the EXTEST drive of `port_pwr_en[2]` arrives at 7.60 ns against its 8 ns bound (release run: 8.18 ns) | f57f922, sign-off run | met |
 | TCK port skew in `shift` within 1.5 ns (DR-9) | 0.950 ns at the slow corner | f57f922, sign-off clocks | met |
 | Clock slew 150 ps, fanout 8 on every clock net | 170.9 ps on 6 of 10,619 clock pins at registers of one `u_upbuf2` region, whose leaves the ECO sized up to `buf_16` (release run: 176.3 ps; closure run: 326.8 ps on 39); sign-off's fanout items pass | f57f922, sign-off clocks | open (slew) |
