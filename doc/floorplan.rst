@@ -423,12 +423,17 @@ placed die on to the hand-off views, each stage in the same way as above.
        followed by detailed routing again
    * - ``eco``
      - extraction at the slow and fast corners; leaf clock buffers sized
-       up to their extracted load; one round of slew, capacitance, setup
-       and hold repair in func on the extracted parasitics, and detailed
-       routing of the changed nets, with antenna rounds; then a pass of its
-       own that repairs hold in shift on the func pass's die and routes
-       its changes; the die before a pass is kept if the pass's changed
-       nets do not route clean (``runs/23_eco_passes.rst``)
+       up to their extracted load, and each leaf whose loads lie on both
+       sides of an SRAM split, the far side's loads moved to a buffer of
+       its own at their centre, fed from the leaf's input; two rounds of
+       slew, capacitance, setup and hold repair in func on the extracted
+       parasitics, each buffering first at its driver every net that its
+       extracted load takes over a limit, and each followed by detailed
+       routing of the changed nets, with antenna rounds, and extraction
+       again; then a pass of its own that repairs setup by sizing and hold
+       in shift on the func pass's die and routes its changes; the die
+       before a round is kept if the round's changed nets do not route
+       clean (``runs/23_eco_passes.rst``, ``runs/24_eco_rounds.rst``)
    * - ``final``
      - fill cells, the final database, DEF and netlist
 

@@ -218,6 +218,94 @@ proc straddling_nets {} {
   return $found
 }
 
+# Split each clock leaf whose loads lie on both sides of an SRAM
+# The tree stage moves a buffer to its loads' side only when every load lies
+# there; a leaf left on one side of a thin SRAM with loads on the other
+# reaches them round the SRAM's end. The loads on the far side, within the
+# SRAM's width, move to a new buffer of the leaf's size at their centre,
+# fed from the leaf's own input, so that both buffers stand at the same
+# depth of the tree.
+proc split_clock_leaves {} {
+  set split {}
+  set boxes [sram_boxes]
+  foreach inst [$::block getInsts] {
+    set master [$inst getMaster]
+    if {![string match sg13g2_buf_* [$master getName]]} {
+      continue
+    }
+    set out [[$inst findITerm X] getNet]
+    set in [[$inst findITerm A] getNet]
+    if {$out eq "NULL" || $in eq "NULL" || [$out getSigType] ne "CLOCK"} {
+      continue
+    }
+    set loads {}
+    set leaf 1
+    foreach iterm [$out getITerms] {
+      if {[$iterm getInst] eq $inst} {
+        continue
+      }
+      if {[string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+        set leaf 0
+        break
+      }
+      lappend loads $iterm
+    }
+    if {!$leaf} {
+      continue
+    }
+    set box [$inst getBBox]
+    set dx [expr {([$box xMin] + [$box xMax]) / 2}]
+    set dy [expr {([$box yMin] + [$box yMax]) / 2}]
+    foreach sram $boxes {
+      lassign $sram macro x0 y0 x1 y1
+      if {$dx < $x0 || $dx > $x1 || ($dy > $y0 && $dy < $y1)} {
+        continue
+      }
+      set driver_below [expr {$dy <= $y0}]
+      set far {}
+      foreach iterm $loads {
+        set pin [$iterm getBBox]
+        set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+        set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+        if {$x < $x0 || $x > $x1} {
+          continue
+        }
+        if {($driver_below && $y >= $y1) || (!$driver_below && $y <= $y0)} {
+          lappend far $iterm
+        }
+      }
+      # Antenna diodes go with the side they stand on but count as no load
+      set cells [lmap iterm $far {expr {[string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]] ? [continue] : $iterm}}]
+      set all [lmap iterm $loads {expr {[string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]] ? [continue] : $iterm}}]
+      if {![llength $cells] || [llength $cells] == [llength $all]} {
+        continue
+      }
+      set sx 0
+      set sy 0
+      foreach iterm $cells {
+        lassign [[$iterm getInst] getLocation] x y
+        incr sx $x
+        incr sy $y
+      }
+      set name [$inst getName]_split
+      set buffer [odb::dbInst_create $::block $master $name]
+      $buffer setLocation [expr {$sx / [llength $cells]}] [expr {$sy / [llength $cells]}]
+      $buffer setPlacementStatus PLACED
+      set net [odb::dbNet_create $::block ${name}_out]
+      $net setSigType CLOCK
+      [$buffer findITerm A] connect $in
+      [$buffer findITerm X] connect $net
+      foreach iterm $far {
+        $iterm disconnect
+        $iterm connect $net
+      }
+      lappend split [format "%s: %d of %d loads past %s" [$inst getName] [llength $cells] [llength $all] [$macro getName]]
+      break
+    }
+  }
+  return $split
+}
+
 # Run the measuring sessions on a written stage
 proc measure {stage label {violators 0}} {
   foreach mode {func shift} {
@@ -321,8 +409,9 @@ proc route_changes {} {
 
 # Load the routed die with its extracted parasitics
 # The func pass repairs design rules, setup and hold in func; the shift
-# pass, a session of its own on the func pass's die, repairs hold only, in
-# shift, where the scan enable and the scan inputs are timed against TCK.
+# pass, a session of its own on the func pass's die, repairs hold, and setup
+# by sizing if eco_shift_setup is set, in shift, where the scan enable and
+# the scan inputs are timed against TCK.
 set eco_pass [expr {[info exists ::env(ECO_PASS)] ? $::env(ECO_PASS) : "func"}]
 if {$eco_pass eq "func"} {
   set input_stage 11_route
@@ -394,6 +483,12 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     report_to eco.txt "puts {Round $round: clock leaf buffers sized up to their extracted load: $resized}"
   }
 
+  # Split the clock leaves that reach loads past an SRAM, in the first round
+  if {$eco_pass eq "func" && $round == 1 && $eco_split_clock_leaves} {
+    set split [split_clock_leaves]
+    report_to eco.txt "puts {Round $round: [llength $split] clock leaves split at an SRAM: $split}"
+  }
+
   # Keep repair off the nets that pass an SRAM and off their cells
   # Such a net is routed round the SRAM's end. Once its wire is cleared, the
   # incremental global route guides it straight across the SRAM, and the
@@ -435,10 +530,10 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   # route goes round its end, and so finds nothing to do: at commit f57f922
   # the ECO left three sg13g2_a22oi_1, a cell with no larger size,
   # each driving four links' hold_hdr registers below u_hdrstore through
-  # 0.29 pF at 3.9 ns of slew, and 50 cells just over 0.30 pF. Off by
-  # default: its trial (runs/23_eco_passes.rst) left 11 slew and 12
-  # capacitance violators in place of 28 and 62, but hold buffers and two
-  # new long nets took one path to -0.87 ns, for a second round to repair.
+  # 0.29 pF at 3.9 ns of slew, and 50 cells just over 0.30 pF. Its trial
+  # (runs/23_eco_passes.rst) left 11 slew and 12 capacitance violators in
+  # place of 28 and 62, but hold buffers and two new long nets took one path
+  # to -0.87 ns, which the second round sees on extracted parasitics.
   if {$eco_pass eq "func" && $eco_buffer_overloaded} {
     # insert_buffer is not used: with the detailed placer not started it
     # stopped with a floating point exception in Opendp::pointOffMacro.
@@ -479,7 +574,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   # Repair setup by sizing, swapping and cloning only, then hold
   # repair_timing takes the global routes again on a routed die, so it is
   # kept from rebuffering for the same reason.
-  if {$eco_pass eq "func"} {
+  if {$eco_pass eq "func" || $eco_shift_setup} {
     repair_timing -setup -setup_margin $setup_margin -skip_buffering -skip_buffer_removal -verbose
   }
 
@@ -496,7 +591,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   foreach inst $kept_cells {
     $inst setDoNotTouch 1
   }
-  if {$eco_pass eq "func"} {
+  if {$eco_pass eq "func" || $eco_shift_setup} {
     repair_timing -setup -setup_margin $setup_margin -skip_buffering -skip_buffer_removal -verbose
   }
   foreach net $kept_nets {

@@ -209,8 +209,11 @@ set rc_scale {slow 1.12 typ 1.0 fast 0.88}
 
 # ECO: repair rounds on the routed die with extracted parasitics
 # Each round routes the changed nets again and reruns the router's first
-# passes, which costs minutes however small the change.
-set eco_rounds 1
+# passes, which costs minutes however small the change. The second round
+# repairs, on extracted parasitics, the nets that the first one made: its
+# trial (runs/23_eco_passes.rst) left one path at -0.87 ns behind a new net
+# whose Steiner estimate missed its route round an SRAM's end.
+set eco_rounds 2
 set eco_slew_margin 10
 set eco_cap_margin 10
 # Keep repair off the nets with pins on both sides of an SRAM (1) or not (0)
@@ -220,7 +223,17 @@ set eco_cap_margin 10
 set eco_keep_straddling 0
 # Repair hold in shift after the func pass, in a session of its own (1)
 set eco_shift_hold 1
+# Repair setup by sizing in that shift session too (1) or not (0)
+# In the trial of buffering overloaded nets, three recovery paths to the
+# TAP's boundary-scan registers missed by 0.12 ns in shift only, where no
+# pass repaired setup.
+set eco_shift_setup 1
 # Buffer each net over a slew or capacitance limit on its extracted load at
 # its driver before design repair (1), with this buffer, or not (0)
-set eco_buffer_overloaded 0
+set eco_buffer_overloaded 1
 set eco_drive_buffer sg13g2_buf_8
+# Split each clock leaf whose loads lie on both sides of an SRAM (1) or not
+# (0), in the first round: at commit f57f922 the region[0] leaf of u_upbuf2
+# stood south of the u_upbuf3 and u_mailbox SRAMs with four of its five
+# registers north of them, 0.20 pF of wire and 170.9 ps of clock slew
+set eco_split_clock_leaves 1
