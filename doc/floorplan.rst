@@ -423,14 +423,15 @@ placed die on to the hand-off views, each stage in the same way as above.
        followed by detailed routing again
    * - ``eco``
      - extraction at the slow and fast corners; leaf clock buffers sized
-       up to their extracted load, and each leaf whose loads lie on both
-       sides of an SRAM split, the far side's loads moved to a buffer of
-       its own at their centre, fed from the leaf's input; two rounds of
-       slew, capacitance, setup and hold repair in func on the extracted
-       parasitics, each buffering first at its driver every net that its
-       extracted load takes over a limit, and each followed by detailed
-       routing of the changed nets, with antenna rounds, and extraction
-       again; then a pass of its own that repairs setup by sizing and hold
+       up to their extracted load; each leaf whose loads lie on both sides
+       of an SRAM parted, the smaller side's loads handed to the nearest
+       leaf of the same parent on their side within the fanout limit (the
+       leaf moving to its far loads if its own side goes), or else the far
+       side's loads given a buffer of their own fed from the leaf's input;
+       two rounds of slew, capacitance, setup and hold repair in func on
+       the extracted parasitics, each followed by detailed routing of the
+       changed nets, with antenna rounds, and extraction again; then a
+       pass of its own that repairs setup by sizing and hold
        in shift on the func pass's die and routes its changes; the die
        before a round is kept if the round's changed nets do not route
        clean (``runs/23_eco_passes.rst``, ``runs/24_eco_rounds.rst``)

@@ -218,92 +218,177 @@ proc straddling_nets {} {
   return $found
 }
 
-# Split each clock leaf whose loads lie on both sides of an SRAM
-# The tree stage moves a buffer to its loads' side only when every load lies
-# there; a leaf left on one side of a thin SRAM with loads on the other
-# reaches them round the SRAM's end. The loads on the far side, within the
-# SRAM's width, move to a new buffer of the leaf's size at their centre,
-# fed from the leaf's own input, so that both buffers stand at the same
-# depth of the tree.
-proc split_clock_leaves {} {
-  set split {}
-  set boxes [sram_boxes]
-  foreach inst [$::block getInsts] {
-    set master [$inst getMaster]
-    if {![string match sg13g2_buf_* [$master getName]]} {
-      continue
+# Clock leaves: the buffers of a clock net whose loads include no buffer
+proc is_clock_leaf {inst} {
+  if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+    return 0
+  }
+  set out [[$inst findITerm X] getNet]
+  if {$out eq "NULL" || [$out getSigType] ne "CLOCK"} {
+    return 0
+  }
+  foreach iterm [$out getITerms] {
+    if {[$iterm getInst] ne $inst && [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+      return 0
     }
-    set out [[$inst findITerm X] getNet]
-    set in [[$inst findITerm A] getNet]
-    if {$out eq "NULL" || $in eq "NULL" || [$out getSigType] ne "CLOCK"} {
-      continue
-    }
-    set loads {}
-    set leaf 1
-    foreach iterm [$out getITerms] {
-      if {[$iterm getInst] eq $inst} {
-        continue
-      }
-      if {[string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
-        set leaf 0
-        break
-      }
+  }
+  return 1
+}
+
+# The loads of a net that count for fanout: every input but an antenna diode
+proc counted_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal] && ![string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]]} {
       lappend loads $iterm
     }
-    if {!$leaf} {
+  }
+  return $loads
+}
+
+proc pin_centre {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Mean place of a group's counted cells
+proc group_centre {group} {
+  set sx 0
+  set sy 0
+  set n 0
+  foreach iterm $group {
+    if {[string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]]} {
       continue
     }
-    set box [$inst getBBox]
-    set dx [expr {([$box xMin] + [$box xMax]) / 2}]
-    set dy [expr {([$box yMin] + [$box yMax]) / 2}]
+    lassign [[$iterm getInst] getLocation] x y
+    incr sx $x
+    incr sy $y
+    incr n
+  }
+  return [list [expr {$sx / $n}] [expr {$sy / $n}]]
+}
+
+# Part each clock leaf whose loads lie on both sides of an SRAM
+# The tree stage moves a buffer to its loads' side only when every load lies
+# there; a leaf left on one side of a thin SRAM with loads on the other
+# reaches them round the SRAM's end. Within the SRAM's width, the leaf's
+# loads part into the group on its own side and the group past the SRAM,
+# each antenna diode going with the side it stands on. The smaller group
+# moves to the nearest other leaf of the same parent on its side, within
+# eco_leaf_reach and the fanout limit, so that no cell is added and every
+# register stays at the same depth of the tree; if the group that moves is
+# the leaf's own side, the leaf moves to the far group's centre. Failing
+# that, the far group takes a new buffer of the leaf's size at its centre,
+# fed from the leaf's input, if that input is within the fanout limit.
+proc part_clock_leaves {limit reach} {
+  set done {}
+  set boxes [sram_boxes]
+  set dbu [$::block getDbUnitsPerMicron]
+  set leaves [lmap inst [$::block getInsts] {expr {[is_clock_leaf $inst] ? $inst : [continue]}}]
+  foreach inst $leaves {
+    set out [[$inst findITerm X] getNet]
+    set in [[$inst findITerm A] getNet]
+    if {$in eq "NULL"} {
+      continue
+    }
+    lassign [pin_centre [$inst findITerm X]] dx dy
     foreach sram $boxes {
       lassign $sram macro x0 y0 x1 y1
       if {$dx < $x0 || $dx > $x1 || ($dy > $y0 && $dy < $y1)} {
         continue
       }
-      set driver_below [expr {$dy <= $y0}]
+      set below [expr {$dy <= $y0}]
       set far {}
-      foreach iterm $loads {
-        set pin [$iterm getBBox]
-        set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
-        set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
-        if {$x < $x0 || $x > $x1} {
+      set near {}
+      foreach iterm [$out getITerms] {
+        if {[$iterm isOutputSignal]} {
           continue
         }
-        if {($driver_below && $y >= $y1) || (!$driver_below && $y <= $y0)} {
+        lassign [pin_centre $iterm] x y
+        if {$x >= $x0 && $x <= $x1 && (($below && $y >= $y1) || (!$below && $y <= $y0))} {
           lappend far $iterm
+        } else {
+          lappend near $iterm
         }
       }
-      # Antenna diodes go with the side they stand on but count as no load
-      set cells [lmap iterm $far {expr {[string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]] ? [continue] : $iterm}}]
-      set all [lmap iterm $loads {expr {[string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]] ? [continue] : $iterm}}]
-      if {![llength $cells] || [llength $cells] == [llength $all]} {
+      set far_count [llength [lmap i $far {expr {[string match sg13g2_antenna* [[[$i getInst] getMaster] getName]] ? [continue] : $i}}]]
+      set near_count [llength [lmap i $near {expr {[string match sg13g2_antenna* [[[$i getInst] getMaster] getName]] ? [continue] : $i}}]]
+      if {$far_count == 0 || $near_count == 0} {
         continue
       }
-      set sx 0
-      set sy 0
-      foreach iterm $cells {
-        lassign [[$iterm getInst] getLocation] x y
-        incr sx $x
-        incr sy $y
+      # Groups in the order tried: the smaller first, each with its side
+      set tries [list [list far $far $far_count [expr {!$below}]] [list near $near $near_count $below]]
+      if {$near_count < $far_count} {
+        set tries [lreverse $tries]
       }
-      set name [$inst getName]_split
-      set buffer [odb::dbInst_create $::block $master $name]
-      $buffer setLocation [expr {$sx / [llength $cells]}] [expr {$sy / [llength $cells]}]
-      $buffer setPlacementStatus PLACED
-      set net [odb::dbNet_create $::block ${name}_out]
-      $net setSigType CLOCK
-      [$buffer findITerm A] connect $in
-      [$buffer findITerm X] connect $net
-      foreach iterm $far {
-        $iterm disconnect
-        $iterm connect $net
+      set handled ""
+      foreach try $tries {
+        lassign $try which group count group_below
+        lassign [group_centre $group] gx gy
+        set best ""
+        set best_distance [expr {$reach * $dbu}]
+        foreach iterm [$in getITerms] {
+          set sibling [$iterm getInst]
+          if {$sibling eq $inst || [$iterm isOutputSignal] || ![is_clock_leaf $sibling]} {
+            continue
+          }
+          lassign [pin_centre [$sibling findITerm X]] sx sy
+          if {($group_below && $sy > $y0) || (!$group_below && $sy < $y1)} {
+            continue
+          }
+          if {[llength [counted_loads [[$sibling findITerm X] getNet]]] + $count > $limit} {
+            continue
+          }
+          set distance [expr {abs($sx - $gx) + abs($sy - $gy)}]
+          if {$distance <= $best_distance} {
+            set best $sibling
+            set best_distance $distance
+          }
+        }
+        if {$best eq ""} {
+          continue
+        }
+        set target [[$best findITerm X] getNet]
+        foreach iterm $group {
+          $iterm disconnect
+          $iterm connect $target
+        }
+        # The sibling takes the larger of the two sizes
+        set sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+        if {[lsearch -exact $sizes [[$inst getMaster] getName]] > [lsearch -exact $sizes [[$best getMaster] getName]]} {
+          $best swapMaster [$inst getMaster]
+        }
+        if {$which eq "near"} {
+          lassign [group_centre $far] fx fy
+          $inst setLocation $fx $fy
+        }
+        set handled [format "%d %s loads to %s" $count $which [$best getName]]
+        break
       }
-      lappend split [format "%s: %d of %d loads past %s" [$inst getName] [llength $cells] [llength $all] [$macro getName]]
+      if {$handled eq "" && [llength [counted_loads $in]] < $limit} {
+        lassign [group_centre $far] fx fy
+        set name [$inst getName]_split
+        set buffer [odb::dbInst_create $::block [$inst getMaster] $name]
+        $buffer setLocation $fx $fy
+        $buffer setPlacementStatus PLACED
+        set net [odb::dbNet_create $::block ${name}_out]
+        $net setSigType CLOCK
+        [$buffer findITerm A] connect $in
+        [$buffer findITerm X] connect $net
+        foreach iterm $far {
+          $iterm disconnect
+          $iterm connect $net
+        }
+        set handled [format "%d far loads to the new %s" $far_count $name]
+      }
+      if {$handled eq ""} {
+        set handled "left: no sibling within reach and fanout, and its input full"
+      }
+      lappend done [format "%s (%d of %d loads past %s): %s" [$inst getName] $far_count [expr {$far_count + $near_count}] [$macro getName] $handled]
       break
     }
   }
-  return $split
+  return $done
 }
 
 # Run the measuring sessions on a written stage
@@ -483,10 +568,10 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     report_to eco.txt "puts {Round $round: clock leaf buffers sized up to their extracted load: $resized}"
   }
 
-  # Split the clock leaves that reach loads past an SRAM, in the first round
-  if {$eco_pass eq "func" && $round == 1 && $eco_split_clock_leaves} {
-    set split [split_clock_leaves]
-    report_to eco.txt "puts {Round $round: [llength $split] clock leaves split at an SRAM: $split}"
+  # Part the clock leaves that reach loads past an SRAM, in the first round
+  if {$eco_pass eq "func" && $round == 1 && $eco_part_clock_leaves} {
+    set parted [part_clock_leaves $cts_cluster_size $eco_leaf_reach]
+    report_to eco.txt "puts {Round $round: [llength $parted] clock leaves with loads past an SRAM: $parted}"
   }
 
   # Keep repair off the nets that pass an SRAM and off their cells
@@ -533,7 +618,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   # 0.29 pF at 3.9 ns of slew, and 50 cells just over 0.30 pF. Its trial
   # (runs/23_eco_passes.rst) left 11 slew and 12 capacitance violators in
   # place of 28 and 62, but hold buffers and two new long nets took one path
-  # to -0.87 ns, which the second round sees on extracted parasitics.
+  # to -0.87 ns, so it stays off until a round after it can repair that.
   if {$eco_pass eq "func" && $eco_buffer_overloaded} {
     # insert_buffer is not used: with the detailed placer not started it
     # stopped with a floating point exception in Opendp::pointOffMacro.

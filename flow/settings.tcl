@@ -210,9 +210,9 @@ set rc_scale {slow 1.12 typ 1.0 fast 0.88}
 # ECO: repair rounds on the routed die with extracted parasitics
 # Each round routes the changed nets again and reruns the router's first
 # passes, which costs minutes however small the change. The second round
-# repairs, on extracted parasitics, the nets that the first one made: its
-# trial (runs/23_eco_passes.rst) left one path at -0.87 ns behind a new net
-# whose Steiner estimate missed its route round an SRAM's end.
+# repairs, on extracted parasitics, what the first one's estimates missed:
+# with the clock leaves parted, its trial left one hold miss of -0.027 ns
+# at the fast corner (runs/24_eco_rounds.rst).
 set eco_rounds 2
 set eco_slew_margin 10
 set eco_cap_margin 10
@@ -230,10 +230,15 @@ set eco_shift_hold 1
 set eco_shift_setup 1
 # Buffer each net over a slew or capacitance limit on its extracted load at
 # its driver before design repair (1), with this buffer, or not (0)
-set eco_buffer_overloaded 1
+# Off: its trial took one path to -0.87 ns (runs/23_eco_passes.rst), for a
+# run with a third round.
+set eco_buffer_overloaded 0
 set eco_drive_buffer sg13g2_buf_8
-# Split each clock leaf whose loads lie on both sides of an SRAM (1) or not
-# (0), in the first round: at commit f57f922 the region[0] leaf of u_upbuf2
-# stood south of the u_upbuf3 and u_mailbox SRAMs with four of its five
-# registers north of them, 0.20 pF of wire and 170.9 ps of clock slew
-set eco_split_clock_leaves 1
+# Part each clock leaf whose loads lie on both sides of an SRAM (1) or not
+# (0), in the first round, handing a side's loads to another leaf of the
+# same parent within this reach (um): at commit f57f922 the region[0] leaf
+# of u_upbuf2 stood south of the u_upbuf3 and u_mailbox SRAMs with four of
+# its five registers north of them, 0.20 pF of wire and 170.9 ps of clock
+# slew. A new buffer on a full parent would break the fanout limit.
+set eco_part_clock_leaves 1
+set eco_leaf_reach 150
