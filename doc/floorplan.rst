@@ -423,11 +423,13 @@ placed die on to the hand-off views, each stage in the same way as above.
        followed by detailed routing again
    * - ``eco``
      - extraction at the slow and fast corners; leaf clock buffers sized
-       up to their extracted load; each leaf whose loads lie on both sides
-       of an SRAM parted, the smaller side's loads handed to the nearest
-       leaf of the same parent on their side within the fanout limit (the
-       leaf moving to its far loads if its own side goes), or else the far
-       side's loads given a buffer of their own fed from the leaf's input;
+       up to their extracted load; each buffer at a tree's foot (its loads
+       registers, gates and balancing buffers) whose loads lie on both
+       sides of an SRAM parted, the smaller side's loads handed to the
+       nearest buffer of the same parent on their side within the fanout
+       limit (the buffer moving to its far loads if its own side goes), or
+       else the far side's loads given a buffer of their own fed from the
+       same input;
        two rounds of slew, capacitance, setup and hold repair in func on
        the extracted parasitics, each followed by detailed routing of the
        changed nets, with antenna rounds, and extraction again; then a

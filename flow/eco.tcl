@@ -218,17 +218,24 @@ proc straddling_nets {} {
   return $found
 }
 
-# Clock leaves: the buffers of a clock net whose loads include no buffer
-proc is_clock_leaf {inst} {
+# Clock buffers: the buffers that drive a clock net
+proc is_clock_buffer {inst} {
   if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
     return 0
   }
   set out [[$inst findITerm X] getNet]
-  if {$out eq "NULL" || [$out getSigType] ne "CLOCK"} {
+  return [expr {$out ne "NULL" && [$out getSigType] eq "CLOCK"}]
+}
+
+# Clock buffers at the foot of a tree: no buffer among their loads but the
+# tree's balancing buffers, which delay a leaf's registers
+proc is_clock_foot {inst} {
+  if {![is_clock_buffer $inst]} {
     return 0
   }
-  foreach iterm [$out getITerms] {
-    if {[$iterm getInst] ne $inst && [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+  foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+    set load [$iterm getInst]
+    if {$load ne $inst && [string match sg13g2_buf_* [[$load getMaster] getName]] && ![string match u_clock_balance_* [$load getName]]} {
       return 0
     }
   }
@@ -268,23 +275,28 @@ proc group_centre {group} {
   return [list [expr {$sx / $n}] [expr {$sy / $n}]]
 }
 
-# Part each clock leaf whose loads lie on both sides of an SRAM
+# Part each clock buffer at a tree's foot whose loads lie on both sides of
+# an SRAM
 # The tree stage moves a buffer to its loads' side only when every load lies
-# there; a leaf left on one side of a thin SRAM with loads on the other
-# reaches them round the SRAM's end. Within the SRAM's width, the leaf's
+# there; a buffer left on one side of a thin SRAM with loads on the other
+# reaches them round the SRAM's end. Within the SRAM's width, the buffer's
 # loads part into the group on its own side and the group past the SRAM,
 # each antenna diode going with the side it stands on. The smaller group
-# moves to the nearest other leaf of the same parent on its side, within
-# eco_leaf_reach and the fanout limit, so that no cell is added and every
-# register stays at the same depth of the tree; if the group that moves is
-# the leaf's own side, the leaf moves to the far group's centre. Failing
-# that, the far group takes a new buffer of the leaf's size at its centre,
-# fed from the leaf's input, if that input is within the fanout limit.
+# moves to the nearest other clock buffer of the same parent on its side,
+# within eco_leaf_reach and the fanout limit, so that no cell is added and
+# every load stays at the same depth of the tree; if the group that moves
+# is the buffer's own side, the buffer moves to the far group's centre.
+# Failing that, the far group takes a new buffer of the same size at its
+# centre, fed from the same input, if that input is within the fanout limit.
+# The trees' upper levels span SRAMs by their nature and are left as built.
+# A foot's loads include the tree's balancing buffers: at commit f57f922
+# one such net, south of u_upbuf3, reached a u_mailbox register and three
+# balancing buffers north of u_mailbox.
 proc part_clock_leaves {limit reach} {
   set done {}
   set boxes [sram_boxes]
   set dbu [$::block getDbUnitsPerMicron]
-  set leaves [lmap inst [$::block getInsts] {expr {[is_clock_leaf $inst] ? $inst : [continue]}}]
+  set leaves [lmap inst [$::block getInsts] {expr {[is_clock_foot $inst] ? $inst : [continue]}}]
   foreach inst $leaves {
     set out [[$inst findITerm X] getNet]
     set in [[$inst findITerm A] getNet]
@@ -329,7 +341,7 @@ proc part_clock_leaves {limit reach} {
         set best_distance [expr {$reach * $dbu}]
         foreach iterm [$in getITerms] {
           set sibling [$iterm getInst]
-          if {$sibling eq $inst || [$iterm isOutputSignal] || ![is_clock_leaf $sibling]} {
+          if {$sibling eq $inst || [$iterm isOutputSignal] || ![is_clock_buffer $sibling]} {
             continue
           }
           lassign [pin_centre [$sibling findITerm X]] sx sy
