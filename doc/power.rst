@@ -116,7 +116,11 @@ streams down, with 100% of 232,842 pins annotated from that run; the PHY's
 check pass. The run after it, at commit f57f922
 (``runs/23_eco_passes.rst``), whose ECO stage changed only signal nets and
 clock leaf sizes, counted 111.0 mW and read the same worst drops and the
-same worst densities, at the same places.
+same worst densities, at the same places. The run at commit e58cee6
+(``runs/24_eco_rounds.rst``), whose ECO also parted 18 clock buffers,
+counted 110.9 mW with 100% of 233,256 pins annotated, VDD 5.87 mV
+(0.489 %) and VSS 6.45 mV (0.537 %) at the same places, and current
+densities of 42.5 % (VDD Metal1) and 35.1 % (VSS Metal1).
 
 .. list-table::
    :header-rows: 1
@@ -152,8 +156,8 @@ and the tree stage's hold buffers down from 10,146 to 651, the die drew
 
    Worst drop in each 7.3 um pixel, VDD on the left and VSS on the right,
    from blue at no drop to red at the limit of 14.4 mV (white above it,
-   which no pixel reaches), run at f57f922 (``runs/23_eco_passes.rst``), whose
-   worst drops are the release run's. Dark pixels
+   which no pixel reaches), run at e58cee6 (``runs/24_eco_rounds.rst``), whose
+   worst drops are those of the release run and of f57f922. Dark pixels
    hold no node, as over the SRAMs, the keep-out, the PHY and the pad
    ring.
 

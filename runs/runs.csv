@@ -54,3 +54,7 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,hold_buffers,clock_skew_ns
 23_eco_passes extracted after the shift pass (clocks not derated; shift fast hold 0.067),eco,0.065,0.0,0.092,,0,,,
 23_eco_passes trial buffering overloaded nets (after its func pass; not adopted),eco,-0.866,-0.87,-0.019,,0,,,
 23_eco_passes sign-off (slow setup; fast hold; PCLK spread from report_clocks),signoff,0.043,,0.014,,0,,,1.751
+24_eco_rounds trial splitting straddling leaves with new buffers (after its func pass; not adopted: two clock parents at 9 loads),eco,0.060,0.0,-0.027,,0,,,
+24_eco_rounds extracted after round 1 (clocks not derated),eco,0.092,0.0,0.045,,0,,,
+24_eco_rounds extracted after the shift pass (clocks not derated; shift fast hold 0.067),eco,0.092,0.0,0.094,,0,,,
+24_eco_rounds sign-off (slow setup; fast hold; PCLK spread from report_clocks),signoff,0.063,,0.015,,0,,,1.599
