@@ -85,6 +85,11 @@ proc overloaded_nets {} {
     if {$driver eq {} || [string match sg13g2_IOPad* [[[$driver getInst] getMaster] getName]]} {
       continue
     }
+    # A buffer that an earlier round put at a driver carries the wire itself:
+    # a second one in front of it would not shorten it
+    if {[string match eco_drive_* [[$driver getInst] getName]]} {
+      continue
+    }
     if {[lsearch -exact $nets $net] < 0} {
       lappend nets $net
     }
@@ -105,6 +110,9 @@ proc buffer_at_driver {net master name} {
     error "no driver on [$net getName]"
   }
   set buffer [odb::dbInst_create $::block $master $name]
+  if {$buffer eq "NULL"} {
+    error "no buffer $name created at the driver of [$net getName]"
+  }
   lassign [[$driver getInst] getLocation] x y
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
@@ -636,7 +644,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     # stopped with a floating point exception in Opendp::pointOffMacro.
     set buffered 0
     foreach net [overloaded_nets] {
-      buffer_at_driver $net [[ord::get_db] findMaster $eco_drive_buffer] eco_drive_$buffered
+      buffer_at_driver $net [[ord::get_db] findMaster $eco_drive_buffer] eco_drive_${round}_$buffered
       incr buffered
     }
     report_to eco.txt "puts {Round $round: $buffered nets over a slew or capacitance limit on their extracted load buffered at their drivers}"

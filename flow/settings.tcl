@@ -212,8 +212,10 @@ set rc_scale {slow 1.12 typ 1.0 fast 0.88}
 # passes, which costs minutes however small the change. The second round
 # repairs, on extracted parasitics, what the first one's estimates missed:
 # with the clock leaves parted, its trial left one hold miss of -0.027 ns
-# at the fast corner (runs/24_eco_rounds.rst).
-set eco_rounds 2
+# at the fast corner (runs/24_eco_rounds.rst). A third round follows the
+# buffering of overloaded nets below, whose first round left a -0.87 ns
+# path on nets that its own hold buffers made long (runs/23_eco_passes.rst).
+set eco_rounds 3
 set eco_slew_margin 10
 set eco_cap_margin 10
 # Keep repair off the nets with pins on both sides of an SRAM (1) or not (0)
@@ -230,9 +232,13 @@ set eco_shift_hold 1
 set eco_shift_setup 1
 # Buffer each net over a slew or capacitance limit on its extracted load at
 # its driver before design repair (1), with this buffer, or not (0)
-# Off: its trial took one path to -0.87 ns (runs/23_eco_passes.rst), for a
-# run with a third round.
-set eco_buffer_overloaded 0
+# Its trial cut the slow corner's violators from 28 slew and 62 capacitance
+# to 11 and 12, 8 and 8 of them output pads (runs/23_eco_passes.rst), but
+# hold buffers took one path to -0.87 ns in that single round; the later
+# rounds size and buffer on the earlier round's extraction. Every func
+# round buffers what is still overloaded, a driver that is itself such a
+# buffer aside.
+set eco_buffer_overloaded 1
 set eco_drive_buffer sg13g2_buf_8
 # Part each clock leaf whose loads lie on both sides of an SRAM (1) or not
 # (0), in the first round, handing a side's loads to another leaf of the
