@@ -120,7 +120,11 @@ same worst densities, at the same places. The run at commit e58cee6
 (``runs/24_eco_rounds.rst``), whose ECO also parted 18 clock buffers,
 counted 110.9 mW with 100% of 233,256 pins annotated, VDD 5.87 mV
 (0.489 %) and VSS 6.45 mV (0.537 %) at the same places, and current
-densities of 42.5 % (VDD Metal1) and 35.1 % (VSS Metal1).
+densities of 42.5 % (VDD Metal1) and 35.1 % (VSS Metal1). The run at
+commit 16eabf1 (``runs/25_overloaded_nets.rst``), whose ECO also buffered
+overloaded nets at their drivers, counted 110.8 mW with 100% of 233,534
+pins annotated and read the same worst drops and densities at the same
+places.
 
 .. list-table::
    :header-rows: 1
@@ -156,8 +160,8 @@ and the tree stage's hold buffers down from 10,146 to 651, the die drew
 
    Worst drop in each 7.3 um pixel, VDD on the left and VSS on the right,
    from blue at no drop to red at the limit of 14.4 mV (white above it,
-   which no pixel reaches), run at e58cee6 (``runs/24_eco_rounds.rst``), whose
-   worst drops are those of the release run and of f57f922. Dark pixels
+   which no pixel reaches), run at 16eabf1 (``runs/25_overloaded_nets.rst``),
+   whose worst drops are those of the release run and of the runs since. Dark pixels
    hold no node, as over the SRAMs, the keep-out, the PHY and the pad
    ring.
 

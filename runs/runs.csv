@@ -58,3 +58,7 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,hold_buffers,clock_skew_ns
 24_eco_rounds extracted after round 1 (clocks not derated),eco,0.092,0.0,0.045,,0,,,
 24_eco_rounds extracted after the shift pass (clocks not derated; shift fast hold 0.067),eco,0.092,0.0,0.094,,0,,,
 24_eco_rounds sign-off (slow setup; fast hold; PCLK spread from report_clocks),signoff,0.063,,0.015,,0,,,1.599
+25_overloaded_nets extracted after round 1 (clocks not derated),eco,0.033,0.0,-0.038,,0,,,
+25_overloaded_nets extracted after round 2 (clocks not derated),eco,0.124,0.0,0.096,,0,,,
+25_overloaded_nets extracted after the shift pass (clocks not derated; shift fast hold 0.066),eco,0.124,0.0,0.1,,0,,,
+25_overloaded_nets sign-off (slow setup; fast hold; PCLK spread from report_clocks),signoff,0.138,,0.014,,0,,,1.562
