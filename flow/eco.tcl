@@ -56,9 +56,14 @@ proc extracted_load {net} {
 # the slow corner, by their drivers, leaving out clock nets and the nets
 # that a pad or a port drives
 proc overloaded_nets {} {
+  # Free the test controls, as design repair does, so that the nets that
+  # func holds constant, the scan enable's tree among them, are read too
+  set test_controls [get_ports {scan_en test_mode}]
+  unset_case_analysis $test_controls
   sta::redirect_string_begin
   report_check_types -max_slew -max_capacitance -violators -scenes slow
   set text [sta::redirect_string_end]
+  set_case_analysis 0 $test_controls
   set nets {}
   foreach line [split $text \n] {
     if {![string match *(VIOLATED)* $line]} {

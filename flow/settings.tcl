@@ -237,7 +237,10 @@ set eco_shift_setup 1
 # hold buffers took one path to -0.87 ns in that single round; the later
 # rounds size and buffer on the earlier round's extraction. Every func
 # round buffers what is still overloaded, a driver that is itself such a
-# buffer aside.
+# buffer aside. The search reads the nets with the test controls free, as
+# design repair does: under func's case analysis the run at 16eabf1 left
+# two buffers of scan_en's tree at 0.31 pF in shift
+# (runs/25_overloaded_nets.rst).
 set eco_buffer_overloaded 1
 set eco_drive_buffer sg13g2_buf_8
 # Part each clock leaf whose loads lie on both sides of an SRAM (1) or not

@@ -194,12 +194,53 @@ mean 3.803 ns, with the PHY's ``pclk`` pin at 1.354 ns: mean insertion
 2.45 ns, spread 1.562 ns (e58cee6: 1.599 ns). The ECO aimed at no clock
 figure, and what moved the spread was not traced.
 
+Trial: overloaded nets read with the test controls free (adopted)
+------------------------------------------------------------------
+
+Started once the run's ECO had ended, on a copy of the same routed
+database, with 6 routing threads in place of the flow's 12, beside the
+run's stream and sign-off: the ECO of 16eabf1 with one change, the search
+for overloaded nets run with the case analysis of ``scan_en`` and
+``test_mode`` taken off, as design repair already runs, and put back
+after it. Round 1 buffered 80 nets (the run: 76), round 2 5, round 3
+none; the rounds added 879, 220 and 6 cells and routed their nets with no
+violation in 2,674 s, 2,444 s and 1,150 s, and the shift pass added 3
+cells and routed 6 nets with no violation in 827 s.
+
+.. list-table:: Extracted, clocks not derated, after the trial's shift
+   pass
+   :header-rows: 1
+
+   * - Figure
+     - 16eabf1 (the run)
+     - trial
+   * - worst setup, slow, func (ns)
+     - 0.124
+     - 0.107
+   * - worst hold, slow / fast, func (ns)
+     - 0.345 / 0.100
+     - 0.310 / 0.100
+   * - worst setup, slow, shift (ns)
+     - 0.444
+     - 1.709
+   * - worst hold, fast, shift (ns)
+     - 0.066
+     - 0.068
+   * - slew, capacitance violators, slow, func / shift
+     - 8, 8 / 8, 10
+     - 8, 8 / 8, 8
+
+Every violator that the trial's ECO reads at the slow corner is an output
+pad's ``pad`` pin with the board's 10 pF. The change is committed with
+this section, after the run; no sign-off run has read a die made with it
+yet, and the routing of a run at 12 threads may differ from the
+trial's.
+
 Next
 ----
 
-- The two ``scan_en`` buffers: the search for overloaded nets frees the
-  test controls as design repair does, judged on a copy of the routed
-  database first.
+- A run from a clean checkout with the search above, to judge it at
+  sign-off.
 - The ``jtag_tdo`` pad stays a miss of the kit's tables against the
   board's load.
 - PCLK skew stays open after three attempts; its best figure is this

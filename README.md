@@ -107,7 +107,10 @@ Open, each with its figure in `signoff/pending`:
 - Electrical: in shift at the slow corner, two `sg13g2_buf_1` of the
   `scan_en` tree drive 310.5 and 310.2 fF against 300 fF. The ECO looked
   for overloaded nets under func's case analysis, where `scan_en` is held
-  at 0, and so did not read them. The `jtag_tdo` pad sees
+  at 0, and so did not read them. The flow now reads them with the test
+  controls free; a trial of that on a copy of the routed database left
+  only the output pads over their limits in the ECO's own reading, but no
+  sign-off run has judged it yet. The `jtag_tdo` pad sees
   0.25 pF past its tables, which every tristate pad of the kit ends at
   10 pF: the board's 10 pF and the 0.249 pF that the kit's Liberty gives
   the tristate pad's own pad pin.
