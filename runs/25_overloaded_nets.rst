@@ -231,16 +231,34 @@ cells and routed 6 nets with no violation in 827 s.
      - 8, 8 / 8, 8
 
 Every violator that the trial's ECO reads at the slow corner is an output
-pad's ``pad`` pin with the board's 10 pF. The change is committed with
-this section, after the run; no sign-off run has read a die made with it
-yet, and the routing of a run at 12 threads may differ from the
-trial's.
+pad's ``pad`` pin with the board's 10 pF.
+
+The trial's ECO database was then given the fill cells and final database
+of ``flow/finish.tcl``, run by hand in the trial's folder, and sign-off
+ran three of its checks on that die, each ``--only`` run in an output
+folder of its own:
+
+- electrical: 19 of 28, the ``jtag_tdo`` pad alone over its limit at
+  every mode and corner (10.25 pF at the slow corner, 10.24 pF at the
+  others); slew and fanout pass, and no other pin is over capacitance.
+- slack: 63 of 63; setup 0.051 ns at the slow corner (func and mbist,
+  ``g_upbuf[2].u_upbuf_ctl.wcount[8]_reg`` to the write enable of
+  ``u_upbuf3``'s SRAM), hold 0.050 ns at the fast corner in func and
+  0.015 ns in shift; the EXTEST drive 0.317 ns inside its bound.
+- clocks: 21 of 21, clock slew 71.0 ps, TCK port skew in shift 0.954 ns.
+
+The change is committed with this section, after the run. This die was
+not made by ``make`` from a clean checkout, its routing ran at 6 threads
+where the flow's runs at 12 and may route differently, and the other
+checks did not run on it: it is a trial, not a sign-off run.
 
 Next
 ----
 
 - A run from a clean checkout with the search above, to judge it at
-  sign-off.
+  sign-off. If it repeats the trial, the electrical row narrows to the
+  ``jtag_tdo`` pad, a miss of the kit's tables against the board's load
+  that stays listed.
 - The ``jtag_tdo`` pad stays a miss of the kit's tables against the
   board's load.
 - PCLK skew stays open after three attempts; its best figure is this

@@ -62,3 +62,4 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,hold_buffers,clock_skew_ns
 25_overloaded_nets extracted after round 2 (clocks not derated),eco,0.124,0.0,0.096,,0,,,
 25_overloaded_nets extracted after the shift pass (clocks not derated; shift fast hold 0.066),eco,0.124,0.0,0.1,,0,,,
 25_overloaded_nets sign-off (slow setup; fast hold; PCLK spread from report_clocks),signoff,0.138,,0.014,,0,,,1.562
+25_overloaded_nets trial with test controls free (6 routing threads; sign-off --only slack; slow setup; fast hold),signoff,0.051,,0.015,,0,,,

@@ -108,9 +108,11 @@ Open, each with its figure in `signoff/pending`:
   `scan_en` tree drive 310.5 and 310.2 fF against 300 fF. The ECO looked
   for overloaded nets under func's case analysis, where `scan_en` is held
   at 0, and so did not read them. The flow now reads them with the test
-  controls free; a trial of that on a copy of the routed database left
-  only the output pads over their limits in the ECO's own reading, but no
-  sign-off run has judged it yet. The `jtag_tdo` pad sees
+  controls free. A trial of that on a copy of the routed database (6
+  routing threads, finished by hand, not a clean-checkout run) left only
+  the `jtag_tdo` pad over its limit in sign-off's electrical check, with
+  slack 63 of 63 (setup 0.051 ns, hold 0.015 ns) and clocks 21 of 21; no
+  whole sign-off run has judged it yet. The `jtag_tdo` pad sees
   0.25 pF past its tables, which every tristate pad of the kit ends at
   10 pF: the board's 10 pF and the 0.249 pF that the kit's Liberty gives
   the tristate pad's own pad pin.
