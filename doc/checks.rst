@@ -27,10 +27,11 @@ cannot read its input fails.
      - throughput and header latency
      - the logs of the ``workload`` and ``latency`` runs
    * - ``scripts/report_clocks.tcl``
-     - insertion delay, skew and port spread of each clock
-     - a database, the mode constraints, slow and fast Liberty, and
-       sign-off's extracted parasitics when ``CLOCKS_SPEF`` names their
-       folder
+     - insertion delay, skew and port spread of each clock, and the slew
+       at the clock gates' clock pins
+     - a database, the mode constraints, slow, typical and fast Liberty,
+       and sign-off's extracted parasitics when ``CLOCKS_SPEF`` names
+       their folder
    * - ``scripts/check_density.py``
      - the kit's density windows and die densities, with named boxes (the
        PHY's footprint) taken out
@@ -192,12 +193,24 @@ check how the bench measured the figures.
 Clock arrivals
 --------------
 
-The script reports, for each clock in each mode at the slow and fast
-corners, the insertion delay (minimum, mean and maximum arrival at the
-register clock pins), the skew (maximum less minimum), and the spread of
-the registers on port paths around their mean. In ``shift`` a spread of
-more than 1.5 ns is marked ``over 1.5 ns``. Sign-off's clock check judges
-that limit (:doc:`design_review`, DR-9), and this script only reports it.
+The script reports, for each clock in each mode at the slow, typical and
+fast corners, the insertion delay (minimum, mean and maximum arrival at
+the register clock pins), the skew (maximum less minimum), and the spread
+of the registers on port paths around their mean. In ``shift`` a spread
+of more than 1.5 ns is marked ``over 1.5 ns``. Sign-off's clock check
+judges that limit (:doc:`design_review`, DR-9), and this script only
+reports it.
+
+With propagated clocks and extracted parasitics (``CLOCKS_SPEF``), the
+script also reads the slew at the clock pin of every clock gate
+(``sg13g2_slgcp_1``) in each mode and corner. Sign-off's clocks check
+holds register clock pins to 150 ps at the typical corner, and the clock
+gates' pins are not among the pins it counts, so this script holds them
+to the same 150 ps at the typical corner and fails when one is over; the
+slow and fast figures are reported only. On the trial die of commit
+73c72cd (sign-off's parasitics of that die) it failed, as it should: the
+gate ``u_core.g_upbuf[2].u_upbuf_ctl.g_entry[3].g_beat[1].u_gate`` read
+158.1 ps at the typical corner (196.1 ps slow, 130.9 ps fast).
 After clock tree synthesis, run it on that stage's database::
 
    CLOCKS_DB=build/flow/STAGE.odb openroad -no_init -exit scripts/report_clocks.tcl

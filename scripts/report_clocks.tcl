@@ -23,6 +23,13 @@ set clock_names {PCLK SCK TCK}
 set clocked {func {PCLK SCK TCK} mbist {PCLK SCK TCK} shift {TCK}}
 set port_rule_ns 1.5
 
+# Slew at the clock pins of the clock gates, with extracted parasitics
+# Sign-off's clocks check holds clock pins to 150 ps at the typical corner,
+# and the gates' clock pins are not among the pins that it counts. The same
+# limit is applied to them here, and their slow-corner figure is reported.
+set gate_slew_rule_ps 150.0
+set gate_slew_corner typ
+
 # Each corner's views: cells, pads, SRAMs, PHY
 set libs(slow) [list \
   $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
@@ -30,6 +37,12 @@ set libs(slow) [list \
   $kit_dir/sg13g2_sram/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C.lib \
   $kit_dir/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib \
   $repo_dir/views/phy/usb_ss_phy_slow_1p08V_125C.lib]
+set libs(typ) [list \
+  $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+  $kit_dir/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
+  $kit_dir/sg13g2_sram/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_typ_1p20V_25C.lib \
+  $kit_dir/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_typ_1p20V_25C.lib \
+  $repo_dir/views/phy/usb_ss_phy_typ_1p20V_25C.lib]
 set libs(fast) [list \
   $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
   $kit_dir/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
@@ -128,6 +141,26 @@ if {[info exists ::env(CLOCKS_MODE)]} {
     }
   }
 
+  # Report the worst slew at a clock gate's clock pin
+  if {!$ideal && [info exists ::env(CLOCKS_SPEF)]} {
+    set gates 0
+    set worst -1.0
+    set worst_pin -
+    foreach cell [get_cells *] {
+      if {![string match sg13g2_slgcp* [get_property $cell ref_name]]} {
+        continue
+      }
+      set pin [get_pins -of_objects $cell -filter "lib_pin_name == CLK"]
+      set slew [get_property $pin slew_max]
+      incr gates
+      if {$slew > $worst} {
+        set worst $slew
+        set worst_pin [get_full_name $pin]
+      }
+    }
+    puts [format "RESULT %s %s gate_slew %d %.1f %s" $mode $corner $gates [expr {$worst * 1000.0}] $worst_pin]
+  }
+
   # Report the PHY's pclk pin, where the PCLK tree starts
   set source_time [dict get [arrivals [get_pins u_phy/pclk]] PCLK]
   puts [format "RESULT %s %s pclk_pin %.3f" $mode $corner $source_time]
@@ -167,20 +200,23 @@ if {![file exists $db]} {
 }
 set results {}
 set pclk_pins {}
+set gate_slews {}
 set problems {}
 foreach mode $modes {
   if {![file exists $sdc_dir/sshub_$mode.sdc]} {
     lappend problems "$mode: $sdc_dir/sshub_$mode.sdc is missing"
     continue
   }
-  foreach corner {slow fast} {
+  foreach corner {slow typ fast} {
     puts "Measuring $mode at the $corner corner"
     set ::env(CLOCKS_MODE) $mode
     set ::env(CLOCKS_CORNER) $corner
     set channel [open "|openroad -no_init -no_splash -exit [info script] 2>@1" r]
     set found 0
     while {[gets $channel line] >= 0} {
-      if {[string match "RESULT * pclk_pin *" $line]} {
+      if {[string match "RESULT * gate_slew *" $line]} {
+        dict set gate_slews "[lindex $line 1] [lindex $line 2]" [lrange $line 4 end]
+      } elseif {[string match "RESULT * pclk_pin *" $line]} {
         dict set pclk_pins "[lindex $line 1] [lindex $line 2]" [lindex $line 4]
       } elseif {[string match "RESULT *" $line]} {
         lappend results [lrange $line 1 end]
@@ -226,6 +262,30 @@ dict for {key time} $pclk_pins {
 }
 puts "Times in ns: latest arrival of the rising edge at each register clock pin, ports are"
 puts "registers on a timed path from or to a board pin, spread is their largest distance from their mean."
+if {!$ideal && [info exists ::env(CLOCKS_SPEF)]} {
+  foreach mode $modes {
+    foreach corner {slow typ fast} {
+      if {![dict exists $gate_slews "$mode $corner"]} {
+        lappend problems "$mode $corner: no slew read at the clock gates"
+        continue
+      }
+      lassign [dict get $gate_slews "$mode $corner"] gates worst pin
+      if {$gates == 0} {
+        lappend problems "$mode $corner: no clock gate found"
+        continue
+      }
+      set note ""
+      if {$corner eq $gate_slew_corner && $worst > $gate_slew_rule_ps} {
+        set note " over $gate_slew_rule_ps ps"
+        lappend problems "$mode $corner: clock gate slew $worst ps at $pin"
+      }
+      puts [format "%-6s %-5s clock gates %d, worst clock pin slew %.1f ps at %s%s" $mode $corner $gates $worst $pin $note]
+    }
+  }
+  puts "Clock gates are held to $gate_slew_rule_ps ps at the $gate_slew_corner corner, as sign-off holds register clock pins."
+} else {
+  puts "Clock gate slew is not read: it needs propagated clocks and extracted parasitics."
+}
 if {$ideal} {
   puts "With ideal clocks the times are delays through clock nets that have no tree yet, not insertion delays."
 }
@@ -237,4 +297,4 @@ if {[llength $problems] > 0} {
   puts "CLOCKS FAIL: [llength $problems] problems"
   exit 1
 }
-puts "CLOCKS PASS: every expected clock reaches registers in modes $modes at both corners"
+puts "CLOCKS PASS: every expected clock reaches registers in modes $modes at the slow, typical and fast corners"
