@@ -344,6 +344,11 @@ Board
 - Each output is a 30 mA pad, except ``jtag_tdo``, a 16 mA tristate pad;
   all are timed into 10 pF. Every input is timed as driven by a small
   buffer (the kit's ``sg13g2_buf_4``).
+- The kit's Liberty ends the delay tables of every tristate pad at 10 pF
+  and gives the tristate pad's own pad pin 0.249 pF, so at the
+  specification's 10 pF the ``jtag_tdo`` pad's delay is read 0.25 pF past
+  its tables. A board load of at most 9.75 pF on ``jtag_tdo`` keeps it
+  within them.
 - ``port_pwr_en[3:0]`` drive the VBUS switches of ports 1 to 4 and
   ``port_oc_n[3:0]`` take their over-current flags; both carry scan data in
   test mode.
@@ -371,7 +376,11 @@ The three clocks are asynchronous to each other. The budgets below are
 the specification's and count from the clock edge at the die's pin. In
 the first whole sign-off run, sign-off's constraint check read the die's
 output budgets of ``jtag_tdo`` and ``spi_miso`` as 3.15 ns and 1.90 ns
-short of these figures at the pin, and that finding is still open.
+short of these figures at the pin, because the constraints then counted
+them from the mean clock arrival at the registers. The constraints now
+give every port delay against the clock at the pin, and sign-off's
+constraint check passes every item (run record *Port budgets from the pin, the SPI
+capture bound and the EXTEST drive*).
 
 .. list-table::
    :header-rows: 1
