@@ -408,6 +408,20 @@ proc part_clock_leaves {limit reach} {
       }
       if {$handled eq ""} {
         set handled "left: no sibling within reach and fanout, and its input full"
+      } elseif {![string match "* near loads to *" $handled] && $near_count > 0} {
+        # The leaf keeps the loads on its own side of the SRAM, which can
+        # lie far from it when most of its loads were past the SRAM: at
+        # commit 73c72cd clkbuf_leaf_14 kept one clock gate 665 um away
+        # after its three far loads went to a new buffer, and that gate's
+        # clock pin saw 196 ps of slew at the slow corner. The leaf goes to
+        # the centre of the loads it keeps when that lies past the reach.
+        lassign [group_centre $near] nx ny
+        lassign [$inst getLocation] ix iy
+        set gap [expr {abs($nx - $ix) + abs($ny - $iy)}]
+        if {$gap > $reach * $dbu} {
+          $inst setLocation $nx $ny
+          append handled [format "; the leaf moved %.0f um to the centre of the loads it keeps" [expr {double($gap) / $dbu}]]
+        }
       }
       lappend done [format "%s (%d of %d loads past %s): %s" [$inst getName] $far_count [expr {$far_count + $near_count}] [$macro getName] $handled]
       break
