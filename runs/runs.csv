@@ -63,3 +63,8 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,hold_buffers,clock_skew_ns
 25_overloaded_nets extracted after the shift pass (clocks not derated; shift fast hold 0.066),eco,0.124,0.0,0.1,,0,,,
 25_overloaded_nets sign-off (slow setup; fast hold; PCLK spread from report_clocks),signoff,0.138,,0.014,,0,,,1.562
 25_overloaded_nets trial with test controls free (6 routing threads; sign-off --only slack; slow setup; fast hold),signoff,0.051,,0.015,,0,,,
+26_clock_leaf_moves run A at 27b0e86 sign-off (slow setup; fast hold; PCLK spread from report_clocks),signoff,0.051,,0.015,,0,,,1.587
+26_clock_leaf_moves run C at dc25e84 after the tree,cts,,,,,,,651,
+26_clock_leaf_moves run C extracted after round 1 (clocks not derated),eco,0.068,0.0,-0.093,,0,,755,
+26_clock_leaf_moves run C extracted after the shift pass (clocks not derated; shift fast hold 0.070),eco,0.123,0.0,0.1,,0,,,
+26_clock_leaf_moves run C sign-off (slow setup; fast hold; PCLK spread from report_clocks),signoff,0.156,,0.018,,0,,,1.503
