@@ -429,17 +429,19 @@ placed die on to the hand-off views, each stage in the same way as above.
        nearest buffer of the same parent on their side within the fanout
        limit (the buffer moving to its far loads if its own side goes), or
        else the far side's loads given a buffer of their own fed from the
-       same input;
+       same input, and a leaf that keeps only its own side's loads moved to
+       their centre when that lies past ``eco_leaf_reach`` (150 um);
        three rounds of slew, capacitance, setup and hold repair in func on
        the extracted parasitics, each net over a slew or capacitance limit
-       on its extracted load first given a buffer at its driver, each
+       on its extracted load (read with the test controls free) first given
+       a buffer at its driver, each
        round followed by detailed routing of the
        changed nets, with antenna rounds, and extraction again; then a
        pass of its own that repairs setup by sizing and hold
        in shift on the func pass's die and routes its changes; the die
        before a round is kept if the round's changed nets do not route
        clean (``runs/23_eco_passes.rst``, ``runs/24_eco_rounds.rst``,
-       ``runs/25_overloaded_nets.rst``)
+       ``runs/25_overloaded_nets.rst``, ``runs/26_clock_leaf_moves.rst``)
    * - ``final``
      - fill cells, the final database, DEF and netlist
 

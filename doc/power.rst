@@ -124,7 +124,9 @@ densities of 42.5 % (VDD Metal1) and 35.1 % (VSS Metal1). The run at
 commit 16eabf1 (``runs/25_overloaded_nets.rst``), whose ECO also buffered
 overloaded nets at their drivers, counted 110.8 mW with 100% of 233,534
 pins annotated and read the same worst drops and densities at the same
-places.
+places. The run at commit dc25e84 (``runs/26_clock_leaf_moves.rst``), from
+an empty build, counted 110.9 mW and read the same worst drops, VDD
+5.87 mV and VSS 6.45 mV, and the same worst current density, 42.5 %.
 
 .. list-table::
    :header-rows: 1
@@ -160,7 +162,7 @@ and the tree stage's hold buffers down from 10,146 to 651, the die drew
 
    Worst drop in each 7.3 um pixel, VDD on the left and VSS on the right,
    from blue at no drop to red at the limit of 14.4 mV (white above it,
-   which no pixel reaches), run at 16eabf1 (``runs/25_overloaded_nets.rst``),
+   which no pixel reaches), run at dc25e84 (``runs/26_clock_leaf_moves.rst``),
    whose worst drops are those of the release run and of the runs since. Dark pixels
    hold no node, as over the SRAMs, the keep-out, the PHY and the pad
    ring.
