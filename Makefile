@@ -18,9 +18,9 @@ RTL_FILES ?= rtl/sshub_pkg.sv $(filter-out rtl/sshub_pkg.sv rtl/usb_ss_phy.sv,$(
 # Results depend on the thread count, so it is fixed
 NUM_CORES := 2
 
-# PCLK tree: the tool's builder with balancing buffers (stock) or the
-# flow's matched levels (levels)
-PCLK_TREE ?= stock
+# PCLK tree: the flow's matched levels (levels, from release 1.2) or the
+# tool's builder with balancing buffers (stock, release 1.1's tree)
+PCLK_TREE ?= levels
 
 export BUILD_DIR := $(BUILD)
 export EVENT_COUNTERS PHY_VIEWS FUNC_SDC RTL_FILES NUM_CORES PCLK_TREE

@@ -302,13 +302,12 @@ PCLK tree
 ---------
 
 The tree stage builds PCLK in one of two ways, chosen by the make variable
-``PCLK_TREE``. The default, ``stock``, is the tree of release 1.1: the
+``PCLK_TREE``. The default, ``levels``, is the tree planned below, built
+by the flow's own script (``flow/pclk_tree.tcl``), so that every register
+and SRAM clock pin sits the same number of stages below the root and no
+leaf reaches round an SRAM. ``stock`` is the tree of release 1.1: the
 tool's tree builder, every net split to eight loads, and ``buf_2`` steps
-ahead of the early leaves (``runs/19_clock_trees.rst``). ``levels`` is the
-tree planned below, built by the flow's own script (``flow/pclk_tree.tcl``),
-so that every register and SRAM clock pin sits the same number of stages
-below the root and no leaf reaches round an SRAM. It replaces the default
-once a routed run shows it at least as good in every check. The tool's
+ahead of the early leaves (``runs/19_clock_trees.rst``). The tool's
 builder still builds the small SCK and TCK trees in both.
 
 The tree starts at the PHY's ``pclk`` pin, in the middle of the south edge
@@ -527,10 +526,10 @@ placed die on to the hand-off views, each stage in the same way as above.
      - four chains stitched by place, lockup latches between trees
    * - ``cts``
      - the TAP's TCK branch; a ``buf_16`` beside the PCLK mux and beside
-       each clock gate; with ``PCLK_TREE=stock`` (the default) the tool's
+       each clock gate; with ``PCLK_TREE=stock`` the tool's
        trees for PCLK, SCK and TCK with a buffer every 400 um, and the
        early leaf nets of PCLK delayed to the 90th percentile; with
-       ``PCLK_TREE=levels`` the PCLK tree by matched levels (see *PCLK
+       ``PCLK_TREE=levels`` (the default) the PCLK tree by matched levels (see *PCLK
        tree*), the tool's trees for SCK and TCK, and the chains taken leaf
        by leaf; every clock net split to at most 8 loads; tree buffers that
        a macro parts from their loads moved to the loads' side, and leaf

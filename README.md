@@ -125,8 +125,9 @@ The project needs the installed `signoff` command (its sign-off), Yosys with
 Build outputs go under `build/`. Each flow stage reruns only when the
 content of its inputs changes; comments in the flow's scripts and settings
 do not count. `make signoff SIGNOFF_FLAGS=--record` renews
-`runs/signoff.csv`, `PCLK_TREE=levels` builds the PCLK tree by matched
-levels in place of the default (`stock`), and `ALLOW_OVERFLOW=N` lets
+`runs/signoff.csv`, `PCLK_TREE=stock` builds release 1.1's PCLK tree (the
+tool's builder with balancing buffers) in place of the default (`levels`,
+matched levels), and `ALLOW_OVERFLOW=N` lets
 global routing go on with
 up to N overflowing global cells, which a run's record must then say. The
 stage times of release 1.1's run are in `runs/27_release_1_1.rst`: 152
