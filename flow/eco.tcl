@@ -58,12 +58,17 @@ proc extracted_load {net} {
 proc overloaded_nets {} {
   # Free the test controls, as design repair does, so that the nets that
   # func holds constant, the scan enable's tree among them, are read too
+  # In shift the controls keep that mode's values.
   set test_controls [get_ports {scan_en test_mode}]
-  unset_case_analysis $test_controls
+  if {$::eco_pass eq "func"} {
+    unset_case_analysis $test_controls
+  }
   sta::redirect_string_begin
   report_check_types -max_slew -max_capacitance -violators -scenes slow
   set text [sta::redirect_string_end]
-  set_case_analysis 0 $test_controls
+  if {$::eco_pass eq "func"} {
+    set_case_analysis 0 $test_controls
+  }
   set nets {}
   foreach line [split $text \n] {
     if {![string match *(VIOLATED)* $line]} {
@@ -545,7 +550,7 @@ if {$eco_pass eq "func"} {
 } else {
   set input_stage 11_eco
   set output_stage 11_eco
-  set eco_rounds 1
+  set eco_rounds $eco_shift_rounds
 }
 read_stage_corners $input_stage
 set block [ord::get_db_block]
@@ -658,7 +663,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   # (runs/23_eco_passes.rst) left 11 slew and 12 capacitance violators in
   # place of 28 and 62, but hold buffers and two new long nets took one path
   # to -0.87 ns, so it stays off until a round after it can repair that.
-  if {$eco_pass eq "func" && $eco_buffer_overloaded} {
+  if {$eco_buffer_overloaded} {
     # insert_buffer is not used: with the detailed placer not started it
     # stopped with a floating point exception in Opendp::pointOffMacro.
     set buffered 0

@@ -228,6 +228,14 @@ set eco_cap_margin 10
 set eco_keep_straddling 0
 # Repair hold in shift after the func pass, in a session of its own (1)
 set eco_shift_hold 1
+# Rounds of the shift pass, each on the extraction of the round before
+# With one round, the PCLK tree by matched levels left a scan input fed
+# from port_oc_n[1] at +0.043 ns of hold at the fast corner in the ECO's
+# reading and -0.007 ns in sign-off's, and a buf_1 that func's third round
+# put on a long net at 0.36 pF against its 0.30 pF limit, since no round
+# came after it (runs/28_pclk_tree_levels.rst, T7's sign-off). The second
+# round repairs both on the first round's extraction.
+set eco_shift_rounds 2
 # Repair setup by sizing in that shift session too (1) or not (0)
 # In the trial of buffering overloaded nets, three recovery paths to the
 # TAP's boundary-scan registers missed by 0.12 ns in shift only, where no
@@ -239,10 +247,11 @@ set eco_shift_setup 1
 # to 11 and 12, 8 and 8 of them output pads (runs/23_eco_passes.rst), but
 # hold buffers took one path to -0.87 ns in that single round; the later
 # rounds size and buffer on the earlier round's extraction. Every func
-# round buffers what is still overloaded, a driver that is itself such a
-# buffer aside. The search reads the nets with the test controls free, as
-# design repair does: under func's case analysis the run at 16eabf1 left
-# two buffers of scan_en's tree at 0.31 pF in shift
+# round, and each round of the shift pass, buffers what is still
+# overloaded, a driver that is itself such a buffer aside. The func search
+# reads the nets with the test controls free, as design repair does: under
+# func's case analysis the run at 16eabf1 left two buffers of scan_en's
+# tree at 0.31 pF in shift
 # (runs/25_overloaded_nets.rst).
 set eco_buffer_overloaded 1
 set eco_drive_buffer sg13g2_buf_8
