@@ -666,9 +666,12 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   if {$eco_buffer_overloaded} {
     # insert_buffer is not used: with the detailed placer not started it
     # stopped with a floating point exception in Opendp::pointOffMacro.
+    # The shift pass counts its rounds from 1 again, so its buffers take
+    # names of their own
+    set prefix [expr {$eco_pass eq "func" ? "eco_drive_" : "eco_drive_shift_"}]
     set buffered 0
     foreach net [overloaded_nets] {
-      buffer_at_driver $net [[ord::get_db] findMaster $eco_drive_buffer] eco_drive_${round}_$buffered
+      buffer_at_driver $net [[ord::get_db] findMaster $eco_drive_buffer] ${prefix}${round}_$buffered
       incr buffered
     }
     report_to eco.txt "puts {Round $round: $buffered nets over a slew or capacitance limit on their extracted load buffered at their drivers}"

@@ -383,12 +383,131 @@ readings on its own extraction: sign-off, its power run and the project's
 other checks have not run on T7, so its power and its sign-off slack are
 not known yet.
 
+T7 through sign-off
+-------------------
+
+``make signoff PCLK_TREE=levels`` then ran on the same build at commit
+61606d3 (the views, the sign-off command at ``-j 6`` and the project's
+checks, no stage of the flow again). The command ended ``SIGNOFF FAIL``:
+25 passed; failed slack and record; open drc, parasitics and electrical.
+Against release 1.1's run (``runs/27_release_1_1.rst``):
+
+.. list-table:: T7's sign-off run against release 1.1's
+   :header-rows: 1
+
+   * - Figure
+     - release 1.1
+     - T7
+   * - ``power_mw``; combinational; sequential; switching (mW)
+     - 110.853; 40.533; 42.386; 20.727
+     - 93.663; 23.331; 42.398; 16.727
+   * - clock network without the gates; gates (mW, project's reading)
+     - 33.7; 0.4
+     - 16.6; 0.3
+   * - setup, slow: func; shift (ns)
+     - 0.156; 0.479
+     - 0.125; 1.703
+   * - hold, fast: func; shift (ns)
+     - 0.047; 0.018
+     - 0.024; **-0.007**
+   * - clock slew (ps); TCK port skew in shift (ns)
+     - 71.3; 0.956
+     - 76.4; 0.641
+   * - PCLK min / mean / max, slow (ns); spread
+     - 2.903 / 3.803 / 4.406; 1.503
+     - 3.399 / 3.639 / 4.236; 0.837
+   * - worst clock gate clock pin, typical (ps)
+     - 81.4
+     - 102.6
+   * - cell area (um2); placed cells
+     - 1,265,018; 69,989
+     - 1,193,307; 64,628
+   * - IR drop (%); current density (%)
+     - 0.537; 42.5
+     - 0.481; 45.0
+
+Two items kept T7 from release:
+
+- Hold in shift at the fast corner: -0.007 ns from ``port_oc_n[1]`` to
+  the scan input of ``u_core.g_link[0].u_link.u_lcmd.tags[1]_reg``. The
+  ECO's shift pass read +0.043 ns on the same path with the clocks not
+  derated; sign-off's 5% derate on the clock paths takes the rest. The pass had one
+  round, so what routing changed after its repair was never repaired.
+- Capacitance: ``fanout23642``, a ``buf_1`` that design repair put in the
+  ECO's third and last func round, drives 0.36 pF of routed wire at the
+  slow corner against its 0.30 pF limit, and no round came after it. The
+  electrical row's pending reason names only the ``jtag_tdo`` pad, so this
+  would widen it.
+
+The record check failed as it must on a changed die (power 93.7 against
+110.9 mW recorded). The project's checks all passed: clocks on sign-off's
+parasitics gave the same PCLK figures as the ECO's extraction above and
+CLOCKS PASS, scan shift of the four chains (one lockup latch in all) and
+its bad cases, four-state, bench figures, density without the PHY's
+footprint, current density 45.0%.
+
+The ECO now takes two rounds in its shift pass, and each shift round
+buffers overloaded nets at their drivers as the func rounds do
+(``flow/settings.tcl``, ``eco_shift_rounds``), so that the second round
+repairs on the first round's extraction what the last func round and the
+first shift round left.
+
+T8: gated branches held to a level's reach
+------------------------------------------
+
+On T7's routed die the latest registers are all behind clock gates: the
+free registers reach 3.408 to 3.832 ns, the gated ones 3.399 to 4.236 ns,
+and 724 of the 10,430 pins arrive after 3.85 ns. In the latest branch
+(``g_upbuf[2]``'s ``g_region[1]`` gate) the buffer beside the gate drives
+seven leaves 330 um apart, with 0.25 ns of wire delay and a 0.48 ns edge at
+the far leaf, which then takes 0.38 ns: the nets beside 23 gates span more
+than 300 um, and up to 604 um, because the span limits of T7 apply to the
+free tree's levels only. T8 held the net beside each gate, and each level
+below it, to the span of the free tree's level that it stands for, adding
+a level below the gate where its loads lie farther apart. Rebuilt on the
+same chained database (``make cts`` at 71e2bd3 with that change), at the
+tree stage (estimate, as above):
+
+.. list-table:: T7 and T8 at the tree stage (estimate)
+   :header-rows: 1
+
+   * - Figure
+     - T7
+     - T8
+   * - PCLK min / mean / max after ``refclk``, slow (ns)
+     - 3.228 / 3.423 / 3.685
+     - 3.146 / 3.654 / 3.950
+   * - spread, all / free / gated / SRAM (ns)
+     - 0.457 / 0.286 / 0.430 / 0.150
+     - 0.804 / 0.285 / 0.804 / 0.187
+   * - mean insertion after the ``pclk`` pin (ns)
+     - 2.07
+     - 2.30
+   * - gated branches by height (2 / 3 / 4 / 6)
+     - 21 / 115 / 9 / 0
+     - 21 / 112 / 11 / 1
+   * - ``buf_16`` / ``buf_8`` / ``buf_4`` / ``buf_2``
+     - 197 / 205 / 1,262 / 56
+     - 196 / 211 / 1,273 / 56
+   * - hold buffers of the tree stage
+     - 899
+     - 920
+
+T8 is worse at the tree stage in every figure, so it was not routed and
+the change is not kept. The ``g_link[4]`` descrambler's gate, 18 registers
+604 um apart, took a branch of height 6 whose single-load buffers arrive
+0.5 ns early (3.146 ns), and the deeper gated branches raised the stage
+targets of the upper levels, which moved the whole tree 0.23 ns later. The
+estimate at the tree stage also reads the wire beside the gates as short:
+T7's gated registers spread over 0.430 ns there and 0.837 ns once routed.
+A fix has to keep the registers of one gate together in placement, or
+place the gate's buffer at its loads, rather than add levels.
+
 Next
 ----
 
-A run of ``make signoff PCLK_TREE=levels`` from a clean checkout decides
-whether T7 replaces release 1.1's tree, as release 1.2.
-After it, what is left of the spread is in the gated branches, whose gates'
+Release 1.2 is cut from T7 with the ECO's two shift rounds
+(``runs/29_release_1_2.rst``). What is left of the spread is in the gated branches, whose gates'
 own delays the sizing does not balance, and the SRAMs want an early clock
 by structure: the old tree clocked them about 0.5 ns before the registers,
 and 348 of the trial's 1,123 tree-stage hold buffers stand at SRAM inputs
