@@ -431,8 +431,9 @@ Two items kept T7 from release:
 - Hold in shift at the fast corner: -0.007 ns from ``port_oc_n[1]`` to
   the scan input of ``u_core.g_link[0].u_link.u_lcmd.tags[1]_reg``. The
   ECO's shift pass read +0.043 ns on the same path with the clocks not
-  derated; sign-off's 5% derate on the clock paths takes the rest. The pass had one
-  round, so what routing changed after its repair was never repaired.
+  derated; sign-off's 5% derate on the clock paths takes the rest. The
+  pass had one round, so what routing changed after its repair was never
+  repaired.
 - Capacitance: ``fanout23642``, a ``buf_1`` that design repair put in the
   ECO's third and last func round, drives 0.36 pF of routed wire at the
   slow corner against its 0.30 pF limit, and no round came after it. The
@@ -507,8 +508,9 @@ Next
 ----
 
 Release 1.2 is cut from T7 with the ECO's two shift rounds
-(``runs/29_release_1_2.rst``). What is left of the spread is in the gated branches, whose gates'
-own delays the sizing does not balance, and the SRAMs want an early clock
+(``runs/29_release_1_2.rst``). What is left of the spread is in the gated
+branches: the wire beside the gates (see T8) and the gates' own delays,
+which the sizing does not balance; and the SRAMs want an early clock
 by structure: the old tree clocked them about 0.5 ns before the registers,
 and 348 of the trial's 1,123 tree-stage hold buffers stand at SRAM inputs
 (review finding CT-9). The PCLK skew stays open at its best figure,
