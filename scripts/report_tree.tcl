@@ -19,12 +19,19 @@ read_db $db
 set ::clock_tree_built 1
 read_sdc $repo_dir/constraints/sshub_func.sdc
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
-estimate_parasitics -placement
+# Placement parasitics, or a SPEF of the slow corner where TREE_SPEF names one
+if {[info exists ::env(TREE_SPEF)]} {
+  read_spef $::env(TREE_SPEF)
+  set parasitics "parasitics from $::env(TREE_SPEF)"
+} else {
+  estimate_parasitics -placement
+  set parasitics "placement parasitics"
+}
 sta::worst_slack_cmd max
 set block [ord::get_db_block]
 
 # Collect the late PCLK arrival at each register and SRAM clock pin
-puts "Reading PCLK arrivals at the slow corner, placement parasitics"
+puts "Reading PCLK arrivals at the slow corner, $parasitics"
 set classes {}
 foreach pin [all_registers -edge_triggered -clock_pins] {
   set inst [$pin instance]
@@ -110,3 +117,35 @@ dict for {master count} [lsort -stride 2 -index 0 $cells] {
   puts [format "  %-22s %6d" $master $count]
 }
 puts [format "Clock net half-perimeter wire: %.0f um" [expr {$wire / double([$block getDbUnitsPerMicron])}]]
+
+# Worst slew at the input of the PCLK tree's buffers, by level
+# Levels are read from the flow's names: u_pclk_root, u_pclk_lN_ (free
+# levels), u_pclk_lgN_ (levels below a gate) and the buffers beside the
+# gates (*_drive); the stock tree's names fall under "other".
+set slews {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[regexp {^u_pclk_l(g?[0-9]+)_} $name - level]} {
+    set key "level $level"
+  } elseif {$name eq "u_pclk_root"} {
+    set key root
+  } elseif {[string match *_drive $name]} {
+    set key "beside gates"
+  } else {
+    continue
+  }
+  set pin [get_pins -quiet "[string map {\\ {}} $name]/A"]
+  if {[llength $pin] != 1} {
+    puts "ERROR no input pin on $name"
+    exit 1
+  }
+  set slew [expr {[get_property $pin slew_max] * 1e3}]
+  if {![dict exists $slews $key] || $slew > [lindex [dict get $slews $key] 0]} {
+    dict set slews $key [list $slew $name]
+  }
+}
+puts "Worst input slew of the PCLK tree's buffers, slow corner:"
+foreach key [lsort [dict keys $slews]] {
+  lassign [dict get $slews $key] slew name
+  puts [format "  %-14s %7.1f ps at %s" $key $slew $name]
+}
