@@ -78,3 +78,5 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,hold_buffers,clock_skew_ns
 28_pclk_tree_levels T7 at the tree stage (estimate; clock skew = PCLK spread),cts,,,,,,,899,0.457
 28_pclk_tree_levels T7 at the end of global routing (clocks not derated; fast hold),groute,0.071,,-0.119,0,,,,
 28_pclk_tree_levels T7 after the ECO (own extraction; clocks not derated; PCLK spread from report_clocks on it),eco,0.095,,0.101,,0,,,0.837
+28_pclk_tree_levels T7 sign-off at 61606d3 (slow setup; worst hold: shift fast; cell area; PCLK spread from report_clocks),signoff,0.125,,-0.007,,0,1193307,,0.837
+28_pclk_tree_levels T8 at the tree stage (estimate; clock skew = PCLK spread),cts,,,,,,,920,0.804
