@@ -280,7 +280,8 @@ tree*) was reviewed against the floorplan, the fanout limit of 8, the
 clock slew limit and the budgets by a reviewer with no part in it, on the
 tree stage's database of that tree (``runs/28_pclk_tree_levels.rst``,
 trial T6). Each finding stays open until the check named beside it has
-run on a tree that replaces release 1.1's.
+run on a tree that replaces release 1.1's; release 1.2's run
+(``runs/29_release_1_2.rst``) is that tree's.
 
 .. list-table::
    :header-rows: 1
@@ -297,7 +298,8 @@ run on a tree that replaces release 1.1's.
      - Open. The levels above the leaves need matched wire, not only
        matched stages (see CT-5 and CT-7).
      - ``scripts/report_clocks.tcl`` on the routed trial: 0.946 ns of
-       spread and 2.14 ns of mean insertion, extracted; spread open
+       spread and 2.14 ns of mean insertion, extracted; on release 1.2's
+       sign-off parasitics 0.837 ns and 2.29 ns; spread open
    * - CT-2
      - Gates hang on long nets of levels 3 to 5, and 15 of their clock
        pins read over 150 ps at the typical corner, up to 227 ps
@@ -305,17 +307,21 @@ run on a tree that replaces release 1.1's.
      - A group of levels 2 to 5 is split while its loads span more than
        300 to 700 um (d1418df): at the tree stage no gate's clock pin is
        over 150 ps (worst 129 ps, estimate), and on the routed die the
-       worst reads 102.6 ps at the typical corner on the flow's own
-       extraction; sign-off not yet run.
+       worst reads 102.6 ps at the typical corner on release 1.2's
+       sign-off parasitics.
      - The clock gate slew in ``scripts/report_clocks.tcl`` on the routed
-       trial: 167.6 ps at the typical corner, fails
+       trial: 167.6 ps at the typical corner, fails; on release 1.2:
+       102.6 ps, passes
    * - CT-3
      - The net below a gate whose registers lie on both sides of an SRAM
        (two ``g_upbuf[2]`` region gates, eight entry gates) crosses the
        SRAM, since grouping cuts only the nets below it.
-     - Open. Part such a branch at the SRAM, or place its gate's buffer
-       on the side of most of its loads.
-     - A query of nets at level 2 or below with loads on both sides
+     - Open. On release 1.2 the nets of the two ``g_upbuf[2]`` region
+       gates cross the mailbox SRAM, and their registers arrive latest
+       (4.236 and 4.029 ns at the slow corner). Part such a branch at the
+       SRAM, or place its gate's buffer on the side of most of its loads.
+     - ``scripts/report_clock_straddle.tcl`` on release 1.2's final
+       database: 2 of 1,587 nets at level 2 or below straddle an SRAM
    * - CT-4
      - The level of a buffer that drives only gates was counted as 1, so
        seven level-4 buffers were sized as leaves.
@@ -326,8 +332,12 @@ run on a tree that replaces release 1.1's.
      - The root and top nets run 850 to 1,000 um without a repeater, with
        350 to 380 ps of slew at the slow corner (estimate).
      - The span limits of CT-2 shorten the nets of levels 2 to 5; the root
-       net and the top's still run far. Open.
-     - Extracted slew per level on the routed trial
+       net and the top's still run far. Open: on release 1.2 the level-6
+       net leaves 480 ps of slew at the input of level 5.
+     - ``scripts/report_tree.tcl`` with sign-off's slow parasitics on
+       release 1.2: worst input slew 96 ps at the root's buffer, 220 ps
+       at level 7, 205 ps at level 6, 480 ps at level 5, 147 ps at
+       level 4
    * - CT-6
      - The plan called every buffer above the leaves strong, while the
        sizing may take ``buf_4`` there; one setting was unused.
@@ -350,7 +360,9 @@ run on a tree that replaces release 1.1's.
      - Open. The SRAMs should keep an early clock by structure (see the
        routed trial's setup, which needs it too).
      - Hold buffers of the routed trial: 1,123 at the tree stage, 156 in
-       the shift balance and 23 in the ECO, against 651, 66 and 1,080
+       the shift balance and 23 in the ECO, against 651, 66 and 1,080;
+       release 1.2: 899, 115 and 45, with 4 more in the ECO's shift pass
+       (release 1.1: 4), 1,063 in all against 1,801
    * - CT-10
      - The floorplan page put a lockup latch between flops of different
        gated branches, which the chain step never did.

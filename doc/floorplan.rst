@@ -305,7 +305,8 @@ The tree stage builds PCLK in one of two ways, chosen by the make variable
 ``PCLK_TREE``. The default, ``levels``, is the tree planned below, built
 by the flow's own script (``flow/pclk_tree.tcl``), so that every register
 and SRAM clock pin sits the same number of stages below the root and no
-leaf reaches round an SRAM. ``stock`` is the tree of release 1.1: the
+leaf reaches round an SRAM; it is the tree of release 1.2. ``stock`` is
+the tree of release 1.1: the
 tool's tree builder, every net split to eight loads, and ``buf_2`` steps
 ahead of the early leaves (``runs/19_clock_trees.rst``). The tool's
 builder still builds the small SCK and TCK trees in both.
@@ -397,18 +398,23 @@ by the north side.
 
 Without the span limits (trial T6), the top net reached its loads over up
 to 1,000 um, 15 clock gates' clock pins read over 150 ps at the typical
-corner by estimate, and a routed trial read 0.946 ns of spread and 2.14 ns
-of mean insertion extracted, with the clock network at 16.7 mW of 93.5 mW
-at the workload against release 1.1's 34.1 of 110.9 mW, but its clock
-gates reached 167.6 ps and its setup kept 0.050 ns
-(``runs/28_pclk_tree_levels.rst``). With them (T7), the tree stage's
-estimate is 0.457 ns of spread, 2.07 ns of mean insertion and at most
-129 ps at any gate's clock pin, and the routed die reads 0.837 ns, 2.29 ns
-and 102.6 ps on the flow's own extraction; sign-off has not run on T7. The default
-stays ``stock`` until a run of ``levels`` passes every check. What remains
-of the spread comes from the gated branches, whose gates' own delays
-(0.15 to 0.28 ns at the slow corner) the sizing does not balance, and from
-the load bounds, which leave most buffers one or two sizes to choose from.
+corner by estimate, and a routed trial's gates reached 167.6 ps
+(``runs/28_pclk_tree_levels.rst``). With them (T7), the tree of release
+1.2, the tree stage's estimate is 0.457 ns of spread, 2.07 ns of mean
+insertion and at most 129 ps at any gate's clock pin; on sign-off's
+parasitics the routed die reads 0.837 ns of spread, 2.29 ns of mean
+insertion and 102.6 ps at the worst gate, and the buffers that drive
+clock nets draw 16.6 mW at the workload against release 1.1's 33.7 mW
+(``runs/29_release_1_2.rst``). What remains of the spread is in the gated
+branches: the nets of the two ``g_upbuf[2]`` region gates cross the
+mailbox SRAM (``scripts/report_clock_straddle.tcl``, review finding CT-3)
+and carry the latest registers; the nets beside 23 gates reach over
+300 um, since the span limits hold the free levels only; and the gates'
+own delays (0.15 to 0.28 ns at the slow corner) are not balanced. The top
+levels' long nets leave 480 ps of slew at the input of level 5 at the slow
+corner (``scripts/report_tree.tcl`` with sign-off's parasitics, CT-5). A
+trial that held the gated levels to the free levels' reach (T8) was worse
+at the tree stage and is not kept.
 
 Non-default rules on the trunk, the root net and the nets of levels 6 and
 7 (four nets), are planned but not built. Global routing dropped them one

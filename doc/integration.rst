@@ -41,7 +41,8 @@ with margin into the 10 pF board load. The outputs that the board reads
 with no clock (``irq_n``, ``suspend`` and ``port_pwr_en[3:0]``) are bounded
 at 8 ns inside the die, the boundary-scan drive in EXTEST included. A
 4 mA pad takes more than that bound alone, and a 16 mA pad would leave
-about 0.15 ns of it where the 30 mA pad leaves 0.31 ns in release 1.1.
+about 0.15 ns of it where the 30 mA pad left 0.31 ns in release 1.1
+(0.22 ns in release 1.2, worst to ``port_pwr_en[2]``).
 The margin has moved by more than that between runs of this flow whose
 repair differed, so these pins take the 30 mA pad. ``spi_miso`` (20 ns from SCK) and ``jtag_tdo``
 (25 ns from TCK) keep more than 10 ns with a 16 mA pad. Their 4 mA pads
@@ -375,9 +376,10 @@ of VDD, 6 mV at 1.2 V, at 1.25 times its workload current. Sign-off holds
 the die's grid to 1.2% at the workload, which is the 1.5% share scaled to
 the workload's current.
 
-Sign-off's power run on release 1.1's die (``runs/27_release_1_1.rst``)
-gave 110.9 mW for the die at the workload at the typical corner, the PHY's
-25 mW included, with a static drop of 0.489% on VDD and 0.537% on VSS.
+Sign-off's power run on release 1.2's die (``runs/29_release_1_2.rst``)
+gave 93.7 mW for the die at the workload at the typical corner, the PHY's
+25 mW included, with a static drop of 0.441% on VDD and 0.481% on VSS
+(release 1.1: 110.9 mW, 0.489% and 0.537%).
 Both power figures are estimates (typical corner, no glitches, the PHY's
 share from its views), and neither includes what the PHY draws from its
 own supply pads.

@@ -108,34 +108,45 @@ die from the run's ``ir/NET.voltage.csv`` files.
 Measured drop and density
 -------------------------
 
-Release 1.1's run (``runs/27_release_1_1.rst``, commit a557cb7) counted
-110.9 mW at the typical corner on the bench's ``test=workload`` run, the
+Release 1.2's run (``runs/29_release_1_2.rst``, commit 44e8646) counted
+93.7 mW at the typical corner on the bench's ``test=workload`` run, the
 peak traffic of four downstream ports streaming up while the upstream port
-streams down, with 100% of 233,915 pins annotated from that run. Sign-off
-reports its power in these groups:
+streams down, with 100% of 223,219 pins annotated from that run. Sign-off
+reports its power in these groups, beside release 1.1's
+(``runs/27_release_1_1.rst``, commit a557cb7):
 
-.. list-table:: Sign-off's power groups, release 1.1, workload, typical corner
+.. list-table:: Sign-off's power groups, workload, typical corner (mW)
    :header-rows: 1
 
    * - Group
-     - mW
+     - release 1.1
+     - release 1.2
    * - total (``power_mw``)
      - 110.85
+     - 93.66
    * - internal (``internal_power_mw``)
      - 90.11
+     - 76.92
    * - switching (``switching_power_mw``)
      - 20.73
+     - 16.73
    * - leakage (``leakage_power_mw``)
+     - 0.02
      - 0.02
    * - sequential cells (``sequential_power_mw``)
      - 42.39
+     - 42.40
    * - combinational cells (``combinational_power_mw``)
      - 40.53
+     - 23.33
    * - macros (``macro_power_mw``), the PHY's 25 mW estimate among them
+     - 27.91
      - 27.91
    * - pads (``pad_power_mw``)
      - 0.02
+     - 0.02
    * - clock (``clock_power_mw``)
+     - 0.01
      - 0.01
 
 Sign-off's clock group holds none of the clock tree's buffers, which its
@@ -148,37 +159,42 @@ each cell that drives a clock net::
    CLOCK_POWER_DB=build/flow/12_final.odb CLOCK_POWER_SIGNOFF=build/signoff/sshub \
      openroad -no_init -exit scripts/report_clock_power.tcl
 
-.. list-table:: Cells that drive clock nets, release 1.1, the project's reading
+.. list-table:: Cells that drive clock nets, the project's reading (count, mW)
    :header-rows: 1
 
    * - Cells
-     - Count
-     - mW
+     - release 1.1
+     - release 1.2
    * - ``buf_16``
-     - 675
-     - 12.22
-   * - ``buf_4``
-     - 2,063
-     - 11.32
-   * - ``buf_2``, nearly all the tree stage's balancing steps
-     - 3,610
-     - 9.68
+     - 675, 12.22
+     - 198, 4.96
    * - ``buf_8``
-     - 32
-     - 0.43
+     - 32, 0.43
+     - 281, 1.76
+   * - ``buf_4``
+     - 2,063, 11.32
+     - 1,185, 9.82
+   * - ``buf_2``
+     - 3,610, 9.68 (the tree stage's balancing steps)
+     - 56, 0.06 (tree buffers on light loads)
    * - inverters, delay cells and the two clock muxes
-     - 22
-     - 0.01
+     - 22, 0.01
+     - 23, 0.01
    * - the clock network without the gates
-     - 6,402
-     - 33.7
+     - 6,402, 33.7
+     - 1,743, 16.6
    * - clock gates (``slgcp_1``)
-     - 145
-     - 0.38
+     - 145, 0.38
+     - 145, 0.34
 
-The flops and latches draw most of the sequential group, the macros 27.9
-mW, and the clock network a third of the whole. Sign-off's IR check and
-the project's current density check pass:
+Release 1.2's PCLK tree by matched levels (:doc:`floorplan`, *PCLK tree*)
+has no balancing steps and under a third of the ``buf_16``, and its routed
+clock wire fell from 378 to 303 mm (``scripts/report_clock_wire.py``). The
+clock network's 17.1 mW saving shows up as 17.2 mW less in ``power_mw``,
+nearly all of it in the combinational group. The flops and latches draw
+most of the sequential group, the macros 27.9 mW, and the clock network
+now a sixth of the whole. Sign-off's IR check and the project's current
+density check pass on release 1.2:
 
 .. list-table::
    :header-rows: 1
@@ -188,18 +204,20 @@ the project's current density check pass:
      - Worst current density
      - Where
    * - VDD
-     - 5.87 mV, 0.489 %
-     - 42.5 %, Metal1
-     - a rail at (1796.69, 616.88) um, beside the TopMetal1 strap at
+     - 5.29 mV, 0.441 % (release 1.1: 0.489 %)
+     - 45.0 %, Metal1 (42.5 %)
+     - a rail at (1794.96, 585.90) um, beside the TopMetal1 strap at
        x = 1800 um east of the PHY's north-east corner
    * - VSS
-     - 6.45 mV, 0.537 %
-     - 35.1 %, Metal1
-     - a rail at (1809.71, 597.68) um, by the same strap
+     - 5.77 mV, 0.481 % (0.537 %)
+     - 29.6 %, Metal1 (35.1 %)
+     - a rail at (1772.83, 582.12) um, by the same strap
 
-Every layer above Metal1 stays at or below 12.4 % (VSS TopMetal2, in a west
-pad's feed); the worst vias are the TopVia1 arrays at 10.7 %. The drop is
-at the PHY's pins, where its current climbs the straps.
+Every layer above Metal1 stays at or below 10.6 % (VSS TopMetal2, in a west
+pad's feed); the worst vias are the TopVia1 arrays at 8.8 %. The drop is
+at the PHY's pins, where its current climbs the straps. The worst VDD
+rail carries a little more than in release 1.1 although the die draws
+less; the cause was not traced.
 
 The closure run (``runs/20_closure_run.rst``) had read 66.3 % on the same
 Metal1 rails at 135.1 mW. The grid did not change: the tree stage had made
@@ -214,7 +232,7 @@ and the tree stage's hold buffers down from 10,146 to 651, the die drew
 
    Worst drop in each 7.3 um pixel, VDD on the left and VSS on the right,
    from blue at no drop to red at the limit of 14.4 mV (white above it,
-   which no pixel reaches), release 1.1's run (``runs/27_release_1_1.rst``). Dark pixels
+   which no pixel reaches), release 1.2's run (``runs/29_release_1_2.rst``). Dark pixels
    hold no node, as over the SRAMs, the keep-out, the PHY and the pad
    ring.
 

@@ -514,5 +514,5 @@ which the sizing does not balance; and the SRAMs want an early clock
 by structure: the old tree clocked them about 0.5 ns before the registers,
 and 348 of the trial's 1,123 tree-stage hold buffers stand at SRAM inputs
 (review finding CT-9). The PCLK skew stays open at its best figure,
-0.837 ns on T7 by the project's own extraction, 0.946 ns in the T6 trial's
-sign-off run, and 1.503 ns on the released die.
+0.837 ns on T7, which release 1.2's sign-off parasitics read too, against
+0.946 ns in the T6 trial's sign-off run and 1.503 ns on release 1.1.

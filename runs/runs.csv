@@ -80,3 +80,4 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,hold_buffers,clock_skew_ns
 28_pclk_tree_levels T7 after the ECO (own extraction; clocks not derated; PCLK spread from report_clocks on it),eco,0.095,,0.101,,0,,,0.837
 28_pclk_tree_levels T7 sign-off at 61606d3 (slow setup; worst hold: shift fast; cell area; PCLK spread from report_clocks),signoff,0.125,,-0.007,,0,1193307,,0.837
 28_pclk_tree_levels T8 at the tree stage (estimate; clock skew = PCLK spread),cts,,,,,,,920,0.804
+29_release_1_2 release 1.2 at 44e8646 sign-off (slow setup; worst hold: func fast; cell area; hold buffers in all; PCLK spread from report_clocks),signoff,0.124,,0.024,,0,1193347,1063,0.837

@@ -2,17 +2,17 @@ name,figure,value
 sshub,bench_downstream_payload_pct,95.2
 sshub,bench_header_latency_cycles,16
 sshub,bench_upstream_payload_pct,92.8
-sshub,cell_area_um2,1.26502e+06
+sshub,cell_area_um2,1.19335e+06
 sshub,core_area_um2,3.62948e+06
 sshub,die_area_um2,6.92153e+06
-sshub,excepted_endpoints,1986
+sshub,excepted_endpoints,1978
 sshub,exceptions,24
-sshub,hold_slack_ns,0.017993
+sshub,hold_slack_ns,0.024234
 sshub,max_delays_ns,32
 sshub,multicycles,5
 sshub,period_ns,8
-sshub,power_mw,110.853
-sshub,setup_slack_ns,0.156437
+sshub,power_mw,93.6641
+sshub,setup_slack_ns,0.12407
 sshub,synth_cells,105052
-sshub,timed_endpoints,101167
-sshub,wire_length_um,5.04546e+06
+sshub,timed_endpoints,101163
+sshub,wire_length_um,5.09615e+06

@@ -21,11 +21,13 @@ the die on a board and in a package in
 [doc/integration.rst](doc/integration.rst).
 
 **The die is not signed off.** Only `SIGNOFF PASS` from `make signoff` is
-a sign-off. Release 1.1 is commit a557cb7, the die that this repository
-hands to integration. Its run, `make signoff` from a clean checkout with an
-empty `build/` (`runs/27_release_1_1.rst`), ends `SIGNOFF OPEN`: setup,
-hold, clock slew, slew and fanout are met in every mode and corner, and
-three rows of `signoff/pending` stand in the way:
+a sign-off. Release 1.2 is commit 44e8646, the die that this repository
+hands to integration; it replaces release 1.1 (a557cb7) with a PCLK tree
+built by matched levels, which halves the clock network's power. Its run,
+`make signoff` from a clean checkout with an empty `build/`
+(`runs/29_release_1_2.rst`), ends `SIGNOFF OPEN`: setup, hold, clock
+slew, slew and fanout are met in every mode and corner, and three rows of
+`signoff/pending` stand in the way, the same as in release 1.1:
 
 - the `jtag_tdo` tristate pad's load, 10.25 pF against the 10 pF at which
   the kit's Liberty ends its tables, a listed miss after three attempts;
@@ -38,35 +40,37 @@ exactly these three checks.
 
 ## Targets and results
 
-Rows that name release 1.1 come from its run, `make signoff
-SIGNOFF_FLAGS=--record` in a clean checkout of a557cb7 with an empty
-`build/`, every stage from synthesis (`runs/27_release_1_1.rst`,
+Rows that name release 1.2 come from its run, `make signoff
+SIGNOFF_FLAGS=--record` in a clean checkout of 44e8646 with an empty
+`build/`, every stage from synthesis (`runs/29_release_1_2.rst`,
 `runs/signoff.csv`). The PHY's timing and power rest on its own abstract
-views, and its 25 mW of core power is an estimate.
+views, and its 25 mW of core power is an estimate, so every power figure
+is one too.
 
 | Target (specification) | Measured | Run | State |
 |---|---|---|---|
-| PCLK 125 MHz, slow corner, 240 ps uncertainty, 5% derates, setup | every path meets it in func, shift and mbist; worst slack 0.156 ns at the slow corner, 1.983 ns typical, 3.019 ns fast | release 1.1, sign-off slack 63 of 63 | met |
-| Hold at the slow and fast corners, every mode | every path meets it; worst 0.047 ns at the fast corner in func and mbist, 0.018 ns in shift | release 1.1, sign-off slack | met |
-| Port budgets from the clock pin, crossings at 8 ns, the boundary-scan capture of SPI inputs at 24 ns | sdc 34 of 34, crossings 21 of 21, constrained 26 of 26, exceptions 3 of 3; the EXTEST drive has 0.314 ns of slack against its 8 ns bound, worst to `suspend` | release 1.1, sign-off run | met |
-| TCK port skew in `shift` within 1.5 ns (DR-9) | 0.956 ns at the slow corner | release 1.1, sign-off clocks | met |
-| Clock slew 150 ps, fanout 8 on every clock net | worst clock slew 71.3 ps, 0 of 10,619 register clock pins over; the 145 clock gates' clock pins, which sign-off does not count, at most 81.4 ps typical (120.5 ps slow) in the project's reading; fanout at most 8 on every clock net, antenna diodes aside | release 1.1, sign-off clocks and electrical; `scripts/report_clocks.tcl` | met |
-| PCLK insertion at most 2.5 ns and skew at most 0.3 ns, slow corner | extracted: registers 2.903 to 4.406 ns after `refclk`, mean 3.803 ns, with the PHY's `pclk` pin at 1.354 ns: mean insertion 2.45 ns, spread 1.503 ns | release 1.1, `scripts/report_clocks.tcl` on sign-off's parasitics | insertion met; skew open after three attempts, best 1.503 ns |
-| Slew, capacitance and fanout | slew and fanout: 0 pins over at every mode and corner; capacitance: only the tristate pad of `jtag_tdo`, at 10.25 pF against its tables' 10 pF | release 1.1, sign-off electrical | open: `jtag_tdo` missed after three attempts, best 10.17 pF (4 mA pad, trial) |
-| Header latency at most 17 cycles | 16 cycles | release 1.1, sign-off goals | met |
-| Upstream payload at least 90% of 4 bytes a cycle in the peak workload | 92.8% | release 1.1, sign-off goals | met |
-| Downstream payload (reported) | 95.2% | release 1.1, sign-off goals | reported |
-| Bench, coverage 90% of lines and branches, mutants | bench 17 of 17; lines 95.4%, branches 92.6%, mutants 90% | release 1.1, sign-off run | met |
-| Gate-level bench on the synthesized and final netlists, MBIST through the TAP | gatesim 24 of 24 | release 1.1, sign-off run | met |
-| Final netlist equal to the synthesized one and to the RTL | equiv 6 of 6, rtl 6 of 6 | release 1.1, sign-off run | met |
-| About 31,000 cells; `EVENT_COUNTERS` 4 to 12 | 49,403 logic cells at 4, the setting chosen; sign-off's size check passes | release 1.1, sign-off size | see Status |
-| Die fixed at 2,630.88 um, utilization at most 52% by the netlist that enters placement (PR-1) | 51.84% by the netlist, 54.1% placed; 62.8% by cells and SRAMs on the final die | release 1.1, `make check-floorplan` on its placed die, sign-off placement | met |
-| Four balanced scan chains, `port_oc_n` to `port_pwr_en` | 4 x 2,634 flops, one lockup latch; the shift simulation of the final netlist passes (2,890 bits a chain) and fails on each of its four bad cases | release 1.1, `make signoff` | met |
-| Signals on Metal1 to Metal5, every die port on a pad pin's Metal5 shape (PR-4) | routing 6 of 6 | release 1.1, sign-off routing | met |
-| Static IR drop at most 1.2% at the workload, 12 core supply pads (PR-3) | VDD 0.489%, VSS 0.537% at 110.9 mW (typical corner, the PHY's 25 mW an estimate) | release 1.1, sign-off ir | met |
-| Current density at most 56% of the DC limits at the workload | worst 42.5%, VDD Metal1 | release 1.1, `scripts/check_current_density.py` | met |
-| Antennas, DRC, LVS | antenna 1 of 1; DRC: only the 800 um density windows that the PHY's empty footprint covers most, a fault of the deck on a black box; LVS 28 of 28 | release 1.1, sign-off run | met, DRC a tool row |
-| Density without the PHY's empty footprint | every window and the die within the kit's limits (lowest window 30.91%, Activ) | release 1.1, `scripts/check_density.py` | met |
+| PCLK 125 MHz, slow corner, 240 ps uncertainty, 5% derates, setup | every path meets it in func, shift and mbist; worst slack 0.124 ns at the slow corner, 1.967 ns typical, 3.007 ns fast | release 1.2, sign-off slack 63 of 63 | met |
+| Hold at the slow and fast corners, every mode | every path meets it; worst 0.024 ns at the fast corner in func and mbist, 0.076 ns in shift | release 1.2, sign-off slack | met |
+| Port budgets from the clock pin, crossings at 8 ns, the boundary-scan capture of SPI inputs at 24 ns | sdc 34 of 34, crossings 21 of 21, constrained 26 of 26, exceptions 3 of 3; the EXTEST drive has 0.224 ns of slack against its 8 ns bound, worst to `port_pwr_en[2]` | release 1.2, sign-off run | met |
+| TCK port skew in `shift` within 1.5 ns (DR-9) | 0.562 ns at the slow corner | release 1.2, sign-off clocks | met |
+| Clock slew 150 ps, fanout 8 on every clock net | worst clock slew 76.4 ps, 0 of 10,619 register clock pins over; the 145 clock gates' clock pins, which sign-off does not count, at most 102.6 ps typical (146.8 ps slow) in the project's reading; fanout at most 8 on every clock net, antenna diodes aside | release 1.2, sign-off clocks and electrical; `scripts/report_clocks.tcl` | met |
+| PCLK insertion at most 2.5 ns and skew at most 0.3 ns, slow corner | extracted: registers 3.399 to 4.236 ns after `refclk`, mean 3.639 ns, with the PHY's `pclk` pin at 1.354 ns: mean insertion 2.29 ns, spread 0.837 ns (release 1.1: 2.45 and 1.503 ns) | release 1.2, `scripts/report_clocks.tcl` on sign-off's parasitics | insertion met; skew open, best 0.837 ns, after three attempts on the old tree and eight trees by levels |
+| Clock network at most 17 mW at the workload, half of release 1.1's, with `power_mw` lower by at least as much; no delay chains in a clock tree | the buffers that drive clock nets draw 16.6 mW (release 1.1: 33.7 mW), the clock gates 0.3 mW; `power_mw` 93.664 mW (110.853), 17.2 mW lower; no balancing buffer in PCLK (3,610 before); the shift stage's TCK balance keeps five delay cells | release 1.2, `scripts/report_clock_power.tcl` on sign-off's `power/instances.tsv` (the project's reading) | power met (estimate); delay chains: PCLK met, TCK open |
+| Slew, capacitance and fanout | slew and fanout: 0 pins over at every mode and corner; capacitance: only the tristate pad of `jtag_tdo`, at 10.25 pF against its tables' 10 pF | release 1.2, sign-off electrical | open: `jtag_tdo` missed after three attempts, best 10.17 pF (4 mA pad, trial) |
+| Header latency at most 17 cycles | 16 cycles | release 1.2, sign-off goals | met |
+| Upstream payload at least 90% of 4 bytes a cycle in the peak workload | 92.8% | release 1.2, sign-off goals | met |
+| Downstream payload (reported) | 95.2% | release 1.2, sign-off goals | reported |
+| Bench, coverage 90% of lines and branches, mutants | bench 17 of 17; lines 95.4%, branches 92.6%, mutants 90% | release 1.2, sign-off run | met |
+| Gate-level bench on the synthesized and final netlists, MBIST through the TAP | gatesim 24 of 24 | release 1.2, sign-off run | met |
+| Final netlist equal to the synthesized one and to the RTL | equiv 6 of 6, rtl 6 of 6 | release 1.2, sign-off run | met |
+| About 31,000 cells; `EVENT_COUNTERS` 4 to 12 | 49,403 logic cells at 4, the setting chosen; sign-off's size check passes | release 1.2, sign-off size | see Status |
+| Die fixed at 2,630.88 um, utilization at most 52% by the netlist that enters placement (PR-1) | 51.84% by the netlist, 54.1% placed; 60.9% by cells and SRAMs on the final die | release 1.1, `make check-floorplan` on its placed die (release 1.2's placed database has the same checksum); release 1.2, sign-off placement | met |
+| Four balanced scan chains, `port_oc_n` to `port_pwr_en` | 4 x 2,634 flops taken leaf by leaf, one lockup latch; the shift simulation of the final netlist passes (2,890 bits a chain) and fails on each of its four bad cases | release 1.2, `make signoff` | met |
+| Signals on Metal1 to Metal5, every die port on a pad pin's Metal5 shape (PR-4) | routing 6 of 6 | release 1.2, sign-off routing | met |
+| Static IR drop at most 1.2% at the workload, 12 core supply pads (PR-3) | VDD 0.441%, VSS 0.481% at 93.7 mW (typical corner, the PHY's 25 mW an estimate) | release 1.2, sign-off ir | met |
+| Current density at most 56% of the DC limits at the workload | worst 45.0%, VDD Metal1 | release 1.2, `scripts/check_current_density.py` | met |
+| Antennas, DRC, LVS | antenna 1 of 1; DRC: only the 800 um density windows that the PHY's empty footprint covers most, a fault of the deck on a black box; LVS 28 of 28 | release 1.2, sign-off run | met, DRC a tool row |
+| Density without the PHY's empty footprint | every window and the die within the kit's limits (lowest window 30.48%, Activ) | release 1.2, `scripts/check_density.py` | met |
 
 ## Status
 
@@ -77,7 +81,8 @@ and the flow from synthesis to the GDS and the hand-off views in one
 command. Setup, hold, clock slew, slew and fanout are met in every mode
 and corner. How the flow reached this state, stage by stage, is told in
 the run records from `runs/19_clock_trees.rst` to
-`runs/26_clock_leaf_moves.rst`.
+`runs/26_clock_leaf_moves.rst`, and the PCLK tree by matched levels in
+`runs/28_pclk_tree_levels.rst`.
 
 Open (the first two items stand in `signoff/pending` with their figures):
 
@@ -85,22 +90,23 @@ Open (the first two items stand in `signoff/pending` with their figures):
   past the 10 pF at which the kit's Liberty ends the tables of every
   tristate pad. Three pads were tried; the integration notes hold the
   board load on `jtag_tdo` to 9.75 pF (`runs/26_clock_leaf_moves.rst`,
-  `runs/27_release_1_1.rst`).
+  `runs/29_release_1_2.rst`).
 - DRC and parasitics, faults of the command with the project's own
   checks standing in: the density windows over the PHY's empty footprint
   (`runs/layout_density.rst`) and the lane nets that have nothing to
   extract (`runs/layout_lane_nets.rst`).
-- PCLK skew against the plan's 0.3 ns, missed after three attempts
-  (`runs/26_clock_leaf_moves.rst`); sign-off holds no limit on it. The
-  buffers that drive clock nets draw 33.7 mW of the 110.9 mW at the
-  workload in the project's reading (`scripts/report_clock_power.tcl`,
-  `runs/27_release_1_1.rst`). A PCLK tree by matched levels, built with
-  `make signoff PCLK_TREE=levels`, read 0.946 ns of spread and 16.4 mW in a
-  routed trial, but its clock gates' clock pins reached 167.6 ps against
-  the project's 150 ps, so release 1.1 keeps the default tree. With the
-  nets of each level held to one reach, the routed die reads 0.837 ns and
-  at most 102.6 ps at a gate on the flow's own extraction; sign-off has
-  not yet run on it (`runs/28_pclk_tree_levels.rst`).
+- PCLK skew against the plan's 0.3 ns: 1.503 ns on release 1.1 after
+  three attempts on the tool's tree (`runs/26_clock_leaf_moves.rst`), and
+  0.837 ns on release 1.2, the best of the eight trees by matched levels tried
+  (`runs/28_pclk_tree_levels.rst`, `runs/29_release_1_2.rst`); sign-off
+  holds no limit on it. What limits it: the registers behind clock gates
+  arrive latest, two gates' nets cross the mailbox SRAM, the nets beside
+  the gates are not held to a level's reach, and one top-level net leaves
+  a 480 ps edge at the slow corner.
+- Delay cells in the TCK tree: the shift stage's balance keeps five
+  (two ahead of the TAP's branch, three ahead of the SCK mux), which hold
+  the TCK port skew in shift (DR-9); the target of no delay chains in any
+  clock tree is met for PCLK only.
 - The die is larger than the plan's estimate: 49,403 cells with four event
   counters per port, against about 31,000.
 - The design is one level, so sign-off has no flat-timing step.
@@ -130,10 +136,11 @@ tool's builder with balancing buffers) in place of the default (`levels`,
 matched levels), and `ALLOW_OVERFLOW=N` lets
 global routing go on with
 up to N overflowing global cells, which a run's record must then say. The
-stage times of release 1.1's run are in `runs/27_release_1_1.rst`: 152
-minutes from an empty build to the end of `make signoff`, with another run
-beside it on this machine (about 110 minutes alone, in the run at dc25e84), with detailed routing and the
-ECO's three rounds taking most of the flow, and about half an hour for the
+stage times of release 1.2's run are in `runs/29_release_1_2.rst`: about
+147 minutes from an empty build to the end of `make signoff`, with other
+runs beside it on this machine (about 110 minutes alone, in the run at
+dc25e84), with detailed routing and the ECO's rounds taking
+most of the flow, and about 45 minutes for the
 sign-off command and the project's checks. To cut a release, run
 `make signoff SIGNOFF_FLAGS=--record` in a clean checkout with an empty
 `build/`, then `signoff run signoff/sshub.toml -D build=build/flow
