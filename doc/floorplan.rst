@@ -568,11 +568,13 @@ placed die on to the hand-off views, each stage in the same way as above.
        a buffer at its driver, each
        round followed by detailed routing of the
        changed nets, with antenna rounds, and extraction again; then a
-       pass of its own that repairs setup by sizing and hold
+       pass of its own of two rounds that buffers overloaded nets at their
+       drivers, repairs setup by sizing and hold
        in shift on the func pass's die and routes its changes; the die
        before a round is kept if the round's changed nets do not route
        clean (``runs/23_eco_passes.rst``, ``runs/24_eco_rounds.rst``,
-       ``runs/25_overloaded_nets.rst``, ``runs/26_clock_leaf_moves.rst``)
+       ``runs/25_overloaded_nets.rst``, ``runs/26_clock_leaf_moves.rst``,
+       ``runs/29_release_1_2.rst``)
    * - ``final``
      - fill cells, the final database, DEF and netlist
 

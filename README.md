@@ -123,7 +123,7 @@ The project needs the installed `signoff` command (its sign-off), Yosys with
 | `make bench` | the twelve top-level bench runs |
 | `make unit` | the unit benches of the RTL units and the TAP's EXTEST bench |
 | `make place`, `make reports` | the flow through global placement, and its timing, density map and pictures |
-| `make chains cts shift groute route eco final gds views` | the back end: scan chains, clock trees, the shift-mode balance, global routing with two repair rounds, detailed routing with antenna rounds, three ECO rounds on the extracted die in func and a setup and hold pass in shift, fill, the GDS with seal ring and fill, and the hand-off views (GDS, LEF, Liberty per corner, netlist, SPEF per corner, SDC per mode) |
+| `make chains cts shift groute route eco final gds views` | the back end: scan chains, clock trees, the shift-mode balance, global routing with two repair rounds, detailed routing with antenna rounds, three ECO rounds on the extracted die in func and two setup and hold rounds in shift, fill, the GDS with seal ring and fill, and the hand-off views (GDS, LEF, Liberty per corner, netlist, SPEF per corner, SDC per mode) |
 | `make signoff` | the flow from a clean checkout to the views, then the whole sign-off run and the project's own checks on the final database and netlist (density without the PHY's footprint, nets joined in place, current density, four-state simulation, bench figures, clocks on the extracted parasitics, scan shift and its bad cases); hours, not in CI |
 | `make routed-picture` | a picture of the routed die |
 | `make model` | the Murphi models of the link and router (539 s at 8 threads, not in CI) |
