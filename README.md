@@ -36,7 +36,10 @@ slew, slew and fanout are met in every mode and corner, and three rows of
   each with the project's own check standing in.
 
 `signoff run --release` on the same database ends `SIGNOFF FAIL` on
-exactly these three checks.
+exactly these three checks. The commits after 44e8646 change no file that
+the flow reads: they hold the release's records, `runs/signoff.csv` as its
+`--record` run renewed it, the pending rows' wording and scripts that read
+the finished die.
 
 ## Targets and results
 
