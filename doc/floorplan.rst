@@ -416,6 +416,26 @@ corner (``scripts/report_tree.tcl`` with sign-off's parasitics, CT-5). A
 trial that held the gated levels to the free levels' reach (T8) was worse
 at the tree stage and is not kept.
 
+The trees of a build are read with these scripts, each on the named
+database (the slow SPEF is sign-off's, under ``build/signoff/sshub``)::
+
+   CLOCKS_DB=build/flow/12_final.odb CLOCKS_SPEF=build/signoff/sshub/parasitics \
+     openroad -no_init -exit scripts/report_clocks.tcl
+   TREE_DB=build/flow/12_final.odb \
+     TREE_SPEF=build/signoff/sshub/parasitics/slow_1p08V_125C.spef \
+     openroad -no_init -exit scripts/report_tree.tcl
+   openroad -python -no_init scripts/report_clock_wire.py build/flow/12_final.odb
+   STRADDLE_DB=build/flow/12_final.odb \
+     openroad -no_init -exit scripts/report_clock_straddle.tcl
+
+``report_clocks.tcl`` gives the arrivals by clock, mode and corner and the
+clock gates' slew; ``report_tree.tcl`` the PCLK arrivals of free, gated
+and SRAM pins, the cells that drive clock nets and each level's worst
+input slew (without ``TREE_SPEF``, on placement parasitics, as at the tree
+stage); ``report_clock_wire.py`` the routed wire of each tree, failing on a
+net without a wire; ``report_clock_straddle.tcl`` the nets at level 2 or
+below whose loads lie on both sides of an SRAM.
+
 Non-default rules on the trunk, the root net and the nets of levels 6 and
 7 (four nets), are planned but not built. Global routing dropped them one
 net at a time from the tool's whole tree, each time after a full round of
