@@ -222,66 +222,69 @@ STREAM_GDS := $(KIT)/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
   $(KIT)/libs.ref/sg13g2_sram/gds/RM_IHPSG13_1P_64x64_c2_bm_bist.gds \
   $(KIT)/libs.ref/sg13g2_sram/gds/RM_IHPSG13_1P_256x64_c2_bm_bist.gds
 
-.PHONY: gds
+.PHONY: gds views
+
+# Seal ring, PHY outline, stream and views of one build folder's final database
+define gds_rules
+$(1)/sealring.gds: $(1)/12_final.odb
+	@echo "Drawing the seal ring"
+	@read -r width height < <(awk '/^DIEAREA/ { print $$$$7 / 1000, $$$$8 / 1000 }' $(1)/12_final.def); \
+	  KLAYOUT_PATH=$(KIT_KLAYOUT) PDK=ihp-sg13g2 klayout -n sg13g2 -zz -r $(KIT_KLAYOUT)/tech/scripts/sealring.py \
+	    -rd width=$$$$width -rd height=$$$$height -rd output=$$@ > $(1)/logs/sealring.log 2>&1 \
+	  || { tail -20 $(1)/logs/sealring.log; exit 1; }
+
+$(1)/usb_ss_phy.gds: flow/phy_gds.py $(PHY_LEF)
+	@mkdir -p $(1)/logs
+	@python3 flow/phy_gds.py --lef $(PHY_LEF) --map $(KIT_KLAYOUT)/tech/sg13g2.map --macro usb_ss_phy \
+	  --pad-layer TopMetal2 --out $$@ > $(1)/logs/phy_gds.log 2>&1 || { tail -20 $(1)/logs/phy_gds.log; exit 1; }
+
+$(1)/sshub.gds: flow/stream.py $(1)/12_final.odb $(1)/sealring.gds $(1)/usb_ss_phy.gds
+	@echo "Running stream"
+	@$(TIME) $(1)/logs/stream.time python3 flow/stream.py --top sshub --def $(1)/12_final.def \
+	  --lef $(STREAM_LEFS) --gds $(STREAM_GDS) $(1)/usb_ss_phy.gds --map $(KIT_KLAYOUT)/tech/sg13g2.map \
+	  --seal $(1)/sealring.gds --boxes $(1)/12_final.boxes --black-box usb_ss_phy \
+	  --out $$@ > $(1)/logs/stream.log 2>&1 || { tail -20 $(1)/logs/stream.log; exit 1; }
+	@echo "Finished stream in $$$$(cat $(1)/logs/stream.time)"
+
+# Hand-off views, each written in a session of its own
+$(1)/views/sshub.gds: $(1)/sshub.gds
+	@mkdir -p $(1)/views
+	cp $$< $$@
+
+$(1)/views/sshub.v: $(1)/12_final.odb
+	@mkdir -p $(1)/views
+	cp $(1)/12_final.v $$@
+
+$(1)/views/sshub.lef: flow/views.tcl $(1)/12_final.odb
+	$$(call run_view,$(1),VIEW=lef,$$@)
+
+$(foreach corner,$(CORNERS),$(1)/views/sshub.$(corner).spef) &: flow/views.tcl $(1)/12_final.odb
+	$$(call run_view,$(1),VIEW=spef,$(1)/views/sshub.spef)
+
+$(1)/views/sshub_%.lib: flow/views.tcl $(1)/views/sshub.%.spef $(SDC_FILES)
+	$$(call run_view,$(1),VIEW=lib CORNER=$$*,$$@)
+
+$(1)/views/sshub_%.sdc: flow/views.tcl $(1)/views/sshub.slow.spef $(SDC_FILES)
+	$$(call run_view,$(1),VIEW=sdc MODE=$$*,$$@)
+endef
+
+CORNERS := slow typ fast
+view_files = $(1)/views/sshub.gds $(1)/views/sshub.lef $(1)/views/sshub.v \
+  $(foreach corner,$(CORNERS),$(1)/views/sshub.$(corner).spef $(1)/views/sshub_$(corner).lib) \
+  $(foreach mode,$(MODES),$(1)/views/sshub_$(mode).sdc)
+
+# Run one view session in a build folder, keeping its log
+define run_view
+	@echo "Writing $(3)"
+	@BUILD_DIR=$(1) $(2) $(OPENROAD) flow/views.tcl > $(1)/logs/view_$(notdir $(3)).log 2>&1 \
+	  || { tail -20 $(1)/logs/view_$(notdir $(3)).log; exit 1; }
+endef
+
+$(eval $(call gds_rules,$(BUILD)))
 
 gds: $(BUILD)/sshub.gds
 
-$(BUILD)/sealring.gds: $(BUILD)/12_final.odb
-	@echo "Drawing the seal ring"
-	@read -r width height < <(awk '/^DIEAREA/ { print $$7 / 1000, $$8 / 1000 }' $(BUILD)/12_final.def); \
-	  KLAYOUT_PATH=$(KIT_KLAYOUT) PDK=ihp-sg13g2 klayout -n sg13g2 -zz -r $(KIT_KLAYOUT)/tech/scripts/sealring.py \
-	    -rd width=$$width -rd height=$$height -rd output=$@ > $(BUILD)/logs/sealring.log 2>&1 \
-	  || { tail -20 $(BUILD)/logs/sealring.log; exit 1; }
-
-$(BUILD)/usb_ss_phy.gds: flow/phy_gds.py $(PHY_LEF)
-	@python3 flow/phy_gds.py --lef $(PHY_LEF) --map $(KIT_KLAYOUT)/tech/sg13g2.map --macro usb_ss_phy \
-	  --pad-layer TopMetal2 --out $@ > $(BUILD)/logs/phy_gds.log 2>&1 || { tail -20 $(BUILD)/logs/phy_gds.log; exit 1; }
-
-$(BUILD)/sshub.gds: flow/stream.py $(BUILD)/12_final.odb $(BUILD)/sealring.gds $(BUILD)/usb_ss_phy.gds
-	@echo "Running stream"
-	@$(TIME) $(BUILD)/logs/stream.time python3 flow/stream.py --top sshub --def $(BUILD)/12_final.def \
-	  --lef $(STREAM_LEFS) --gds $(STREAM_GDS) $(BUILD)/usb_ss_phy.gds --map $(KIT_KLAYOUT)/tech/sg13g2.map \
-	  --seal $(BUILD)/sealring.gds --boxes $(BUILD)/12_final.boxes --black-box usb_ss_phy \
-	  --out $@ > $(BUILD)/logs/stream.log 2>&1 || { tail -20 $(BUILD)/logs/stream.log; exit 1; }
-	@echo "Finished stream in $$(cat $(BUILD)/logs/stream.time)"
-
-# Hand-off views, each written in a session of its own
-VIEWS := $(BUILD)/views
-CORNERS := slow typ fast
-VIEW_FILES := $(VIEWS)/sshub.gds $(VIEWS)/sshub.lef $(VIEWS)/sshub.v \
-  $(foreach corner,$(CORNERS),$(VIEWS)/sshub.$(corner).spef $(VIEWS)/sshub_$(corner).lib) \
-  $(foreach mode,$(MODES),$(VIEWS)/sshub_$(mode).sdc)
-
-# Run one view session, keeping its log
-define run_view
-	@echo "Writing $(2)"
-	@$(1) $(OPENROAD) flow/views.tcl > $(BUILD)/logs/view_$(notdir $(2)).log 2>&1 \
-	  || { tail -20 $(BUILD)/logs/view_$(notdir $(2)).log; exit 1; }
-endef
-
-.PHONY: views
-
-views: $(VIEW_FILES)
-
-$(VIEWS)/sshub.gds: $(BUILD)/sshub.gds
-	@mkdir -p $(VIEWS)
-	cp $< $@
-
-$(VIEWS)/sshub.v: $(BUILD)/12_final.odb
-	@mkdir -p $(VIEWS)
-	cp $(BUILD)/12_final.v $@
-
-$(VIEWS)/sshub.lef: flow/views.tcl $(BUILD)/12_final.odb
-	$(call run_view,VIEW=lef,$@)
-
-$(foreach corner,$(CORNERS),$(VIEWS)/sshub.$(corner).spef) &: flow/views.tcl $(BUILD)/12_final.odb
-	$(call run_view,VIEW=spef,$(VIEWS)/sshub.spef)
-
-$(VIEWS)/sshub_%.lib: flow/views.tcl $(VIEWS)/sshub.%.spef $(SDC_FILES)
-	$(call run_view,VIEW=lib CORNER=$*,$@)
-
-$(VIEWS)/sshub_%.sdc: flow/views.tcl $(VIEWS)/sshub.slow.spef $(SDC_FILES)
-	$(call run_view,VIEW=sdc MODE=$*,$@)
+views: $(call view_files,$(BUILD))
 
 # ---------------------------------------------------------------------------
 # Simulation and sign-off
@@ -292,7 +295,7 @@ SIGNOFF_CORES ?= 4
 SIGNOFF_OUT := build/signoff
 CI_CHECKS := lock,design,bench,coverage,mutants
 
-.PHONY: bench unit model signoff-function signoff-early signoff test-checks ci
+.PHONY: bench unit model signoff-function signoff-early signoff-1.2 test-checks ci
 
 # Top-level bench, every run
 bench:
@@ -319,14 +322,14 @@ signoff-function:
 signoff-early: $(BUILD)/6_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/6_place.odb -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/early
 
-# Everything from a clean checkout: the flow to GDS and the views, then the
-# sign-off command and the project's own scripts, each of which runs even
-# when one before it fails
+# Release 1.2's die from a clean checkout: the flow to GDS and the views,
+# then the sign-off command and the project's own scripts, each of which
+# runs even when one before it fails
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves
 # the main figures.
 SIGNOFF_JOBS ?= 6
 SIGNOFF_FLAGS ?=
-signoff: views
+signoff-1.2: views
 	@status=0; \
 	echo "Running the sign-off command"; \
 	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/sshub || status=1; \
@@ -358,3 +361,124 @@ test-checks:
 
 # Everything CI runs
 ci: signoff-function ci-flow signoff-early test-floorplan-check test-gate test-checks
+
+# ---------------------------------------------------------------------------
+# Release 1.3: the over-current filter as an ECO on release 1.2's die
+# ---------------------------------------------------------------------------
+
+ECO_DIR := build/eco
+ECO_SRC := $(ECO_DIR)/src
+ECO_FLOW := $(ECO_DIR)/flow
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_RTL_FILES := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL_FILES))
+ECO_SIGNOFF_CONFIG := signoff/sshub_eco.toml
+ECO_RUNS ?= workload latency credits retry overcurrent port_reset spi mbist tap enum deferred resets oc_filter
+
+.PHONY: eco-sources eco-design eco-bench eco-synth eco-patch eco eco-final eco-gds eco-views signoff
+
+eco-sources: $(ECO_SRC)/applied.stamp
+eco-design: $(ECO_DIR)/design.json
+eco-synth: $(ECO_FLOW)/1_synth.v
+eco-patch: $(ECO_FLOW)/11_route.odb
+eco: $(ECO_FLOW)/11_eco.odb
+eco-final: $(ECO_FLOW)/12_final.odb
+eco-gds: $(ECO_FLOW)/sshub.gds
+eco-views: $(call view_files,$(ECO_FLOW))
+
+# Apply the patches to a copy of the frozen RTL, bench and model
+$(ECO_SRC)/applied.stamp: $(ECO_PATCHES) $(wildcard rtl/*.sv tb/*.sv tb/models/*.sv model/*.sv)
+	@rm -rf $(ECO_SRC)
+	@mkdir -p $(ECO_SRC)/model
+	@cp -r rtl tb $(ECO_SRC)/
+	@cp model/*.sv $(ECO_SRC)/model/
+	@for patch in $(ECO_PATCHES); do \
+	  echo "Applying $$patch"; \
+	  patch --no-backup-if-mismatch --fuzz=0 -s -p1 -d $(ECO_SRC) < $$patch || exit 1; \
+	done
+	@touch $@
+
+# Design description of the patched sources, for the ECO's sign-off
+$(ECO_DIR)/design.json: eco/design.py design.json $(ECO_SRC)/applied.stamp
+	python3 eco/design.py $(ECO_SRC) $@
+
+# Top-level bench on the patched RTL, bench and model
+eco-bench: $(ECO_SRC)/applied.stamp
+	BENCH_BUILD=$(ECO_DIR)/bench BENCH_RTL=$(ECO_SRC)/rtl BENCH_TB=$(ECO_SRC)/tb BENCH_MODEL=$(ECO_SRC)/model \
+	  BENCH_JOBS=4 BENCH_BUILD_JOBS=4 tests/bench.sh $(ECO_RUNS)
+
+$(ECO_FLOW)/logs $(ECO_FLOW)/reports:
+	mkdir -p $@
+
+# Run one OpenROAD step in the ECO's build folder
+define run_eco
+	@echo "Running $(1) in $(ECO_FLOW)"
+	@BUILD_DIR=$(ECO_FLOW) $(TIME) $(ECO_FLOW)/logs/$(1).time $(2) > $(ECO_FLOW)/logs/$(1).log 2>&1 \
+	  || { tail -20 $(ECO_FLOW)/logs/$(1).log; exit 1; }
+	@echo "Finished $(1) in $$(cat $(ECO_FLOW)/logs/$(1).time)"
+endef
+
+# Resynthesize the patched RTL with the frozen synthesis script
+$(ECO_FLOW)/1_synth.stamp: flow/synth.tcl eco/netlist_json.tcl $(ECO_SRC)/applied.stamp rtl/usb_ss_phy.sv FORCE | $(ECO_FLOW)/logs $(ECO_FLOW)/reports
+	@flow/stamp.sh $@ flow/synth.tcl eco/netlist_json.tcl $(ECO_RTL_FILES) rtl/usb_ss_phy.sv $(COMMON) section:Synthesis \
+	  EVENT_COUNTERS=$(EVENT_COUNTERS) RTL_FILES="$(RTL_FILES)"
+
+$(ECO_FLOW)/1_synth.v: $(ECO_FLOW)/1_synth.stamp
+	@echo "Running synth in $(ECO_FLOW)"
+	@BUILD_DIR=$(ECO_FLOW) RTL_FILES="$(ECO_RTL_FILES)" $(TIME) $(ECO_FLOW)/logs/synth.time yosys -c flow/synth.tcl \
+	  > $(ECO_FLOW)/logs/synth.log 2>&1 || { tail -20 $(ECO_FLOW)/logs/synth.log; exit 1; }
+	@BUILD_DIR=$(ECO_FLOW) yosys -c eco/netlist_json.tcl > $(ECO_FLOW)/logs/netlist_json.log 2>&1 \
+	  || { tail -20 $(ECO_FLOW)/logs/netlist_json.log; exit 1; }
+	@echo "Finished synth in $$(cat $(ECO_FLOW)/logs/synth.time)"
+
+# Patch release 1.2's final database, place the new cells and route them
+# The frozen ECO stage reads the patched die as its routed input.
+$(ECO_FLOW)/11_route.stamp: eco/patch.py eco/chains.py eco/registers.txt $(ECO_FLOW)/1_synth.v $(BUILD)/12_final.odb FORCE
+	@flow/stamp.sh $@ $(filter-out FORCE,$^) $(COMMON) section:Tracks section:Routing section:Scan
+
+$(ECO_FLOW)/11_route.odb: $(ECO_FLOW)/11_route.stamp
+	$(call run_eco,patch,openroad -python -no_init eco/patch.py $(BUILD)/12_final.odb $(ECO_FLOW)/1_synth.json eco/registers.txt $(ECO_FLOW))
+
+# Repair in every mode with the frozen ECO stage, then fill
+$(ECO_FLOW)/11_eco.stamp: flow/eco.tcl $(ECO_FLOW)/11_route.odb $(SDC_FILES) FORCE
+	@flow/stamp.sh $@ $(filter-out FORCE,$^) $(BACKEND) section:Clock section:Tracks section:Routing section:Views section:ECO
+
+$(ECO_FLOW)/11_eco.odb: $(ECO_FLOW)/11_eco.stamp
+	$(call run_eco,eco,$(OPENROAD) flow/eco.tcl)
+
+$(ECO_FLOW)/12_final.stamp: flow/finish.tcl eco/chains.py $(ECO_FLOW)/11_eco.odb FORCE
+	@flow/stamp.sh $@ $(filter-out FORCE,$^) $(BACKEND) section:Routing
+
+$(ECO_FLOW)/12_final.odb: $(ECO_FLOW)/12_final.stamp
+	$(call run_eco,finish,$(OPENROAD) flow/finish.tcl)
+	@openroad -python -no_init eco/chains.py $(ECO_FLOW)/12_final.odb $(ECO_FLOW)/reports/chains.txt \
+	  > $(ECO_FLOW)/logs/chains.log 2>&1 || { tail -20 $(ECO_FLOW)/logs/chains.log; exit 1; }
+
+$(eval $(call gds_rules,$(ECO_FLOW)))
+
+# Release 1.3 from a clean checkout: release 1.2's die, the ECO, its GDS
+# and views, then the ECO's sign-off and the project's own scripts on the
+# ECO'd die, each of which runs even when one before it fails
+ECO_SIGNOFF_OUT := $(SIGNOFF_OUT)/sshub_eco
+signoff: eco-views $(ECO_DIR)/design.json
+	@status=0; \
+	echo "Running the sign-off command on the ECO'd die"; \
+	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_OUT) || status=1; \
+	echo "Checking the density windows without the PHY's footprint"; \
+	python3 scripts/check_density.py $(ECO_FLOW)/sshub.gds --top sshub --jobs 4 \
+	  --boxes $(ECO_FLOW)/12_final.boxes --cut blackbox_phy || status=1; \
+	echo "Checking the nets that are joined in place"; \
+	NETS_DB=$(ECO_FLOW)/12_final.odb openroad -no_init -no_splash -exit scripts/check_nets_in_place.tcl || status=1; \
+	echo "Checking the current density"; \
+	python3 scripts/check_current_density.py $(ECO_SIGNOFF_OUT) || status=1; \
+	echo "Simulating the final netlist in four states"; \
+	FOURSTATE_BUILD=$(ECO_FLOW)/fourstate scripts/sim_fourstate.sh $(ECO_FLOW)/12_final.v || status=1; \
+	echo "Running the patched bench for its figures"; \
+	$(MAKE) eco-bench || status=1; \
+	python3 scripts/check_figures.py $(ECO_DIR)/bench/run.workload.log $(ECO_DIR)/bench/run.latency.log || status=1; \
+	echo "Reporting the clocks of the final database"; \
+	CLOCKS_DB=$(ECO_FLOW)/12_final.odb CLOCKS_SPEF=$(ECO_SIGNOFF_OUT)/parasitics openroad -no_init -no_splash -exit scripts/report_clocks.tcl || status=1; \
+	echo "Shifting through the scan chains of the final netlist"; \
+	SCAN_BUILD=$(ECO_FLOW)/scan scripts/sim_scan.sh $(ECO_FLOW)/12_final.v $(ECO_FLOW)/reports/chains.txt || status=1; \
+	echo "Running the scan simulation against its bad cases"; \
+	SCAN_NETLIST=$(ECO_FLOW)/12_final.v SCAN_CHAINS=$(ECO_FLOW)/reports/chains.txt tests/cases/run_scan_cases.sh || status=1; \
+	exit $$status

@@ -197,14 +197,81 @@ because the block has no clock gate.
 Over-current
 ------------
 
-A low ``port_oc_n`` sets the port's over-current latch. The port's
-``port_pwr_en`` and ``port_enable`` fall together, three cycles after the
-pin (two in the synchronizer and one output register).
-``port_enable`` is high only while the port is powered and not disabled
-and its latch is clear. Writing PORT_CTRL with the power bit set clears the
-latch only while the pin is high again, so the latch cannot be cleared, and
-no second interrupt is raised, while the over-current lasts. The power bit
-itself is not changed by an over-current.
+Each port's ``port_oc_n`` is inverted and synchronized (``oc_active``) and
+then filtered, so that only an over-current that lasts turns the port off.
+Many VBUS switches pull their fault output low while they limit the inrush
+current into a device's bulk capacitance at plug-in, for up to a few
+milliseconds, and a board trace can carry a glitch of a few nanoseconds.
+Release 1.2 has no filter and sets the latch on the first low that passes
+the synchronizer, so it can switch a port off at an ordinary plug-in.
+
+A 10-bit prescaler (``oc_prescale``) counts every cycle and wraps from 1023
+to 0. It ticks in each cycle in which it reads 1023, once in 1,024 cycles,
+and all four ports share it. It is cleared only by the block's reset, so a
+low pin does not restart it. Each port has an 8-bit time (``oc_time``),
+which is cleared at the end of every cycle in which ``oc_active`` is 0.
+While ``oc_active`` is 1, the time counts the ticks and stops at 255. The
+port's fault (``oc_fault``) is 1 while ``oc_active`` is 1 and the time is at
+least *N*, the value of OC_FILTER. With *N* = 0 the fault is ``oc_active``
+itself, and the port behaves as in release 1.2, cycle for cycle. OC_FILTER,
+the prescaler and the four times are reset with the rest of the block.
+
+The fault sets the port's over-current latch (``oc_latched``) at the end of
+its cycle. Both outputs are registered:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Output
+     - High while
+   * - ``port_pwr_en``
+     - power is set, the latch is clear and the fault is 0
+   * - ``port_enable``
+     - power is set, disable is clear, the latch is clear and the fault
+       is 0
+
+IRQ_STATUS bit 7 is set at the end of every cycle in which a port has its
+fault at 1 and its latch clear, which is the cycle that sets the latch.
+While the pin is low and the time is still below *N*, the port stays powered
+and enabled, its link is not disturbed and no interrupt is raised. A high
+synchronized pin clears the time, so the next low counts from 0 again.
+
+Writing PORT_CTRL with the power bit set clears the latch only in a cycle in
+which ``oc_active`` is 0. Such a write while the synchronized pin is low
+never clears it, whether or not the time has reached *N*, so the latch
+cannot be cleared, and no second interrupt is raised, while the
+over-current lasts. The power bit itself is not changed by an over-current.
+The time counts whatever the power bit, so a pin that stays low past the
+window also sets the latch and bit 7 of an unpowered port.
+
+Let *t* be the first cycle whose edge samples ``port_oc_n`` low, so that
+``oc_active`` is 1 from cycle *s* = *t* + 2, and let *k* (0 to 1,023) be the
+number of cycles from *s* to the first tick at or after *s*. For *N* from 1
+to 255, while the synchronized pin stays low:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Event
+   * - *s* + *k* + 1024(*N*-1) + 1
+     - the time reaches *N* and the fault is 1
+   * - *s* + *k* + 1024(*N*-1) + 2, that is *t* + *k* + 1024(*N*-1) + 4
+     - the latch is set, ``port_pwr_en`` and ``port_enable`` are low, and
+       IRQ_STATUS bit 7 is set
+   * - one cycle later
+     - ``irq_n`` falls, if bit 7 is enabled
+
+Port power therefore falls between 1024(*N*-1) + 4 and 1024\ *N* + 3
+cycles after the first low sample. A low that the synchronizer passes for
+fewer than 1024(*N*-1) + 2 consecutive cycles never sets the latch, and a
+low of 1024\ *N* + 1 consecutive samples or more always sets it. At the
+reset value of 122 the port is switched off 123,908 to 124,931 cycles after
+the first low sample, 991.3 to 999.4 us at 125 MHz. At *N* = 255 the time
+stops at 255, and the fault holds for as long as the pin stays low. With
+*N* = 0 the fault is 1 from cycle *s*, and the latch and outputs change from
+cycle *s* + 1 = *t* + 3, three cycles after the pin (two in the
+synchronizer and one output register).
 
 Interrupts
 ----------
@@ -356,6 +423,10 @@ Decisions
      - read zero, writes ignored, ready
    * - over-current latch while the pin is still low
      - cannot be cleared, no new interrupt
+   * - over-current filter time while the port is unpowered
+     - counts as when powered, so the latch can set with power 0
+   * - phase of the over-current filter's ticks
+     - one prescaler for the four ports, not restarted by a low pin
    * - event and clearing write in one cycle
      - IRQ_STATUS keeps the event, and an event counter counts it after
        the clear

@@ -406,6 +406,19 @@ Board
 - ``port_pwr_en[3:0]`` drive the VBUS switches of ports 1 to 4 and
   ``port_oc_n[3:0]`` take their over-current flags; both carry scan data in
   test mode.
+- The hub acts only on an over-current that lasts. Many VBUS switches
+  pull their fault output low while they limit the inrush current into a
+  device's bulk capacitance at plug-in, for up to a few milliseconds, and a
+  board trace can carry a glitch of a few nanoseconds. A fault output that
+  stays low for less than the filter time no longer turns the port off.
+  The filter time is set in OC_FILTER in steps of 8.192 us. It is about
+  1 ms by default (122 x 8.192 us) and about 2.1 ms at most (255). If your
+  switch can hold its flag low for longer at plug-in, set OC_FILTER higher
+  after every reset, because a soft reset, a memory test and ``rst_n``
+  return it to 122. OC_FILTER at 0 gives release 1.2's immediate response.
+  Release 1.2 has no filter, and every low that passes its synchronizer
+  turns the port off. The exact window is given in *Control units*,
+  Over-current.
 
 Power-up and reset
 ------------------

@@ -613,11 +613,17 @@ Registers
      - TIMEOUT
      - RW
      - 7:0 U1 timeout; 15:8 U2 timeout; units of 256 cycles
+   * - ``0018``
+     - OC_FILTER
+     - RW
+     - 7:0 over-current filter time, in units of 1,024 cycles (8.192 us);
+       31:8 read 0
    * - ``0020`` + 4(*p*-1)
      - PORT_STATUS *p*
      - RO
-     - 3:0 link state; 4 powered; 5 over-current (latched until PORT_CTRL
-       power is written 1 again); 6 enabled
+     - 3:0 link state; 4 powered; 5 over-current (set when a low
+       ``port_oc_n`` has outlasted the filter time, latched until PORT_CTRL
+       power is written 1 while the pin is high); 6 enabled
    * - ``0030`` + 4(*p*-1)
      - PORT_CTRL *p*
      - RW
@@ -652,9 +658,15 @@ Registers
      - RW
      - mailbox row *r* at ``1000`` + 8*r*: low half, then high half at +4
 
-A write of the port's power bit to 0, or an over-current, turns the port's
-VBUS switch off and takes its link to SS.Disabled. Register reset values are
-zero except EVSEL and the U1 and U2 enables (1).
+A write of the port's power bit to 0 turns the port's VBUS switch off and
+takes its link to SS.Disabled. An over-current does the same once
+``port_oc_n`` has stayed low for the time set in OC_FILTER, and a shorter
+low leaves the port powered and raises no interrupt. OC_FILTER at 0 gives
+release 1.2's response, which acts on the first low that passes the
+synchronizer. Release 1.2 has no filter, and its address ``0018`` is
+unmapped, so it reads 0 and ignores writes. The exact window is given in
+*Control units*, Over-current. Register reset values are zero except EVSEL,
+the U1 and U2 enables (1) and OC_FILTER (122, that is ``7A``, about 1 ms).
 
 Events counted per port: 0 headers received, 1 headers sent, 2 payload
 words received, 3 payload words sent, 4 LBAD sent, 5 LBAD received,
@@ -778,9 +790,31 @@ Registers
        stand in the cycle in which its DW1 reaches the router (cycle 5 of
        the header latency). Headers before that use the old values.
    * - A PORT_CTRL write of power 1 while that port's ``port_oc_n`` is
-       still low
-     - The over-current latch stays set, no new interrupt is raised and the
-       port stays off.
+       still low after its synchronizer
+     - The over-current latch is not cleared, whether or not the filter
+       time has run out. A latched port stays off and no new interrupt is
+       raised.
+   * - A PORT_CTRL power write while that port's filter time runs
+     - Power and the other bits take the written value. Power 0 turns the
+       port off at once, but the time counts on whatever the power bit, so
+       a pin that stays low past the filter time sets the latch and
+       IRQ_STATUS bit 7 even with power 0.
+   * - A write to OC_FILTER while a port's filter time runs
+     - The count is not restarted, and the new value applies from the cycle
+       after the write. A port whose time has already reached it, with its
+       pin still low, has its fault in that cycle and its latch and outputs
+       change a cycle later. Writing 0 while a pin is low therefore latches
+       that port two cycles after the write. A larger value lets the time
+       count on to it.
+   * - A soft reset or a memory test while a port's filter time runs
+     - The reset clears the synchronizer, the prescaler, every port's time
+       and latch, and OC_FILTER, which returns to 122. The port is off in
+       any case, because its power bit resets to 0. After the reset a pin
+       that is still low counts from 0 again, with the reset value and the
+       prescaler restarted from 0.
+   * - Two or more ports with ``port_oc_n`` low at once
+     - Each port's time counts from its own low and sets only its own
+       latch. Only the prescaler is shared.
    * - A PORT_CTRL write with both hot_reset and warm_reset set
      - The port makes a warm reset. A write that also clears power or sets
        disable leaves the port in SS.Disabled.

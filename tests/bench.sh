@@ -5,6 +5,8 @@ cd "$(dirname "$0")/.."
 
 build=${BENCH_BUILD:-build/bench}
 source_rtl=${BENCH_RTL:-rtl}
+source_tb=${BENCH_TB:-tb}
+source_model=${BENCH_MODEL:-model}
 jobs=${BENCH_JOBS:-1}
 if [ "$jobs" -gt 4 ]; then
   jobs=4
@@ -28,13 +30,14 @@ for file in "$source_rtl"/*.sv; do
   esac
 done
 models=(views/phy/usb_ss_phy_model.sv "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/verilog/sg13g2_io.v")
-for file in tb/models/*.sv tb/models/*.v; do
+for file in "$source_tb"/models/*.sv "$source_tb"/models/*.v; do
   if [ -f "$file" ]; then
     models+=("$file")
   fi
 done
-bench=(tb/usb_ss_phy_lanes.sv tb/sram_fault.sv model/sshub_model.sv tb/sshub_tb_pkg.sv
-       tb/sshub_tb_runs.sv tb/spi_master.sv tb/jtag_driver.sv tb/sshub_tb.sv)
+bench=("$source_tb"/usb_ss_phy_lanes.sv "$source_tb"/sram_fault.sv "$source_model"/sshub_model.sv
+       "$source_tb"/sshub_tb_pkg.sv "$source_tb"/sshub_tb_runs.sv "$source_tb"/spi_master.sv
+       "$source_tb"/jtag_driver.sv "$source_tb"/sshub_tb.sv)
 
 # Build once. The kit's pad models declare their pad inout, which Verilator reports as an
 # assignment to the top's inputs, so that error is turned off.
