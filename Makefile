@@ -360,7 +360,7 @@ test-checks:
 	tests/unit/tap/run.sh
 
 # Everything CI runs
-ci: signoff-function ci-flow signoff-early test-floorplan-check test-gate test-checks
+ci: signoff-function signoff-eco-function ci-flow signoff-early test-floorplan-check test-gate test-checks
 
 # ---------------------------------------------------------------------------
 # Release 1.3: the over-current filter as an ECO on release 1.2's die
@@ -372,9 +372,8 @@ ECO_FLOW := $(ECO_DIR)/flow
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_RTL_FILES := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL_FILES))
 ECO_SIGNOFF_CONFIG := signoff/sshub_eco.toml
-ECO_RUNS ?= workload latency credits retry overcurrent port_reset spi mbist tap enum deferred resets oc_filter
 
-.PHONY: eco-sources eco-design eco-bench eco-synth eco-patch eco eco-final eco-gds eco-views signoff
+.PHONY: eco-sources eco-design signoff-eco-function eco-bench eco-synth eco-patch eco eco-final eco-gds eco-views signoff
 
 eco-sources: $(ECO_SRC)/applied.stamp
 eco-design: $(ECO_DIR)/design.json
@@ -401,10 +400,14 @@ $(ECO_SRC)/applied.stamp: $(ECO_PATCHES) $(wildcard rtl/*.sv tb/*.sv tb/models/*
 $(ECO_DIR)/design.json: eco/design.py design.json $(ECO_SRC)/applied.stamp
 	python3 eco/design.py $(ECO_SRC) $@
 
+# Sign-off's lock, design and bench checks on the patched sources
+signoff-eco-function: $(ECO_DIR)/design.json
+	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/eco-function
+
 # Top-level bench on the patched RTL, bench and model
 eco-bench: $(ECO_SRC)/applied.stamp
 	BENCH_BUILD=$(ECO_DIR)/bench BENCH_RTL=$(ECO_SRC)/rtl BENCH_TB=$(ECO_SRC)/tb BENCH_MODEL=$(ECO_SRC)/model \
-	  BENCH_JOBS=4 BENCH_BUILD_JOBS=4 tests/bench.sh $(ECO_RUNS)
+	  BENCH_JOBS=4 BENCH_BUILD_JOBS=4 tests/bench.sh
 
 $(ECO_FLOW)/logs $(ECO_FLOW)/reports:
 	mkdir -p $@

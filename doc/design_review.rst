@@ -401,3 +401,227 @@ run on a tree that replaces release 1.1's; release 1.2's run
        10.4 um off it; the move to the loads' side skips PCLK buffers.
      - None needed on this die.
      - The CT-3 query
+
+Review of the over-current filter
+---------------------------------
+
+Release 1.3's over-current filter (:doc:`eco`) was reviewed against the
+interface page and the floorplan, from the ECO's RTL and bench patches, the
+bench's run notes and the patch step's log and report of a development
+run. The cycle figures were worked from the RTL and then measured in a
+probe simulation of the patched ``sshub_regs`` alone, which is not one of
+the project's benches. The window and interrupt probes were also run on a
+block with two faults put in (the tick a cycle early, the clear ahead of
+the set), and failed there. The severity column
+also says whether a finding is a defect, a documentation gap or a test
+gap. A check named as not yet run had not run on the ECO'd die when this
+review was made.
+
+The filter's bench checks were read as the ``oc_filter`` run of
+``eco/tb.patch``, which the table names. While the review was under way
+the patch was replaced by one that calls the same checks at the end of the
+``overcurrent`` run and takes their timing at the pins instead of from
+probes inside the die. Run once on the patched RTL, its ``overcurrent``
+run passes in 2.9 s, but the replacement was not read in full (OC-1).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 8 30 20
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - OC-1
+     - The run lists and the bench change disagree with the patch that
+       this review read. ``eco/design.py`` keeps only release 1.2's runs
+       for sign-off's bench check (``make signoff-eco-function``,
+       ``make ci``, ``make signoff``), and ``make eco-bench`` runs the
+       default list of ``tests/bench.sh``, so with that patch the
+       ``oc_filter`` run runs nowhere, and ``overcurrent`` alone only
+       checks that port 3 has lost power 1,027 cycles after the first low
+       sample at OC_FILTER 1, which release 1.2's response also meets.
+       The lists fit the replacement patch, which puts the checks into
+       ``overcurrent``, but its mutants have not been rerun and its new
+       pin-level timing has not been read. DR-2's case is now run at
+       OC_FILTER 1, not at the reset value, and :doc:`verification` lists
+       neither form.
+     - serious, test gap
+     - Settle one bench change, rerun the mutants of the bench's run notes
+       on it, and list the run that holds the checks in
+       :doc:`verification`.
+     - not covered
+   * - OC-2
+     - The patched netlist is compared with the patched RTL only by
+       sign-off's ``equiv`` and ``rtl`` checks, and no bench runs on it.
+       ``eco/registers.txt`` names the changed registers by hand, and a
+       register left out of it would keep its old cone. The development
+       run's patch step was still in detailed routing (64 violations at
+       the last pass logged), so the ECO stage, the chain report and sign-off
+       had not run.
+     - serious, open check
+     - Open until ``make signoff`` has run on the ECO'd die.
+     - sign-off's ``equiv`` and ``rtl`` checks, four-state simulation of
+       the final netlist; not yet run
+   * - OC-3
+     - The interface page says that a low shorter than the time set in
+       OC_FILTER leaves the port powered, and the integration notes say
+       that a flag low for less than the filter time no longer turns the
+       port off. By the RTL and the control page, a low of
+       1024(*N*-1) + 2 synchronized cycles can latch the port when it
+       starts just ahead of a tick. At the reset value a flag of 991.3 us
+       can switch a port off, and only lows under 991.2 us always pass.
+       A board that sets *N* to its switch's flag time in 8.192 us steps
+       can lose a port at plug-in.
+     - minor, documentation defect
+     - State the window on both pages as the control page gives it:
+       lows under (*N*-1) steps always pass and lows of *N* steps and
+       8 ns always latch, so *N* is one step above the longest flag.
+     - run ``oc_filter`` (both ends at *N* = 1 and 2, the 1,025 and
+       1,026 sample lows); *N* = 122 (123,908 and 124,931 cycles) by
+       probe only; the page text by reading
+   * - OC-4
+     - The largest filter, 255 steps, passes every low under 2.080 ms
+       and latches every low of 2.089 ms. The control page and the
+       integration notes motivate the filter with switches that hold their
+       flag low for up to a few milliseconds and tell you to raise
+       OC_FILTER for a longer flag, which no setting serves beyond about
+       2.08 ms.
+     - minor, documentation gap
+     - Give the limit in the integration notes, and that a switch with a
+       longer flag needs its own deglitch.
+     - *N* = 255 by probe only (fall at the predicted cycle, time held at
+       255 for five more ticks); not in any bench run
+   * - OC-5
+     - The control unit bench still runs on ``rtl/`` alone, so the control
+       page's results (19 passed) are release 1.2's block. Run on the
+       patched sources, ``tb_control`` gives 17 passed and 2 failed:
+       ``registers``, whose unmapped probe is ``0018`` (it reads ``FF``
+       after the test's write), and ``overcurrent``, which expects the
+       response of three cycles.
+     - minor, test gap
+     - Patch ``tb_control`` for release 1.3, with its unmapped probe at
+       ``001C`` and its over-current test at OC_FILTER 0 and at the
+       window, and run it with the ECO's checks.
+     - not covered
+   * - OC-6
+     - No run reads or writes an unmapped address of page 0 on the patched
+       block. A block that decodes OC_FILTER from byte address bits 7:3
+       alone, so that ``001C`` reads and writes it too, passes
+       ``oc_filter``, ``overcurrent``, ``spi`` and ``tap``. The RTL itself
+       decodes exactly ``0018``: after a write of ``FFFFFFFF`` to ``001C``,
+       ``001C`` reads 0 and ``0018`` still reads ``7A`` (probe).
+     - minor, test gap
+     - Read and write ``001C`` in the ``oc_filter`` run and check both
+       words.
+     - not covered
+   * - OC-7
+     - A clearing write of IRQ_STATUS bit 7 in the fault cycle keeps the
+       bit, and a second port's fault while the first port is latched and
+       bit 7 is clear sets it again. The rule that an event in the cycle
+       of a clearing write is kept is tested only on bit 6, by
+       ``irq_race`` on release 1.2's block. Two ports low from the same
+       cycle fault in one cycle and raise one event at *N* = 2 (probe);
+       the run checks them together at *N* = 0 only.
+     - minor, test gap
+     - Add the clearing write in the fault cycle and the second port's
+       fault to the ``oc_filter`` run.
+     - probe only (a block that gives the clear priority fails it); not
+       in any bench run
+   * - OC-8
+     - The latch clears on a power write in any cycle in which the
+       synchronized pin is high. A switch that releases its flag while it
+       is off is therefore powered again into a lasting short by every
+       retry, for up to 1024\ *N* + 3 cycles (about 1 ms at the reset
+       value, against three cycles in release 1.2), and each retry raises
+       bit 7 again. In the probe, a power write one cycle before the
+       synchronized pin fell cleared the latch, and the port stayed
+       powered for 313 cycles at *N* = 1 before it latched again.
+     - minor, documentation gap
+     - Tell firmware in the integration notes to space its retries after
+       an over-current, since each one runs the switch in current limit
+       for the filter time.
+     - not covered
+   * - OC-9
+     - The ID register (``55B50001``) and IDCODE (``15B50001``) are those of
+       release 1.2, so firmware and board test can tell release 1.3 only
+       by OC_FILTER, which reads ``7A`` after reset where release 1.2 reads
+       0.
+     - minor, documentation gap
+     - Say so on the interface page, or change the version fields.
+     - run ``oc_filter`` (reset value of ``0018``, full compare)
+   * - OC-10
+     - The new flops hang on ``u_pclk_l2_eco`` (``buf_16``, a copy of its
+       neighbours) on ``u_pclk_l3_1453_out``, now with 6 loads, through
+       seven ``buf_4`` leaves of 8, 8, 8, 8, 8, 8 and 2 flops within 47 um
+       of it. The depth matches, but no buffer of the branch is sized by
+       the tree's rule (by pin capacitance and wire length, an estimate,
+       the branch buffer's load is within the ``buf_4`` bound and the
+       2-flop leaf's within the ``buf_2`` bound) or read against its
+       level's target. The new flops feed
+       ``oc_latched``, ``port_pwr_en``, ``port_enable``, ``irq_status[7]``
+       and ``rdata`` on the old leaves, and their skew to them is not
+       reported.
+     - minor, test gap
+     - Read the branch's arrivals with ``scripts/report_tree.tcl`` on the
+       ECO's final database and size it to its level if they stray.
+     - ``scripts/report_clocks.tcl`` in ``make signoff`` (spread by
+       clock), not yet run; the branch's own arrival not covered
+   * - OC-11
+     - The chains stay within one flop (2,634 each before; 2,647, 2,647,
+       2,646 and 2,646 after). Chains 0 and 3 do not pass the new flops,
+       which stand at core x 1,215 to 1,282 and y 783 to 840 in the patch
+       step's database. Chain 0's group is stitched between two
+       ``u_mailbox.dout`` flops at about y 1,335, so each of its two new
+       scan nets crosses the height of ``u_upbuf3`` and the mailbox, which
+       no Metal2 to Metal4 wire passes upright. Chain 3's group is
+       stitched between two link flops at about y 500.
+     - minor, floorplan
+     - None needed for shift timing at 20 MHz. Keep the nets in mind if
+       routing near the SRAM stack runs short of room.
+     - the patch step's report (lengths); ``scripts/sim_scan.sh`` in
+       ``make signoff`` on the final netlist, not yet run
+   * - OC-12
+     - In EXTEST and SAMPLE the ``port_oc_n`` cells capture the pad ahead
+       of the synchronizer and filter, and the ``port_pwr_en`` cells
+       capture the core's value, which now falls only after the window. A
+       board test that checks the hub's response to a flag through SAMPLE
+       must wait the filter time or write OC_FILTER 0 first. In test mode
+       the filter has no function of its own: its 50 flops are scan flops
+       on the four chains (OC_FILTER's set bits stored inverted in
+       ``sg13g2_sdfrbpq_1``), and ``rst_n`` reloads 122 afterwards.
+     - minor, documentation gap
+     - Add the note on SAMPLE to the integration notes.
+     - not covered
+   * - OC-13
+     - The window, the concurrency rows and OC_FILTER at 0 agree with the
+       RTL cycle for cycle. Measured from the first low sample, power
+       falls after 4 and 1,027 cycles at *N* = 1, 1,028 and 2,051 at 2,
+       123,908 and 124,931 at 122, and 3 at 0. A write of OC_FILTER takes
+       effect from the next cycle and latches a port two cycles after it.
+       A power write with the synchronized pin low clears no latch, and a
+       soft reset restarts the count with 122.
+     - none
+     - None needed.
+     - runs ``oc_filter`` and ``overcurrent``; *N* = 122 and 255 by probe
+       only
+   * - OC-14
+     - ``u_pin_sync`` is unchanged and stays the pins' only path into the
+       block. In the patch step's database the new cones read only its
+       second stage, and each first stage still drives only its second
+       stage and a scan input.
+     - none
+     - None needed.
+     - sign-off's crossing check (``port_oc_n`` as a synchronizer in
+       ``func`` and ``mbist``), not yet run
+   * - OC-15
+     - The surviving mutant m05 (the time wraps past 255) is equivalent at
+       every pin and register: a time of 255 has passed OC_FILTER, so the
+       latch is set and masks the outputs and the interrupt, and only a
+       cycle with the pin high, which also clears the time, can clear it.
+       The saturation term has no function at the pins, and only scan
+       sees it.
+     - none
+     - None needed.
+     - reading; not simulated

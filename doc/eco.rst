@@ -24,8 +24,8 @@ What the ECO holds
        port's time and fault, the latch, outputs and interrupt taken from
        the fault
    * - ``eco/tb.patch``
-     - the bench's change: the ``oc_filter`` run and the over-current
-       checks at the new timing
+     - the bench's change: the filter's checks, which the ``overcurrent``
+       run makes after its own at the new timing
    * - ``eco/registers.txt``
      - the registers whose next state the change alters; the new registers
        are those that release 1.2's database lacks
@@ -113,7 +113,17 @@ resynthesized netlist into release 1.2's database.
    legalized with every start cell locked. The step stops if any start cell
    moves.
 #. The nets whose pins changed are cleared and routed incrementally, with
-   antenna rounds, and the step stops if any net is left without a wire.
+   antenna rounds. The step stops on any routing violation or any net left
+   without a wire, since the ECO stage after it would reject every round
+   that routes over them.
+
+New cells that would stand in an SRAM's rows within 60 um of its end are
+placed on the nearer side of those rows instead. In the development run a
+cone cell just past the east end of ``u_hdrstore`` joined a net from the
+SRAM's south side, the incremental global route guided that net straight
+over the SRAM, and the detailed router left ten shorts with the SRAM's
+Metal4 supply pins after 20 iterations, in two runs, the second with the
+global router's capacity below Metal5 over the SRAMs set to zero.
 
 Goals
 -----

@@ -409,16 +409,27 @@ Board
 - The hub acts only on an over-current that lasts. Many VBUS switches
   pull their fault output low while they limit the inrush current into a
   device's bulk capacitance at plug-in, for up to a few milliseconds, and a
-  board trace can carry a glitch of a few nanoseconds. A fault output that
-  stays low for less than the filter time no longer turns the port off.
-  The filter time is set in OC_FILTER in steps of 8.192 us. It is about
-  1 ms by default (122 x 8.192 us) and about 2.1 ms at most (255). If your
-  switch can hold its flag low for longer at plug-in, set OC_FILTER higher
-  after every reset, because a soft reset, a memory test and ``rst_n``
-  return it to 122. OC_FILTER at 0 gives release 1.2's immediate response.
+  board trace can carry a glitch of a few nanoseconds. The filter time is
+  set in OC_FILTER as *N* steps of 8.192 us. A fault output that stays low
+  for *N* - 1 steps or less never turns the port off, and one that stays
+  low for *N* steps and one cycle or more always does. The default of 122
+  passes every low under 991.2 us. The largest setting, 255, passes every
+  low under 2.080 ms, so a switch that can hold its flag low for longer at plug-in
+  needs a deglitch of its own on the board. Set OC_FILTER after every
+  reset, because a soft reset, a memory test and ``rst_n`` return it to
+  122. OC_FILTER at 0 gives release 1.2's immediate response.
   Release 1.2 has no filter, and every low that passes its synchronizer
   turns the port off. The exact window is given in *Control units*,
   Over-current.
+- After an over-current, space the firmware's retries. The latch clears on
+  a power write while the flag is high, and a switch that releases its flag
+  while it is off is then powered into a lasting short for up to the
+  filter time before the latch sets again, where release 1.2 switched it
+  off within three cycles.
+- A board test that checks the hub's response to a flag through SAMPLE
+  sees ``port_pwr_en`` fall only after the filter time: wait that long, or
+  write OC_FILTER to 0 first. The boundary-scan cells of ``port_oc_n``
+  capture the pad ahead of the synchronizer and filter, as before.
 
 Power-up and reset
 ------------------

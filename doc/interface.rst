@@ -660,13 +660,17 @@ Registers
 
 A write of the port's power bit to 0 turns the port's VBUS switch off and
 takes its link to SS.Disabled. An over-current does the same once
-``port_oc_n`` has stayed low for the time set in OC_FILTER, and a shorter
-low leaves the port powered and raises no interrupt. OC_FILTER at 0 gives
+``port_oc_n`` has stayed low for the time set in OC_FILTER. Since the
+filter's ticks are shared and free-running, a low of *N* - 1 steps or less
+always leaves the port powered and raises no interrupt, and a low of *N*
+steps and one cycle or more always turns it off. OC_FILTER at 0 gives
 release 1.2's response, which acts on the first low that passes the
 synchronizer. Release 1.2 has no filter, and its address ``0018`` is
 unmapped, so it reads 0 and ignores writes. The exact window is given in
 *Control units*, Over-current. Register reset values are zero except EVSEL,
 the U1 and U2 enables (1) and OC_FILTER (122, that is ``7A``, about 1 ms).
+ID and IDCODE are the same in both releases, so OC_FILTER's reset value is
+what tells release 1.3 from release 1.2.
 
 Events counted per port: 0 headers received, 1 headers sent, 2 payload
 words received, 3 payload words sent, 4 LBAD sent, 5 LBAD received,

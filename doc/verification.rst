@@ -203,7 +203,9 @@ Cycle counts are PCLK cycles of 8 ns. Each run has its own watchdog.
      - ``port_pwr_en``, PORT_STATUS, IRQ_STATUS and ``irq_n``; headers for
        an unpowered port are dropped; after the over-current the other ports
        get every header and at least 50% of 4 bytes a cycle; the over-current
-       flag stays latched until power is written again.
+       flag stays latched until power is written again. In release 1.3's
+       bench (``eco/tb.patch``) the run then checks the over-current filter,
+       below.
      - DR-2
    * - ``port_reset``
      - A hot and then a warm reset of port 2 written exactly when payload
@@ -292,6 +294,58 @@ Cycle counts are PCLK cycles of 8 ns. Each run has its own watchdog.
        U1, U2, U3 and Recovery (Link layer, Decisions beyond the interface
        page); lane 0 disabled without VBUS.
      - SR-4
+
+Over-current filter (release 1.3)
+---------------------------------
+
+Release 1.3's bench is ``eco/tb.patch``, which ``make eco-sources`` applies
+to a copy of ``tb/``. After its release 1.2 checks, with OC_FILTER at 1 for
+the mid-burst over-current, the ``overcurrent`` run checks the filter from
+the pins alone. The prescaler's phase is not visible there, so after each
+reset the run measures it once from a low at OC_FILTER 1, whose fall must
+lie in the window of 4 to 1,027 cycles, and predicts every later fall to the
+cycle from it. The delay from an SPI frame to its register write is
+measured the same way, from a power-off write.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Checked
+   * - OC_FILTER after reset, and written
+     - reads ``7A``; bits 31:8 read 0 after writes of ones
+   * - 1 us lows at the reset value on each port, then on all four, under
+       traffic
+     - power, U0, ``irq_n`` and IRQ_STATUS bit 7 unchanged, no link loss,
+       packets delivered
+   * - OC_FILTER 1 and 2 on every port, with the low starting just after and
+       just before a tick
+     - the fall at the predicted cycle at both ends of the window, ``irq_n``
+       one cycle later, one port only
+   * - OC_FILTER 0
+     - power falls three cycles after the pin, as in release 1.2
+   * - OC_FILTER written during a count: lowered below the time, written 0,
+       raised
+     - the fall two cycles after the write, or at the new value's
+       prediction
+   * - power-1 writes while the pin is low, with the latch set
+     - the latch holds and no second interrupt is raised
+   * - ports low together and staggered; lows of 1,025 and 1,026 samples
+       from a tick
+     - each port's fall at its own prediction; the shorter low never
+       latches
+   * - soft resets during a count, with the pin held low
+     - OC_FILTER reads 122 afterwards, the latch is clear and the count
+       starts again, and the latch sets with power 0
+   * - an access just after ``rst_n`` and after a memory test
+     - OC_FILTER reads ``7A`` and takes a write; the access lands five or
+       six cycles after the block leaves reset, not in its first cycle
+
+On release 1.2's RTL the run fails, since its 1 us low turns the port off.
+Seventeen of eighteen mutants of the new logic fail the run. The one left
+makes the time wrap from 255 to 0 instead of stopping there, which no pin
+can show, because the latch has already set by then and masks the port
+until the pin is high, which also clears the time.
 
 Resets and the first access after them
 ---------------------------------------

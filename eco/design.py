@@ -3,16 +3,14 @@
 Run as: python3 eco/design.py SOURCES OUT.json
 
 Writes a copy of design.json whose RTL, bench and model files are the
-patched copies under SOURCES, and whose bench runs include the filter's run.
-Files that the patches leave alone (the PHY's views, the kit's models) keep
-their paths. A listed file that is missing under SOURCES stops the script.
+patched copies under SOURCES. The bench keeps its runs: the filter's checks
+are part of the overcurrent run. Files that the patches leave alone (the
+PHY's views, the kit's models) keep their paths. A listed file that is
+missing under SOURCES stops the script.
 """
 import json
 import os
 import sys
-
-NEW_RUNS = ["+test=oc_filter"]
-
 
 def main():
     if len(sys.argv) != 3:
@@ -33,8 +31,6 @@ def main():
     design["files"] = [moved(path) for path in design["files"]]
     design["bench"]["files"] = [moved(path) for path in design["bench"]["files"]]
     design["model"] = moved(design["model"])
-    runs = design["bench"]["plusargs"]
-    design["bench"]["plusargs"] = runs + [run for run in NEW_RUNS if run not in runs]
     with open(out, "w") as handle:
         json.dump(design, handle, indent=1)
         handle.write("\n")

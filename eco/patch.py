@@ -421,6 +421,7 @@ def main():
     tcl(design, "read_views")
     tcl(design, "set_layer_rules")
     block = design.getBlock()
+    dbu = block.getDbUnitsPerMicron()
     netlist = Netlist(netlist_path, block.getName())
     os.makedirs(f"{out}/reports", exist_ok=True)
     report = open(f"{out}/reports/eco_patch.txt", "w")
@@ -611,6 +612,28 @@ def main():
     if max(lengths) - min(lengths) > 1:
         fail(f"chains differ by more than one flop: {lengths}")
 
+    # Keep new cells out of the rows beside an SRAM's ends
+    # A cell in an SRAM's rows just past its end joins nets on both sides of
+    # it, and the incremental route guided such a net of the development run
+    # straight over u_hdrstore, where the detailed router left ten shorts
+    # with the SRAM's Metal4 supply pins after 20 iterations, also with the
+    # global router's capacity below Metal5 over the SRAMs set to zero. Such
+    # a cell is moved to the nearer side of the SRAM's rows instead.
+    srams = [inst.getBBox() for inst in block.getInsts() if inst.getMaster().getName().startswith("RM_IHPSG13_")]
+    reach = 60 * dbu
+    margin = int(2 * 3.78 * dbu)
+    shifted = 0
+    for inst in patch.new_cells:
+        x, y = where[inst.getName()]
+        for box in srams:
+            if box.xMin() - reach <= x <= box.xMax() + reach and box.yMin() - margin <= y <= box.yMax() + margin:
+                below = y - box.yMin() < box.yMax() - y
+                where[inst.getName()] = (x, box.yMin() - margin - inst.getMaster().getHeight() if below
+                                         else box.yMax() + margin + inst.getMaster().getHeight())
+                shifted += 1
+                break
+    patch.log(f"New cells moved out of the rows beside an SRAM: {shifted}")
+
     # Put every new cell at its first place, inside the core
     core = block.getCoreArea()
     for inst in patch.new_cells:
@@ -673,7 +696,10 @@ def main():
     tcl(design, "set_thread_count $route_threads")
     drc = f"{out}/reports/eco_patch_drc.rpt"
     route = f"detailed_route -output_drc {drc} -drc_report_iter_step 10 -droute_end_iter $droute_iterations -verbose 1"
-    tcl(design, route)
+    route_count = f"utl::teeStringBegin; {route}; set routed [utl::teeStringEnd]; " \
+        "set counts [regexp -all -inline {Number of violations = (\\d+)\\.} $routed]; " \
+        "if {![llength $counts]} {error {no violation count in the detailed router's output}}; lindex $counts end"
+    violations = int(tcl(design, route_count))
 
     # Repair antennas and route again while any remain
     for antenna_round in range(int(tcl(design, "return $droute_antenna_rounds"))):
@@ -682,15 +708,15 @@ def main():
         if antennas == 0:
             break
         tcl(design, "repair_antennas $diode_cell -iterations 1 -ratio_margin $antenna_margin")
-        tcl(design, route)
+        violations = int(tcl(design, route_count))
     tcl(design, "set_thread_count $threads")
     tcl(design, "global_connect")
     unrouted = [net.getName() for net in block.getNets()
                 if not net.isSpecial() and net.getWire() is None and len(net.getITerms()) + len(net.getBTerms()) > 1]
-    patch.log(f"Nets left without a wire: {len(unrouted)} {unrouted[:5]}")
+    patch.log(f"Routing violations: {violations}; nets left without a wire: {len(unrouted)} {unrouted[:5]}")
     report.close()
-    if unrouted:
-        fail("the patch left nets without a wire")
+    if violations or unrouted:
+        fail("the patch left routing violations or nets without a wire")
     odb.write_db(ord_db(), f"{out}/11_route.odb")
     sys.stdout.flush()
     os._exit(0)
