@@ -360,7 +360,7 @@ test-checks:
 	tests/unit/tap/run.sh
 
 # Everything CI runs
-ci: signoff-function signoff-eco-function ci-flow signoff-early test-floorplan-check test-gate test-checks
+ci: signoff-function signoff-eco-function eco-formal ci-flow signoff-early test-floorplan-check test-gate test-checks
 
 # ---------------------------------------------------------------------------
 # Release 1.3: the over-current filter as an ECO on release 1.2's die
@@ -373,7 +373,7 @@ ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_RTL_FILES := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL_FILES))
 ECO_SIGNOFF_CONFIG := signoff/sshub_eco.toml
 
-.PHONY: eco-sources eco-design signoff-eco-function eco-bench eco-synth eco-patch eco eco-final eco-gds eco-views signoff
+.PHONY: eco-sources eco-design signoff-eco-function eco-formal eco-bench eco-synth eco-patch eco eco-final eco-gds eco-views signoff
 
 eco-sources: $(ECO_SRC)/applied.stamp
 eco-design: $(ECO_DIR)/design.json
@@ -403,6 +403,11 @@ $(ECO_DIR)/design.json: eco/design.py design.json $(ECO_SRC)/applied.stamp
 # Sign-off's lock, design and bench checks on the patched sources
 signoff-eco-function: $(ECO_DIR)/design.json
 	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/eco-function
+
+# Proof that the filter's time saturating or wrapping at 255 is alike at
+# every output of the register block
+eco-formal: $(ECO_SRC)/applied.stamp
+	tests/formal/oc_time_wrap/run.sh
 
 # Top-level bench on the patched RTL, bench and model
 eco-bench: $(ECO_SRC)/applied.stamp

@@ -156,3 +156,27 @@ sign-off run.
        the repair rounds add or size, and the neighbours that the detailed
        router moves in six routing passes, bounded at 5% of the die's
        nets
+
+Sign-off configuration
+----------------------
+
+``signoff/sshub_eco.toml`` judges the ECO'd die with the same limits file
+as release 1.2 and the settings that both releases share,
+``signoff/sshub.common.toml``. Its design is ``build/eco/design.json``,
+which ``eco/design.py`` writes from ``design.json`` with the patched RTL,
+bench and model, and its synthesized netlist is the patched RTL's, so that
+``equiv`` compares the ECO'd final netlist with it and ``rtl`` with the
+patched RTL. ``signoff/sshub_eco.frozen.toml``, which
+``eco/frozen_table.py`` writes from the patch step's report, holds the
+``[frozen]`` table: release 1.2's final database is the start, and ports,
+pins, pin order, outline, placement and the clock tree are kept. Its
+exceptions are the cells that the sweep removes and the new flops and
+clock buffers, which join the PCLK tree. Fill is removed ahead of the new
+cells and placed again by the fill stage, which the frozen placement does
+not count.
+
+``make signoff`` builds release 1.2's die, runs the ECO's stages, the GDS
+and the views, and then the ECO's sign-off and the project's own checks on
+the ECO'd die. ``make signoff-1.2`` is release 1.2's own sign-off. CI
+applies the patches and runs the ECO configuration's lock, design and bench
+checks (``make signoff-eco-function``).

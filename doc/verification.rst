@@ -341,11 +341,21 @@ measured the same way, from a power-off write.
      - OC_FILTER reads ``7A`` and takes a write; the access lands five or
        six cycles after the block leaves reset, not in its first cycle
 
+The run also writes the unmapped word ``001C`` beside OC_FILTER, which must
+read 0 and leave OC_FILTER alone, clears IRQ_STATUS bit 7 in the cycle
+before, in and after a fault's cycle, faults a second port while the first
+is latched, faults two ports in the same cycle, and writes power 0 during a
+count, which turns the port off two cycles after the write while the time
+runs on to the latch.
+
 On release 1.2's RTL the run fails, since its 1 us low turns the port off.
-Seventeen of eighteen mutants of the new logic fail the run. The one left
-makes the time wrap from 255 to 0 instead of stopping there, which no pin
-can show, because the latch has already set by then and masks the port
-until the pin is high, which also clears the time.
+Of 28 mutants of the new logic, 27 fail the run. The one left makes the
+time wrap from 255 to 0 instead of stopping there. A k-induction proof of a
+miter of the register block against that mutant
+(``tests/formal/oc_time_wrap``) shows that every output is the same in
+every cycle: the wrap comes only where the time has reached any
+OC_FILTER value, so the latch sets in the same cycle and masks the port
+until the pin is high, which clears the time in both.
 
 Resets and the first access after them
 ---------------------------------------
