@@ -709,10 +709,38 @@ def main():
             break
         tcl(design, "repair_antennas $diode_cell -iterations 1 -ratio_margin $antenna_margin")
         violations = int(tcl(design, route_count))
+    # Route the nets left without a wire again, each on a net made afresh
+    # In the release run the incremental route left 28 new two-pin nets
+    # between cone cells without a guide after the antenna round, and the
+    # detailed router then left them open. A net created after the
+    # incremental route starts is always routed, so each such net's pins
+    # move to a new net, and the empty net is deleted once routing is over.
+    def without_wire():
+        return [net for net in block.getNets()
+                if not net.isSpecial() and net.getWire() is None and len(net.getITerms()) + len(net.getBTerms()) > 1]
+    emptied = []
+    for attempt in range(2):
+        unrouted = without_wire()
+        if not unrouted:
+            break
+        patch.log(f"Nets without a wire before routing attempt {attempt + 1} of the rest: {len(unrouted)}")
+        tcl(design, "global_route -start_incremental -allow_congestion")
+        for net in unrouted:
+            if net.getBTerms():
+                continue
+            fresh = patch.create_net()
+            fresh.setSigType(net.getSigType())
+            for iterm in list(net.getITerms()):
+                iterm.disconnect()
+                iterm.connect(fresh)
+            emptied.append(net)
+        tcl(design, "global_route -end_incremental -congestion_iterations $groute_iterations")
+        violations = int(tcl(design, route_count))
+    for net in emptied:
+        odb.dbNet_destroy(net)
     tcl(design, "set_thread_count $threads")
     tcl(design, "global_connect")
-    unrouted = [net.getName() for net in block.getNets()
-                if not net.isSpecial() and net.getWire() is None and len(net.getITerms()) + len(net.getBTerms()) > 1]
+    unrouted = [net.getName() for net in without_wire()]
     patch.log(f"Routing violations: {violations}; nets left without a wire: {len(unrouted)} {unrouted[:5]}")
     report.close()
     if violations or unrouted:
