@@ -446,12 +446,13 @@ $(ECO_FLOW)/11_route.stamp: eco/patch.py eco/chains.py eco/registers.txt $(ECO_F
 $(ECO_FLOW)/11_route.odb: $(ECO_FLOW)/11_route.stamp
 	$(call run_eco,patch,openroad -python -no_init eco/patch.py $(BUILD)/12_final.odb $(ECO_FLOW)/1_synth.json eco/registers.txt $(ECO_FLOW))
 
-# Repair in every mode with the frozen ECO stage, then fill
-$(ECO_FLOW)/11_eco.stamp: flow/eco.tcl $(ECO_FLOW)/11_route.odb $(SDC_FILES) FORCE
+# Repair in every mode with the frozen ECO stage, its new cells named apart,
+# then fill
+$(ECO_FLOW)/11_eco.stamp: eco/repair.tcl flow/eco.tcl $(ECO_FLOW)/11_route.odb $(SDC_FILES) FORCE
 	@flow/stamp.sh $@ $(filter-out FORCE,$^) $(BACKEND) section:Clock section:Tracks section:Routing section:Views section:ECO
 
 $(ECO_FLOW)/11_eco.odb: $(ECO_FLOW)/11_eco.stamp
-	$(call run_eco,eco,$(OPENROAD) flow/eco.tcl)
+	$(call run_eco,eco,$(OPENROAD) eco/repair.tcl)
 
 $(ECO_FLOW)/12_final.stamp: flow/finish.tcl eco/chains.py $(ECO_FLOW)/11_eco.odb FORCE
 	@flow/stamp.sh $@ $(filter-out FORCE,$^) $(BACKEND) section:Routing
