@@ -8,6 +8,8 @@ set frozen_script [file normalize [file dirname [info script]]/../flow/eco.tcl]
 set channel [open $frozen_script r]
 set frozen_text [read $channel]
 close $channel
-set frozen_text [string map [list {[file dirname [info script]]} [file dirname $frozen_script] \
-  eco_drive_ eco_oc_drive_ {]_split} {]_oc_split}] $frozen_text]
+set names [list {[file dirname [info script]]} [file dirname $frozen_script] \
+  {"eco_drive_"} {"eco_oc_drive_"} {"eco_drive_shift_"} {"eco_oc_drive_shift_"} \
+  {string match eco_drive_*} {string match eco_*drive_*} {]_split} {]_oc_split}]
+set frozen_text [string map $names $frozen_text]
 eval $frozen_text
