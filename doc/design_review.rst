@@ -625,3 +625,40 @@ run passes in 2.9 s, but the replacement was not read in full (OC-1).
      - none
      - None needed.
      - reading; not simulated
+
+What followed the review:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Finding
+     - Disposition
+   * - OC-1
+     - Settled: the filter's checks are the second half of ``overcurrent``,
+       from the pins alone, with the bench's 12 runs; the 18 mutants were
+       run again on it (17 caught, and the wrap mutant proved alike), and
+       :doc:`verification` lists the checks.
+   * - OC-2
+     - Stands until ``make signoff`` has run on the ECO'd die; its first
+       run is ``runs/30_oc_filter_eco.rst``.
+   * - OC-3, OC-4, OC-8, OC-9, OC-12
+     - The interface page and the integration notes now give the window
+       as *N* - 1 steps that always pass and *N* steps and a cycle that
+       always latch, the 2.080 ms ceiling at 255 and a board deglitch past
+       it, the spacing of firmware retries, OC_FILTER's reset value as the
+       only way to tell the releases apart, and SAMPLE's wait.
+   * - OC-5
+     - Open: the control unit bench still runs on release 1.2's block.
+   * - OC-6, OC-7
+     - ``overcurrent`` now writes ``001C`` beside OC_FILTER, clears bit 7
+       in the cycle before, in and after a fault's cycle, faults a second
+       port while the first is latched, and faults two ports in one cycle;
+       ten more mutants written for these cases are caught.
+   * - OC-10, OC-11
+     - Open: the new branch's skew to the old flops is read only by the
+       project's clock report of the ECO'd die, and the chain insertion
+       points stay as the patch step chose them.
+   * - OC-15
+     - Proved: ``tests/formal/oc_time_wrap`` shows by k-induction that the
+       wrap mutant and the patched block agree at every output.

@@ -36,10 +36,24 @@ slew, slew and fanout are met in every mode and corner, and three rows of
   each with the project's own check standing in.
 
 `signoff run --release` on the same database ends `SIGNOFF FAIL` on
-exactly these three checks. The commits after 44e8646 change no file that
-the flow reads: they hold the release's records, `runs/signoff.csv` as its
-`--record` run renewed it, the pending rows' wording and scripts that read
-the finished die.
+exactly these three checks. Release 1.2's flow is frozen: its RTL, bench,
+constraints and flow scripts are unchanged, a clean checkout rebuilds its
+final database byte for byte (`runs/30_oc_filter_eco.rst`), and
+`make signoff-1.2` is its own sign-off.
+
+**Release 1.3, in progress, adds an over-current filter as a functional
+ECO on release 1.2's routed die.** Release 1.2 switches a port off on the
+first low of `port_oc_n` that passes its synchronizer, so a VBUS switch that
+flags its inrush limit at plug-in, or a glitch on the board, turns the port
+off; release 1.3 acts only once the flag has lasted the time in the new
+register OC_FILTER (about 1 ms by default). The change is a patch of the
+RTL and the bench in `eco/`, applied by `make` to copies under `build/`,
+and a script on release 1.2's final database (`doc/eco.rst`), with a
+sign-off configuration of its own, `signoff/sshub_eco.toml`. `make signoff`
+now builds release 1.2's die, the ECO, and runs the ECO's sign-off and the
+project's checks on the ECO'd die. Its first run is recorded in
+`runs/30_oc_filter_eco.rst`; release 1.3 is not cut yet, so release 1.2
+stays the hand-off.
 
 ## Targets and results
 
@@ -74,6 +88,15 @@ is one too.
 | Current density at most 56% of the DC limits at the workload | worst 45.0%, VDD Metal1 | release 1.2, `scripts/check_current_density.py` | met |
 | Antennas, DRC, LVS | antenna 1 of 1; DRC: only the 800 um density windows that the PHY's empty footprint covers most, a fault of the deck on a black box; LVS 28 of 28 | release 1.2, sign-off run | met, DRC a tool row |
 | Density without the PHY's empty footprint | every window and the die within the kit's limits (lowest window 30.48%, Activ) | release 1.2, `scripts/check_density.py` | met |
+
+### Release 1.3's ECO
+
+| Target | Measured | Run | State |
+|---|---|---|---|
+| Release 1.2's final database rebuilt unchanged from a clean checkout | `12_final.odb`, `.v` and `.def` identical by MD5 to release 1.2's run | `runs/30_oc_filter_eco.rst`, at eb61bbd | met |
+| The filter's bench checks (in `overcurrent`) pass on the patched RTL and fail on release 1.2's | all 12 runs pass on the patched RTL; `overcurrent` fails on release 1.2's RTL (its 1 us low turns the port off); sign-off's lock, design and bench pass on the ECO configuration | `make eco-bench`, `make signoff-eco-function` at f6abcb1 | met |
+| Mutants of the new logic caught, or a better test | 27 of 28 caught; the one left (the time wrapping at 255) is proved alike at every output of the register block by k-induction | hand mutants; `make eco-formal` | met |
+| The ECO's sign-off, goals and frozen table, gate-level bench, equivalence | see `runs/30_oc_filter_eco.rst` | this session's run | open |
 
 ## Status
 
@@ -122,12 +145,14 @@ The project needs the installed `signoff` command (its sign-off), Yosys with
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks, the flow through global placement with its gate checks, sign-off's early constraint run on the placed die, the floorplan check and the own check scripts against their bad cases, the TAP's EXTEST bench among them |
+| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks, the ECO configuration's lock, design and bench checks and the filter's proof, the flow through global placement with its gate checks, sign-off's early constraint run on the placed die, the floorplan check and the own check scripts against their bad cases, the TAP's EXTEST bench among them |
 | `make bench` | the twelve top-level bench runs |
 | `make unit` | the unit benches of the RTL units and the TAP's EXTEST bench |
 | `make place`, `make reports` | the flow through global placement, and its timing, density map and pictures |
 | `make chains cts shift groute route eco final gds views` | the back end: scan chains, clock trees, the shift-mode balance, global routing with two repair rounds, detailed routing with antenna rounds, three ECO rounds on the extracted die in func and two setup and hold rounds in shift, fill, the GDS with seal ring and fill, and the hand-off views (GDS, LEF, Liberty per corner, netlist, SPEF per corner, SDC per mode) |
-| `make signoff` | the flow from a clean checkout to the views, then the whole sign-off run and the project's own checks on the final database and netlist (density without the PHY's footprint, nets joined in place, current density, four-state simulation, bench figures, clocks on the extracted parasitics, scan shift and its bad cases); hours, not in CI |
+| `make signoff` | release 1.2's die from a clean checkout, then the over-current filter's ECO on it (`eco-synth`, `eco-patch`, `eco`, `eco-final`, `eco-gds`, `eco-views`), then the ECO configuration's whole sign-off run and the project's own checks on the ECO'd database and netlist (density without the PHY's footprint, nets joined in place, current density, four-state simulation, bench figures, clocks on the extracted parasitics, scan shift and its bad cases); hours, not in CI |
+| `make signoff-1.2` | the same for release 1.2's die, with `signoff/sshub.toml` |
+| `make eco-sources`, `make eco-bench`, `make signoff-eco-function`, `make eco-formal` | the ECO's patched RTL, bench and model under `build/eco/src`; the twelve bench runs on them; sign-off's lock, design and bench checks of the ECO configuration; the proof that the filter time's wrap at 255 is alike at every output (all in CI but `eco-bench`) |
 | `make routed-picture` | a picture of the routed die |
 | `make model` | the Murphi models of the link and router (539 s at 8 threads, not in CI) |
 
@@ -146,5 +171,6 @@ dc25e84), with detailed routing and the ECO's rounds taking
 most of the flow, and about 45 minutes for the
 sign-off command and the project's checks. To cut a release, run
 `make signoff SIGNOFF_FLAGS=--record` in a clean checkout with an empty
-`build/`, then `signoff run signoff/sshub.toml -D build=build/flow
---release --out <folder>` on the same database.
+`build/`, then `signoff run signoff/sshub_eco.toml --release --out
+<folder>` on the same database (release 1.2: `make signoff-1.2` and
+`signoff run signoff/sshub.toml -D build=build/flow --release`).
