@@ -31,8 +31,14 @@ What the ECO holds
        are those that release 1.2's database lacks
    * - ``eco/patch.py``
      - the patch step on release 1.2's final database
+   * - ``eco/repair.tcl``
+     - the frozen ECO stage, ``flow/eco.tcl``, run with the cells that it
+       adds named apart from those that release 1.2's own ECO stage made
    * - ``eco/chains.py``
      - the chain report of a database, traced from the scan-in pads
+   * - ``eco/report_cells.py``
+     - the cells that the ECO added, removed, moved and resized, and where
+       the new ones stand
    * - ``eco/design.py``, ``eco/netlist_json.tcl``
      - the design description of the patched sources, and the resynthesized
        netlist in JSON for the patch step
@@ -71,7 +77,7 @@ which ``make`` builds first.
        changed nets routed incrementally with antenna rounds
      - ``13_patch.odb``, ``13_place.odb``, ``11_route.odb``
    * - ``eco``
-     - the frozen ECO stage, ``flow/eco.tcl``, on the patched die: three
+     - the frozen ECO stage, through ``eco/repair.tcl``, on the patched die: three
        func rounds and two shift rounds of extraction, repair of slew,
        capacitance, setup and hold, incremental routing and antenna repair
      - ``11_eco.odb``

@@ -9,8 +9,9 @@ the lock folder with an empty ``build/``, built release 1.2's die with
 and ``make signoff SIGNOFF_FLAGS=--record`` ran there, which reran none of
 release 1.2's stages (make printed no changed input for any of them). The
 ECO's stages failed three times on the way, each fixed in a commit of its
-own and the run continued from the stage that changed. So this is not yet
-the single ``make signoff`` from a clean checkout that a release needs, and
+own and the run continued from the stage that changed, and the fourth try
+of the ECO stage did not route clean and was stopped. So this is not the
+single ``make signoff`` from a clean checkout that a release needs, and
 release 1.3 is not cut.
 
 Release 1.2 rebuilt
@@ -121,3 +122,112 @@ block at up to 3.2 ns of slew. Both are slew and fanout misses that the ECO
 stage's design repair buffers. A better patch would take each new flop's
 reset from the start die's reset tree beside it, as it takes the scan
 enable; that is not done yet.
+
+Round 1 of the ECO stage then repaired the patched die on its estimate:
+
+.. code-block:: text
+
+   Round 1: 4 nets over a slew or capacitance limit on their extracted load buffered at their drivers
+   Round 1: 44 cells added by design repair
+   Round 1 after repair, changed nets estimated from the global route
+   slow corner, worst setup slack 0.104
+   fast corner, worst hold slack 0.1
+   slow corner, endpoints missing setup 0, hold 0; violators of slew 8, capacitance 8, fanout 2
+   Round 1: 50 new cells, 8 moved over 20 um by legalization, the farthest 59.0 um
+   Round 1: 119 nets cleared for routing
+
+Its detailed routing did not converge. The first pass went from 6,142
+violations to 68 after 20 iterations, the second, after the antenna
+round, from 258 to 136, and it stayed at 136 from its fourth iteration on.
+The frozen stage rejects a round that leaves violations and keeps the die
+of the round before, which here is the unrepaired patched die, so the run
+was stopped in that pass, at about 95 minutes into the ECO stage. The
+violations (44 shorts, 24 Metal2 spacing) lie round the register block, at
+(1634, 1135) um for the first, on the nets of ``lane0_state_q[1]``,
+``port_pwr_en[0]``'s flop and several copied cone cells, with 15 touching
+VSS. Round 1 had put the new PCLK leaves up to ``buf_16`` and ``buf_8``
+beside the 609 new cells, 44 repair buffers and 4 drive buffers, all within
+the block's rows, which were already dense.
+
+The first tries to make next, judged at the patch step's global route and
+the ECO stage's first routing pass:
+
+- take each new flop's reset from the start die's reset tree beside it,
+  as its scan enable is taken, which removes the copied reset gate and its
+  50-pin net, and with them most of round 1's repair near the block;
+- place the read multiplexer's copied cells at their loads and drivers
+  with the block's local density in view, rather than at the mean of
+  their pins alone, so that they spread beyond the register block's rows;
+- size the new clock leaves in the patch step from their estimated loads,
+  so that round 1 does not grow them in place.
+
+Not run: the ECO's fill, GDS, views and sign-off, so no figure of the
+ECO'd die (frozen, goals, slack by mode and corner, power, IR drop,
+gate-level bench, equivalence) exists yet; ``signoff run --release`` on
+the ECO configuration; the chain report of the ECO'd die (the patch step's
+own trace gives 2,647, 2,647, 2,646 and 2,646 flops). The stage times of
+the ECO's stages against a full rebuild are the patch step's 1,726 s and
+the resynthesis's 67 s so far, against about 103 minutes for release
+1.2's die.
+
+Endpoint counts of releases 1.1 and 1.2
+---------------------------------------
+
+``runs/29_release_1_2.rst`` left untraced why release 1.2's sign-off timed
+4 fewer endpoints (101,163 against 101,167) and excepted 8 fewer (1,978
+against 1,986). Both figures come from each mode's audit at the slow
+corner: the timed figure sums the distinct path ends over func, shift and
+mbist, and the excepted figure sums, over the modes and every exception
+line, the pins that the line reaches. The lists were compared by name, and
+reproduced with OpenSTA on each release's final database and sign-off
+SPEF, matching the audit exactly.
+
+The whole difference is antenna diodes. A diode's input has no timing arc,
+so the timer takes it as an endpoint with no check, and it gets a required
+time only from a path-delay exception that reaches it. ``async.sdc`` bounds
+every path from the asynchronous inputs at 8 ns (``set_max_delay 8.0
+-ignore_clock_latency``) and cuts their hold (``set_false_path -hold``), so
+the diodes on those inputs' nets are timed in func and mbist, and
+``sshub_shift.sdc``, which does not read ``async.sdc``, times none. Release
+1.1 had 12 such diodes and release 1.2 has 10 (the router and the ECO's
+antenna rounds put them on other nets once the clock tree and hold buffers
+changed): 2 fewer in each of func and mbist makes 4 timed endpoints, and 2
+fewer for each of the two lines in each of the two modes makes 8 excepted
+ones.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Timed, 1.1
+     - Timed, 1.2
+     - Excepted, 1.1
+     - Excepted, 1.2
+   * - func
+     - 30,276
+     - 30,274
+     - 987
+     - 983
+   * - shift
+     - 40,615
+     - 40,615
+     - 12
+     - 12
+   * - mbist
+     - 30,276
+     - 30,274
+     - 987
+     - 983
+
+No check lost anything that it judged in release 1.1. With the diodes left
+out, the timed pins and their path-delay flags are the same by name in
+every mode, the clock-pair endpoint sets are the same before and after the
+exceptions, every register, macro pin and port that release 1.1 timed is
+timed, and every startpoint of the six asynchronous outputs is still
+bounded. The real loads on release 1.1's diode nets (``u_phy/reset_n``, the
+reset synchronizer, ``u_pin_sync.meta[2]_reg/D`` and two scan inputs) are
+bounded by the same line. Two bounds fell while staying met and were not
+traced: ``port_oc_n[1]`` to ``u_pin_sync.meta[1]_reg/D`` from 1.868 to
+0.241 ns of slack, and ``port_oc_n[2]`` to ``meta[2]_reg/D`` from 1.795 to
+0.626 ns. The reproduction covered the slow corner only, where the audit
+runs.

@@ -96,7 +96,7 @@ is one too.
 | Release 1.2's final database rebuilt unchanged from a clean checkout | `12_final.odb`, `.v` and `.def` identical by MD5 to release 1.2's run | `runs/30_oc_filter_eco.rst`, at eb61bbd | met |
 | The filter's bench checks (in `overcurrent`) pass on the patched RTL and fail on release 1.2's | all 12 runs pass on the patched RTL; `overcurrent` fails on release 1.2's RTL (its 1 us low turns the port off); sign-off's lock, design and bench pass on the ECO configuration | `make eco-bench`, `make signoff-eco-function` at f6abcb1 | met |
 | Mutants of the new logic caught, or a better test | 27 of 28 caught; the one left (the time wrapping at 255) is proved alike at every output of the register block by k-induction | hand mutants; `make eco-formal` | met |
-| The ECO's sign-off, goals and frozen table, gate-level bench, equivalence | see `runs/30_oc_filter_eco.rst` | this session's run | open |
+| The ECO'd die: sign-off in every mode and corner, the frozen table and the ECO's goals, gate-level bench, equivalence with the resynthesized netlist and the patched RTL | not measured: the patch step routed clean (0 violations, 0 open nets, 1,726 s), but the ECO stage's first round, whose repair read +0.104 ns of setup on its estimate, left 136 routing violations round the register block and was stopped | `runs/30_oc_filter_eco.rst`, at ce399dd | open |
 
 ## Status
 
@@ -136,6 +136,12 @@ Open (the first two items stand in `signoff/pending` with their figures):
 - The die is larger than the plan's estimate: 49,403 cells with four event
   counters per port, against about 31,000.
 - The design is one level, so sign-off has no flat-timing step.
+- Release 1.3 is not cut. The ECO's patch step routes clean, but the
+  patched die starts at -8.0 ns of setup, from the copied reset gate of
+  the 50 new flops and the read multiplexer's copied cells, and the ECO
+  stage's first round did not route clean round the dense register block
+  (`runs/30_oc_filter_eco.rst`, with the next tries). The control unit
+  bench still runs on release 1.2's block (review OC-5).
 
 ## Using it
 
