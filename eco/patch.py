@@ -1,7 +1,10 @@
 """Functional patch of the routed die.
 
 Run as: openroad -python -no_init eco/patch.py START.odb NETLIST.json
-        REGISTERS OUT.odb REPORT
+        REGISTERS OUT_FOLDER [--place-only]
+
+With --place-only it stops after the placement step's database, for
+judging a change to the patch at placement.
 
 Copies the fan-in cones of the new and changed registers of the
 resynthesized netlist (Yosys JSON) into the start database, sweeps the
@@ -35,6 +38,13 @@ LEAF_MASTER = "sg13g2_buf_4"
 LEAF_PREFIX = "u_pclk_l1_"
 BRANCH_PREFIX = "u_pclk_l2_"
 PARENT_PREFIX = "u_pclk_l3_"
+# Density up to which the patch fills a bin of the start placement
+# The global placer's target is 0.62. On the release run's netlist the
+# spreading moved the new cells 87.5 um on average (324.8 um at most) at
+# 0.62, 53.5 um (189.7) at 0.70, 42.5 um (143.8) at 0.75 and 35.3 um
+# (115.8) at 0.80; 0.70 is the lowest that keeps the mean near 50 um.
+ROOM_DENSITY = 0.70
+ROOM_BIN_UM = 20
 
 
 def fail(message):
@@ -99,6 +109,14 @@ class Patch:
         self.taps = []
         self.count = 0
         self.alias = {}
+        self.reused = 0
+        self.shared_resets = 0
+        self.new_set = set()
+        self.reset_readers = {}
+        for name, cell in netlist.cells.items():
+            bits = cell["connections"].get("RESET_B")
+            if bits and SEQUENTIAL.match(cell["type"]):
+                self.reset_readers.setdefault(bits[0], []).append(name)
 
     def log(self, text):
         print(text)
@@ -121,6 +139,7 @@ class Patch:
         if inst is None:
             fail(f"could not create {name}")
         self.new_cells.append(inst)
+        self.new_set.add(inst)
         return inst
 
     def create_net(self, name=None):
@@ -161,18 +180,67 @@ class Patch:
                 fail(f"{cell}/{pin} drives no net in the database")
             result = ("tap", net)
         else:
-            inst = self.create_inst(kind, self.new_name("cell"))
-            for input_pin, input_bit in self.netlist.inputs(cell):
-                self.connect(inst.findITerm(input_pin), self.net_for(input_bit))
-            net = self.create_net()
-            inst.findITerm(pin).connect(net)
             others = [p for p, d in self.netlist.cells[cell]["port_directions"].items()
                       if d == "output" and p != pin]
             if others:
                 fail(f"{cell} ({kind}) has more than one output")
+            sources = [(input_pin, self.net_for(input_bit)) for input_pin, input_bit in self.netlist.inputs(cell)]
+            same = self.equivalent(kind, pin, sources)
+            if same is not None:
+                self.reused += 1
+                self.copied[bit] = ("tap", same)
+                return self.copied[bit]
+            inst = self.create_inst(kind, self.new_name("cell"))
+            for input_pin, source in sources:
+                self.connect(inst.findITerm(input_pin), source)
+            net = self.create_net()
+            inst.findITerm(pin).connect(net)
             result = ("net", net)
         self.copied[bit] = result
         return result
+
+    # Find a cell of the start die that computes what a netlist cell does
+    # A start cell of the same function whose every input is the same net
+    # of the start die, through buffers, gives the same output, so the
+    # copy reuses it instead of adding a cell.
+    def equivalent(self, kind, pin, sources):
+        if not sources or any(source[0] != "tap" for _, source in sources):
+            return None
+        heads = {input_pin: tree_root(source[1]) for input_pin, source in sources}
+        roots = {input_pin: head.getId() for input_pin, head in heads.items()}
+        first = sources[0][0]
+        want = family(kind)
+        for net in buffer_tree(heads[first], BUFFER):
+            for it in loads(net):
+                inst = it.getInst()
+                if it.getMTerm().getName() != first or inst in self.new_set:
+                    continue
+                if family(inst.getMaster().getName()) != want:
+                    continue
+                inputs = {i.getMTerm().getName(): i.getNet() for i in inst.getITerms() if i.isInputSignal()}
+                if set(inputs) != set(roots):
+                    continue
+                if any(inputs[p] is None or tree_root(inputs[p]).getId() != roots[p] for p in roots):
+                    continue
+                output = inst.findITerm(pin)
+                if output is None or output.getNet() is None or not loads(output.getNet()):
+                    continue
+                return output.getNet()
+        return None
+
+    # The reset of a new register is the reset net of a start register
+    # Every register of the netlist with the same reset bit as a new one
+    # that the start die also holds has the same reset there, so the new
+    # flop takes that net instead of a copy of the reset gate.
+    def reset_for(self, bit):
+        for cell in self.reset_readers.get(bit, []):
+            inst = self.block.findInst(self.alias.get(cell, escaped(cell)))
+            if inst is None or inst in self.new_set:
+                continue
+            iterm = inst.findITerm("RESET_B")
+            if iterm is not None and iterm.getNet() is not None:
+                return ("tap", tree_root(iterm.getNet()))
+        return None
 
     def flop_output(self, cell, pin, bit):
         inst = self.new_flops[cell]
@@ -206,13 +274,19 @@ class Patch:
             if inst is None:
                 fail(f"could not create {cell}")
             self.new_cells.append(inst)
+            self.new_set.add(inst)
             self.new_flops[cell] = inst
 
     def wire_register(self, cell, inst, reset_like):
         self.connect(inst.findITerm("D"), self.net_for(self.netlist.pin_bit(cell, "D")))
         if inst.getName() in reset_like:
             return
-        reset = self.net_for(self.netlist.pin_bit(cell, "RESET_B"))
+        bit = self.netlist.pin_bit(cell, "RESET_B")
+        reset = self.reset_for(bit)
+        if reset is None:
+            reset = self.net_for(bit)
+        else:
+            self.shared_resets += 1
         self.connect(inst.findITerm("RESET_B"), reset)
 
 
@@ -237,19 +311,38 @@ def distance(a, b):
     return abs(a[0] - b[0]) + abs(a[1] - b[1])
 
 
-def buffer_tree(net):
+def buffer_tree(net, kinds=TREE_BUFFER):
     """Nets reached from a net through non-clock buffers, the net first."""
     nets = [net]
     index = 0
     while index < len(nets):
         for it in loads(nets[index]):
             inst = it.getInst()
-            if TREE_BUFFER.match(inst.getMaster().getName()) and not inst.getName().startswith("u_pclk"):
+            if kinds.match(inst.getMaster().getName()) and not inst.getName().startswith("u_pclk"):
                 out = inst.findITerm("X").getNet()
                 if out is not None and out.getSigType() != "CLOCK" and out not in nets:
                     nets.append(out)
         index += 1
     return nets
+
+
+def family(master):
+    """A cell's logic function: its master's name without the drive strength."""
+    return re.sub(r"_\d+$", "", master)
+
+
+def tree_root(net):
+    """The net at the head of a net's chain of non-clock buffers."""
+    seen = set()
+    while True:
+        inst = driver_inst(net)
+        if inst is None or not BUFFER.match(inst.getMaster().getName()) or inst.getName().startswith("u_pclk"):
+            return net
+        up = inst.findITerm("A").getNet()
+        if up is None or up.getSigType() == "CLOCK" or up.getId() in seen:
+            return net
+        seen.add(net.getId())
+        net = up
 
 
 def sweep(block, nets, report):
@@ -325,6 +418,68 @@ def place_estimates(block, cells, rounds=40):
                              sum(p[1] for p in points) / len(points)) if points else place[name]
         place = updated
     return place
+
+
+class Room:
+    """Free row area on a grid of bins, for new cells to take.
+
+    A bin's room is the target density times its row area outside SRAMs,
+    the PHY and hard blockages, less the area of the start cells in it.
+    """
+
+    def __init__(self, block, new_cells, target, size_um):
+        self.block = block
+        self.size = int(size_um * block.getDbUnitsPerMicron())
+        hard = [inst.getBBox() for inst in block.getInsts() if inst.getMaster().isBlock()]
+        hard += [b.getBBox() for b in block.getBlockages()
+                 if not b.isSoft() and not 0 < b.getMaxDensity() < 100]
+        self.room = {}
+        for row in block.getRows():
+            box = row.getBBox()
+            for key, area in self.overlaps(box):
+                x0, y0 = key[0] * self.size, key[1] * self.size
+                bin_box = (max(x0, box.xMin()), max(y0, box.yMin()),
+                           min(x0 + self.size, box.xMax()), min(y0 + self.size, box.yMax()))
+                for other in hard:
+                    w = min(bin_box[2], other.xMax()) - max(bin_box[0], other.xMin())
+                    h = min(bin_box[3], other.yMax()) - max(bin_box[1], other.yMin())
+                    if w > 0 and h > 0:
+                        area -= w * h
+                self.room[key] = self.room.get(key, 0) + target * max(area, 0)
+        skip = set(new_cells)
+        for inst in block.getInsts():
+            if inst in skip or inst.getMaster().isBlock() or not inst.isPlaced():
+                continue
+            for key, area in self.overlaps(inst.getBBox()):
+                if key in self.room:
+                    self.room[key] -= area
+
+    def overlaps(self, box):
+        for i in range(box.xMin() // self.size, (box.xMax() - 1) // self.size + 1):
+            for j in range(box.yMin() // self.size, (box.yMax() - 1) // self.size + 1):
+                w = min(box.xMax(), (i + 1) * self.size) - max(box.xMin(), i * self.size)
+                h = min(box.yMax(), (j + 1) * self.size) - max(box.yMin(), j * self.size)
+                if w > 0 and h > 0:
+                    yield (i, j), w * h
+
+    def take(self, point, area, limit=400):
+        """The place nearest to a point in a bin with room for an area."""
+        ci, cj = int(point[0] // self.size), int(point[1] // self.size)
+        for ring in range(limit):
+            best = None
+            for i in range(ci - ring, ci + ring + 1):
+                for j in range(cj - ring, cj + ring + 1):
+                    if max(abs(i - ci), abs(j - cj)) != ring or self.room.get((i, j), 0) < area:
+                        continue
+                    x = min(max(point[0], i * self.size), (i + 1) * self.size - 1)
+                    y = min(max(point[1], j * self.size), (j + 1) * self.size - 1)
+                    d = distance((x, y), point)
+                    if best is None or d < best[0]:
+                        best = (d, (i, j), (x, y))
+            if best is not None:
+                self.room[best[1]] -= area
+                return best[2]
+        fail(f"no room for a new cell near {point}")
 
 
 def bisect(items, where, size):
@@ -410,9 +565,10 @@ def tcl(design, command):
 
 
 def main():
-    if len(sys.argv) != 5:
-        fail("usage: patch.py START.odb NETLIST.json REGISTERS OUT_FOLDER")
-    start, netlist_path, registers_path, out = sys.argv[1:]
+    if len(sys.argv) not in (5, 6) or sys.argv[5:] not in ([], ["--place-only"]):
+        fail("usage: patch.py START.odb NETLIST.json REGISTERS OUT_FOLDER [--place-only]")
+    start, netlist_path, registers_path, out = sys.argv[1:5]
+    place_only = sys.argv[5:] == ["--place-only"]
     tech = Tech()
     design = Design(tech)
     design.readDb(start)
@@ -478,7 +634,8 @@ def main():
         patch.wire_register(cell, patch.new_flops[cell], set())
     cones = [inst for inst in patch.new_cells if inst.getName().startswith("eco_oc_cell_")]
     ties = [inst for inst in patch.new_cells if inst.getName().startswith("eco_oc_tie_")]
-    patch.log(f"Cone cells copied: {len(cones)}; tie cells: {len(ties)}")
+    patch.log(f"Cone cells copied: {len(cones)}; tie cells: {len(ties)}; netlist cells found in the start die "
+              f"and reused: {patch.reused}; new registers on a start register's reset net: {patch.shared_resets}")
 
     # Sweep what the changed registers no longer read
     removed = sweep(block, old_nets, report)
@@ -488,6 +645,24 @@ def main():
     scan_flops = [inst for inst in block.getInsts()
                   if inst.getMaster().getName().startswith("sg13g2_sdfr") and inst not in patch.new_cells]
     where = place_estimates(block, patch.new_cells)
+
+    # Spread the new cells into the room that the start placement left
+    # The first places put the cone cells among the register block's
+    # cells, where the start placement is near full: in the development
+    # run 20 um bins there held the new cells at 0.9 to 1.0 of their row
+    # area, and the ECO stage's detailed route stuck at 136 shorts and
+    # spacing violations there. Each new cell goes to the nearest bin that
+    # stays within ROOM_DENSITY with it.
+    room = Room(block, patch.new_cells, ROOM_DENSITY, ROOM_BIN_UM)
+    order = sorted(patch.new_cells, key=lambda inst: (not inst.getMaster().getName().startswith("sg13g2_sdfr"),
+                                                      inst.getName()))
+    moved = []
+    for inst in order:
+        point = where[inst.getName()]
+        where[inst.getName()] = room.take(point, inst.getMaster().getWidth() * inst.getMaster().getHeight())
+        moved.append(distance(point, where[inst.getName()]) / dbu)
+    patch.log(f"Spreading at density {ROOM_DENSITY} in {ROOM_BIN_UM} um bins: new cells moved "
+              f"{sum(moved) / len(moved):.1f} um on average, {max(moved):.1f} um at most")
     for inst in patch.new_flops.values():
         point = where[inst.getName()]
         nearest = min(scan_flops, key=lambda other: distance(centre(other), point))
@@ -527,8 +702,9 @@ def main():
         leaf.findITerm("X").connect(net)
         for name in group:
             block.findInst(name).findITerm("CLK").connect(net)
-        where[leaf.getName()] = (sum(where[n][0] for n in group) / len(group),
-                                 sum(where[n][1] for n in group) / len(group))
+        where[leaf.getName()] = room.take((sum(where[n][0] for n in group) / len(group),
+                                           sum(where[n][1] for n in group) / len(group)),
+                                          leaf.getMaster().getWidth() * leaf.getMaster().getHeight())
     branch_point = (sum(where[leaf.getName()][0] for leaf in leaves) / len(leaves),
                     sum(where[leaf.getName()][1] for leaf in leaves) / len(leaves))
     parents = []
@@ -553,7 +729,7 @@ def main():
     branch.findITerm("X").connect(branch_net)
     for leaf in leaves:
         leaf.findITerm("A").connect(branch_net)
-    where[branch.getName()] = branch_point
+    where[branch.getName()] = room.take(branch_point, branch.getMaster().getWidth() * branch.getMaster().getHeight())
     patch.log(f"Clock: {len(groups)} new leaves of {', '.join(str(len(g)) for g in groups)} flops under "
               f"{branch.getName()} ({branch.getMaster().getName()}) on {parent.getName()}, driven by "
               f"{source.getName()}, which had {len(loads(parent)) - 1} loads")
@@ -677,6 +853,10 @@ def main():
         far.append((abs((box.xMin() + box.xMax()) / 2 - x0) + abs((box.yMin() + box.yMax()) / 2 - y0)) / block.getDbUnitsPerMicron())
     patch.log(f"Legalization: new cells moved {sum(far) / len(far):.1f} um on average, {max(far):.1f} um at most")
     odb.write_db(ord_db(), f"{out}/13_place.odb")
+    if place_only:
+        report.close()
+        sys.stdout.flush()
+        os._exit(0)
 
     # Clear the wires of every net whose pins changed and route them again
     # Reconnecting a pin of each such net marks it for the incremental route.
