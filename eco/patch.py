@@ -45,6 +45,7 @@ PARENT_PREFIX = "u_pclk_l3_"
 # (115.8) at 0.80; 0.70 is the lowest that keeps the mean near 50 um.
 ROOM_DENSITY = 0.70
 ROOM_BIN_UM = 20
+SRAM_BLOCKED_LAYERS = ("Metal2", "Metal3", "Metal4")
 
 
 def fail(message):
@@ -431,6 +432,7 @@ class Room:
         self.block = block
         self.size = int(size_um * block.getDbUnitsPerMicron())
         hard = [inst.getBBox() for inst in block.getInsts() if inst.getMaster().isBlock()]
+        self.blocks = [(box.xMin(), box.yMin(), box.xMax(), box.yMax()) for box in hard]
         hard += [b.getBBox() for b in block.getBlockages()
                  if not b.isSoft() and not 0 < b.getMaxDensity() < 100]
         self.room = {}
@@ -462,6 +464,17 @@ class Room:
                 if w > 0 and h > 0:
                     yield (i, j), w * h
 
+    def across(self, a, b):
+        """Whether the box between two points meets a block that holds neither."""
+        x0, x1 = sorted((a[0], b[0]))
+        y0, y1 = sorted((a[1], b[1]))
+        for bx0, by0, bx1, by1 in self.blocks:
+            if x0 < bx1 and bx0 < x1 and y0 < by1 and by0 < y1:
+                inside = [bx0 <= p[0] <= bx1 and by0 <= p[1] <= by1 for p in (a, b)]
+                if not any(inside):
+                    return True
+        return False
+
     def take(self, point, area, limit=400):
         """The place nearest to a point in a bin with room for an area."""
         ci, cj = int(point[0] // self.size), int(point[1] // self.size)
@@ -473,6 +486,8 @@ class Room:
                         continue
                     x = min(max(point[0], i * self.size), (i + 1) * self.size - 1)
                     y = min(max(point[1], j * self.size), (j + 1) * self.size - 1)
+                    if self.across((x, y), point):
+                        continue
                     d = distance((x, y), point)
                     if best is None or d < best[0]:
                         best = (d, (i, j), (x, y))
@@ -652,7 +667,7 @@ def main():
     # run 20 um bins there held the new cells at 0.9 to 1.0 of their row
     # area, and the ECO stage's detailed route stuck at 136 shorts and
     # spacing violations there. Each new cell goes to the nearest bin that
-    # stays within ROOM_DENSITY with it.
+    # stays within ROOM_DENSITY with it, on its side of any SRAM or the PHY.
     room = Room(block, patch.new_cells, ROOM_DENSITY, ROOM_BIN_UM)
     order = sorted(patch.new_cells, key=lambda inst: (not inst.getMaster().getName().startswith("sg13g2_sdfr"),
                                                       inst.getName()))
@@ -825,6 +840,12 @@ def main():
         report.write(f"added {inst.getName()} {inst.getMaster().getName()}\n")
     report.flush()
     tcl(design, "global_connect")
+    # The start cells that the patch keeps, and their masters, for the
+    # repair stage to keep in place
+    with open(f"{out}/eco_start_cells.txt", "w") as handle:
+        for inst in block.getInsts():
+            if inst.getName() in start_cells and inst.getMaster().isCore():
+                handle.write(f"{inst.getName()} {inst.getMaster().getName()}\n")
     odb.write_db(ord_db(), f"{out}/13_patch.odb")
 
     # Start the incremental global route, then legalize the new cells with
@@ -832,6 +853,16 @@ def main():
     # The netlist is patched before the global router starts: with the
     # sweep's deletions made inside its incremental mode, it stopped with a
     # segmentation fault in global_route -end_incremental.
+    # Keep the patch's global routes off the SRAMs below Metal5
+    # The frozen ECO stage found that changed nets guided straight over a
+    # thin SRAM left the detailed router stalled on shorts with the SRAM's
+    # obstruction and supply pins, so the global router gets no capacity
+    # below Metal5 over any SRAM.
+    for inst in srams_of(block):
+        box = inst.getBBox()
+        area = " ".join(f"{v / dbu:.3f}" for v in (box.xMin(), box.yMin(), box.xMax(), box.yMax()))
+        for layer in SRAM_BLOCKED_LAYERS:
+            tcl(design, f"set_global_routing_region_adjustment {{{area}}} -layer {layer} -adjustment 1.0")
     tcl(design, "global_route -start_incremental -allow_congestion")
     locked = []
     for inst in block.getInsts():
@@ -858,20 +889,35 @@ def main():
         sys.stdout.flush()
         os._exit(0)
 
-    # Clear the wires of every net whose pins changed and route them again
-    # Reconnecting a pin of each such net marks it for the incremental route.
+    # Clear the wires of every net whose pins changed and route them again,
+    # each on a net made inside the incremental route
+    # The incremental route routes only nets made after it starts: a net of
+    # the start die keeps its old guides even when its pins are reconnected
+    # inside it (seen on the release run's net _057178_, whose 10 guides
+    # stayed round its old pins with a new load 420 um away, where the
+    # detailed router went off its guides straight over u_hdrstore and left
+    # 40 shorts). So each such net's pins move to a new net, and the new
+    # net takes the old one's name once routing is over.
     pins_after = snapshot(block)
     touched = [name for name, pins in pins_after.items() if pins_before.get(name) != pins]
+    renamed = {}
+    ports = 0
     for name in touched:
         net = block.findNet(name)
         wire = net.getWire()
         if wire is not None:
             odb.dbWire_destroy(wire)
-        iterms = list(net.getITerms())
-        if iterms:
-            iterms[0].disconnect()
-            iterms[0].connect(net)
-    patch.log(f"Nets cleared for routing: {len(touched)}")
+        if net.getBTerms():
+            ports += 1
+            iterms = list(net.getITerms())
+            if iterms:
+                iterms[0].disconnect()
+                iterms[0].connect(net)
+            continue
+        fresh = move_to_fresh(patch, net)
+        renamed[fresh.getName()] = name
+    patch.log(f"Nets cleared for routing: {len(touched)}, {len(renamed)} of them moved to new nets, "
+              f"{ports} joined to a port kept")
     tcl(design, "global_route -end_incremental -congestion_iterations $groute_iterations")
     tcl(design, "set_thread_count $route_threads")
     drc = f"{out}/reports/eco_patch_drc.rpt"
@@ -908,16 +954,22 @@ def main():
         for net in unrouted:
             if net.getBTerms():
                 continue
-            fresh = patch.create_net()
-            fresh.setSigType(net.getSigType())
-            for iterm in list(net.getITerms()):
-                iterm.disconnect()
-                iterm.connect(fresh)
+            fresh = move_to_fresh(patch, net)
+            renamed[fresh.getName()] = renamed.pop(net.getName(), net.getName())
             emptied.append(net)
         tcl(design, "global_route -end_incremental -congestion_iterations $groute_iterations")
         violations = int(tcl(design, route_count))
     for net in emptied:
         odb.dbNet_destroy(net)
+    # Give each new net the name of the net that it replaced
+    for fresh_name, name in renamed.items():
+        old_net = block.findNet(name)
+        if old_net is not None:
+            if old_net.getITerms() or old_net.getBTerms():
+                fail(f"net {name} still has pins after its move to {fresh_name}")
+            odb.dbNet_destroy(old_net)
+        block.findNet(fresh_name).rename(name)
+    patch.log(f"Nets given their names back: {len(renamed)}")
     tcl(design, "set_thread_count $threads")
     tcl(design, "global_connect")
     unrouted = [net.getName() for net in without_wire()]
@@ -928,6 +980,23 @@ def main():
     odb.write_db(ord_db(), f"{out}/11_route.odb")
     sys.stdout.flush()
     os._exit(0)
+
+
+def move_to_fresh(patch, net):
+    """Move a net's pins to a new net of the same kind, and return it."""
+    fresh = patch.create_net()
+    fresh.setSigType(net.getSigType())
+    rule = net.getNonDefaultRule()
+    if rule is not None:
+        fresh.setNonDefaultRule(rule)
+    for iterm in list(net.getITerms()):
+        iterm.disconnect()
+        iterm.connect(fresh)
+    return fresh
+
+
+def srams_of(block):
+    return [inst for inst in block.getInsts() if inst.getMaster().getName().startswith("RM_IHPSG13_")]
 
 
 def ord_db():
