@@ -101,13 +101,32 @@ resynthesized netlist into release 1.2's database.
    the database whose input cone reaches the same registers.
 #. The fan-in cone of each new and changed register's data input is copied
    gate for gate, back to registers, macros and pads, which keep their
-   names. Buffers of the new netlist are passed through. Each copied input
-   takes the net of its driver's buffer tree with the nearest pin.
+   names. Buffers of the new netlist are passed through. A netlist cell
+   whose every input is a net of the start die is not copied where a start
+   cell of the same function (the same master but for its drive strength)
+   already reads the same nets, through buffers, on the same pins: that
+   cell's output serves, since it computes the same value. Each copied
+   input takes the net of its driver's buffer tree with the nearest pin.
+#. A new register's reset is the reset net of a start register that reads
+   the same reset bit in the new netlist, taken from its buffer tree at the
+   nearest pin. A copy of the reset gate would drive the 50 new flops from
+   one cell of the smallest size: in the first run that gate's 10.4 ns of
+   slew took the new flops' recovery to -8.0 ns.
 #. Every cell that nothing reads once the changed registers take their new
    cones is swept, back to the registers, with the antenna diodes on its
    nets.
 #. The new flops are scan twins, as the scan step makes them, on the nearest
    old scan flop's scan enable.
+#. New cells get a first place at the mean of the pins that they join, and
+   are then spread: each goes to the nearest 20 um bin whose start cells
+   and new cells stay within a density of 0.70 of its row area, without
+   jumping across an SRAM or the PHY. In the first run, 20 um bins round
+   the register block held 0.7 to 1.3 times their area in cells (each cell
+   counted in the bin of its lower left corner), and the ECO stage's
+   detailed route stuck there. On the release netlist the spreading moved
+   the new cells 87.5 um on average at 0.62 (the global placer's target),
+   53.5 um at 0.70, 42.5 um at 0.75 and 35.3 um at 0.80; 0.70 is the lowest
+   that keeps the mean near 50 um.
 #. Every PCLK leaf near the register block already drives eight flops, the
    Liberty fanout limit, so the new flops take seven leaves of their own
    under one new branch buffer, a copy of its neighbours, on the nearest
@@ -115,21 +134,48 @@ resynthesized netlist into release 1.2's database.
 #. The new flops are stitched into the four chains in groups of neighbours,
    each group ahead of the PCLK flop of its chain nearest to it, so that
    the chains' lengths stay within one flop.
-#. New cells are placed at the mean of the pins that they join and
-   legalized with every start cell locked. The step stops if any start cell
-   moves.
+#. New cells are legalized with every start cell locked. The step stops if
+   any start cell moves.
 #. The nets whose pins changed are cleared and routed incrementally, with
-   antenna rounds. The step stops on any routing violation or any net left
-   without a wire, since the ECO stage after it would reject every round
-   that routes over them.
+   antenna rounds. The incremental global route routes only nets made
+   after it starts: a start net whose pins are reconnected inside it keeps
+   its old guides (the development run's ``_057178_`` kept its 10 guides
+   round its old pins with a new load 420 um away, and the detailed router
+   left them for a path straight over ``u_hdrstore``, with 40 shorts).
+   Each changed net's pins therefore move to a new net inside the
+   incremental route, and the new net takes the old name once routing is
+   over. The global router gets no capacity below Metal5 over the SRAMs.
+   The step stops on any routing violation or any net left without a wire,
+   since the ECO stage after it would reject every round that routes over
+   them.
+#. The step writes the start cells that it keeps and their masters,
+   ``eco_start_cells.txt``, for the ECO stage.
 
 New cells that would stand in an SRAM's rows within 60 um of its end are
 placed on the nearer side of those rows instead. In the development run a
 cone cell just past the east end of ``u_hdrstore`` joined a net from the
-SRAM's south side, the incremental global route guided that net straight
-over the SRAM, and the detailed router left ten shorts with the SRAM's
-Metal4 supply pins after 20 iterations, in two runs, the second with the
-global router's capacity below Metal5 over the SRAMs set to zero.
+SRAM's south side, and the detailed router left ten shorts with the SRAM's
+Metal4 supply pins after 20 iterations.
+
+``--place-only`` stops the step after ``13_place.odb``, to judge a change
+of the patch at placement.
+
+The ECO stage
+-------------
+
+``eco/repair.tcl`` runs the frozen ECO stage, ``flow/eco.tcl``, with three
+changes made to its text as it is read, each checked to apply at exactly
+one place:
+
+* the cells that it adds are named apart from release 1.2's
+  (``eco_oc_drive_``, ``_oc_split``), which its own ECO stage already made;
+* ahead of each round's legalization, every start cell is locked; a start
+  cell that repair sized up keeps its new size only where it still fits on
+  its own sites, and a start clock buffer always gets its start master
+  back, since the ECO keeps release 1.2's placement and clock tree;
+* each round's cleared nets move to new nets ahead of its incremental
+  global route, for the reason above, and take their names back after
+  routing.
 
 Goals
 -----
@@ -145,13 +191,14 @@ sign-off run.
      - Derivation
    * - ``cells_added``
      - 720
-     - 609 cells from the patch (50 flops, 551 cone cells, 8 clock
-       buffers), and for repair one hold buffer for each new flop and one
-       drive or hold buffer for every ten new cells
+     - 609 cells from the patch's first cut (50 flops, 551 cone cells, 8
+       clock buffers), and for repair one hold buffer for each new flop and
+       one drive or hold buffer for every ten new cells; the patch that
+       reuses equal start cells adds 552
    * - ``cells_removed``
      - 170
-     - 155 cells that the sweep removes, and 10% for cells that repair
-       takes out
+     - 155 cells that the first cut's sweep removed (150 once equal start
+       cells are reused), and 10% for cells that repair takes out
    * - ``cells_moved``
      - 0
      - every start cell is locked while the new cells are legalized, and

@@ -656,7 +656,8 @@ def main():
     removed = sweep(block, old_nets, report)
     patch.log(f"Cells removed: {len(removed)}")
 
-    # Take the scan enable from the nearest old scan flop
+    # Take the scan enable from the nearest old scan flop whose scan-enable
+    # net is below the fanout limit
     scan_flops = [inst for inst in block.getInsts()
                   if inst.getMaster().getName().startswith("sg13g2_sdfr") and inst not in patch.new_cells]
     where = place_estimates(block, patch.new_cells)
@@ -680,10 +681,17 @@ def main():
               f"{sum(moved) / len(moved):.1f} um on average, {max(moved):.1f} um at most")
     for inst in patch.new_flops.values():
         point = where[inst.getName()]
-        nearest = min(scan_flops, key=lambda other: distance(centre(other), point))
+        with_room = [other for other in scan_flops if len(loads(other.findITerm("SCE").getNet())) < LEAF_LIMIT]
+        nearest = min(with_room or scan_flops, key=lambda other: distance(centre(other), point))
         inst.findITerm("SCE").connect(nearest.findITerm("SCE").getNet())
 
-    # Take each tapped input from the nearest net of its driver's buffer tree
+    # Take each tapped input from the net of its driver's buffer tree whose
+    # driver is nearest, among the nets below the fanout limit
+    # Judged by the nearest pin of any kind, the new flops' resets of the
+    # release run went to the reset tree's root net, which spans the die:
+    # its o21ai_1 then drove 15 loads at 2.8 ns of slew, and recovery at
+    # registers far from the change fell to -0.44 ns. Such taps also took
+    # nets past the Liberty fanout limit of 8.
     retapped = 0
     for iterm in patch.taps:
         root = iterm.getNet()
@@ -693,9 +701,11 @@ def main():
         point = where[iterm.getInst().getName()]
 
         def reach(net):
-            pins = [centre(it.getInst()) for it in net.getITerms() if it.getInst() != iterm.getInst()]
-            return min(distance(p, point) for p in pins) if pins else float("inf")
-        best = min(tree, key=reach)
+            source = driver_inst(net)
+            return distance(centre(source), point) if source is not None else float("inf")
+        room = [net for net in tree if net == iterm.getNet() and len(loads(net)) <= LEAF_LIMIT
+                or net != iterm.getNet() and len(loads(net)) < LEAF_LIMIT]
+        best = min(room or tree, key=reach)
         if best != root:
             iterm.disconnect()
             iterm.connect(best)

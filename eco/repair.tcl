@@ -31,9 +31,13 @@ proc eco_start_masters {} {
     }
     set channel [open $path r]
     set ::eco_start_masters [dict create]
+    # Split on spaces: cell names hold backslashes, which a Tcl list drops
     foreach line [split [read $channel] "\n"] {
-      if {[llength $line] == 2} {
-        dict set ::eco_start_masters {*}$line
+      set fields [split [string trim $line] " "]
+      if {[llength $fields] == 2} {
+        dict set ::eco_start_masters {*}$fields
+      } elseif {$line ne ""} {
+        error "unparsed line in $path: $line"
       }
     }
     close $channel
