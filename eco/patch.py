@@ -703,9 +703,9 @@ def main():
         def reach(net):
             source = driver_inst(net)
             return distance(centre(source), point) if source is not None else float("inf")
-        room = [net for net in tree if net == iterm.getNet() and len(loads(net)) <= LEAF_LIMIT
-                or net != iterm.getNet() and len(loads(net)) < LEAF_LIMIT]
-        best = min(room or tree, key=reach)
+        below_limit = [net for net in tree if net == iterm.getNet() and len(loads(net)) <= LEAF_LIMIT
+                       or net != iterm.getNet() and len(loads(net)) < LEAF_LIMIT]
+        best = min(below_limit or tree, key=reach)
         if best != root:
             iterm.disconnect()
             iterm.connect(best)
