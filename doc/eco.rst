@@ -105,8 +105,7 @@ resynthesized netlist into release 1.2's database.
    whose every input is a net of the start die is not copied where a start
    cell of the same function (the same master but for its drive strength)
    already reads the same nets, through buffers, on the same pins: that
-   cell's output serves, since it computes the same value. Each copied
-   input takes the net of its driver's buffer tree with the nearest pin.
+   cell's output serves, since it computes the same value.
 #. A new register's reset is the reset net of a start register that reads
    the same reset bit in the new netlist, taken from its buffer tree at the
    nearest pin. A copy of the reset gate would drive the 50 new flops from
@@ -115,8 +114,6 @@ resynthesized netlist into release 1.2's database.
 #. Every cell that nothing reads once the changed registers take their new
    cones is swept, back to the registers, with the antenna diodes on its
    nets.
-#. The new flops are scan twins, as the scan step makes them, on the nearest
-   old scan flop's scan enable.
 #. New cells get a first place at the mean of the pins that they join, and
    are then spread: each goes to the nearest 20 um bin whose start cells
    and new cells stay within a density of 0.70 of its row area, without
@@ -127,6 +124,14 @@ resynthesized netlist into release 1.2's database.
    the new cells 87.5 um on average at 0.62 (the global placer's target),
    53.5 um at 0.70, 42.5 um at 0.75 and 35.3 um at 0.80; 0.70 is the lowest
    that keeps the mean near 50 um.
+#. The new flops are scan twins, as the scan step makes them, on the scan
+   enable of the nearest old scan flop whose scan-enable net is below the
+   fanout limit of 8.
+#. Each copied input takes, from its driver's buffer tree, the net whose
+   driver is nearest and which is below the fanout limit. Judged by the
+   nearest pin of any kind, the new flops' resets had gone to the reset
+   tree's root net, which spans the die, and recovery at registers far
+   from the change fell to -0.44 ns.
 #. Every PCLK leaf near the register block already drives eight flops, the
    Liberty fanout limit, so the new flops take seven leaves of their own
    under one new branch buffer, a copy of its neighbours, on the nearest
@@ -193,8 +198,8 @@ sign-off run.
      - 720
      - 609 cells from the patch's first cut (50 flops, 551 cone cells, 8
        clock buffers), and for repair one hold buffer for each new flop and
-       one drive or hold buffer for every ten new cells; the patch that
-       reuses equal start cells adds 552
+       one drive or hold buffer for every ten new cells; the reworked patch
+       adds 552 (50 flops, 494 cone cells, 8 clock buffers)
    * - ``cells_removed``
      - 170
      - 155 cells that the first cut's sweep removed (150 once equal start

@@ -5,7 +5,8 @@ Run as: openroad -python -no_init eco/chains.py DATABASE REPORT
 Follows each chain from its port_oc_n pad through the scan inputs, buffers,
 delay cells and lockup latches to its last flop, and writes the chain
 report in the form that the chain stage writes: flops, lockup latches, the
-Manhattan length between successive cells and the first and last flop. A
+Manhattan length between successive cells and the first and last flop,
+and beside it chain_N.txt, each chain's cells in shift order. A
 chain that forks or ends early stops the script with an error.
 """
 import os
@@ -86,7 +87,8 @@ def main():
     lines = ["%-6s %-20s %-20s %7s %8s %10s  %s" % ("chain", "in", "out", "flops", "lockups", "wire (um)",
                                                    "first and last flop")]
     counts = []
-    for chain, cells in enumerate(trace_chains(block, "u_pad_port_oc_n_")):
+    chains = trace_chains(block, "u_pad_port_oc_n_")
+    for chain, cells in enumerate(chains):
         flops = [inst for inst, _ in cells if not inst.getName().startswith("u_scan_lockup_")]
         lockups = len(cells) - len(flops)
         point = centre(block.findInst(f"u_pad_port_oc_n_{chain}"))
@@ -100,6 +102,11 @@ def main():
             flops[0].getName(), flops[-1].getName()))
     with open(sys.argv[2], "w") as handle:
         handle.write("\n".join(lines) + "\n")
+    # Each chain's cells in shift order, lockup latches too, beside the
+    # report, as the scan step writes them for release 1.2's die
+    for chain, cells in enumerate(chains):
+        with open(os.path.join(os.path.dirname(os.path.abspath(sys.argv[2])), f"chain_{chain}.txt"), "w") as handle:
+            handle.write("".join(f"{inst.getName()}\n" for inst, _ in cells))
     print("\n".join(lines))
     if max(counts) - min(counts) > 1:
         fail(f"chains differ by more than one flop: {counts}")

@@ -51,9 +51,13 @@ RTL and the bench in `eco/`, applied by `make` to copies under `build/`,
 and a script on release 1.2's final database (`doc/eco.rst`), with a
 sign-off configuration of its own, `signoff/sshub_eco.toml`. `make signoff`
 now builds release 1.2's die, the ECO, and runs the ECO's sign-off and the
-project's checks on the ECO'd die. Its first run is recorded in
-`runs/30_oc_filter_eco.rst`; release 1.3 is not cut yet, so release 1.2
-stays the hand-off.
+project's checks on the ECO'd die. The first ECO'd die to reach sign-off
+(`runs/31_oc_filter_eco_rework.rst`, at f7874dc) routes clean, keeps
+release 1.2's placement and clock tree (`frozen` passes), and misses setup
+by 0.239 ns at two endpoints in func and mbist; it was built by
+`make signoff` rerun in one checkout across four commits, not by the
+single clean run that a release needs. Release 1.3 is not cut, so
+release 1.2 stays the hand-off.
 
 ## Targets and results
 
@@ -96,7 +100,8 @@ is one too.
 | Release 1.2's final database rebuilt unchanged from a clean checkout | `12_final.odb`, `.v` and `.def` identical by MD5 to release 1.2's run | `runs/30_oc_filter_eco.rst`, at eb61bbd | met |
 | The filter's bench checks (in `overcurrent`) pass on the patched RTL and fail on release 1.2's | all 12 runs pass on the patched RTL; `overcurrent` fails on release 1.2's RTL (its 1 us low turns the port off); sign-off's lock, design and bench pass on the ECO configuration | `make eco-bench`, `make signoff-eco-function` at f6abcb1 | met |
 | Mutants of the new logic caught, or a better test | 27 of 28 caught; the one left (the time wrapping at 255) is proved alike at every output of the register block by k-induction | hand mutants; `make eco-formal` | met |
-| The ECO'd die: sign-off in every mode and corner, the frozen table and the ECO's goals, gate-level bench, equivalence with the resynthesized netlist and the patched RTL | not measured: the patch step routed clean (0 violations, 0 open nets, 1,726 s), but the ECO stage's first round, whose repair read +0.104 ns of setup on its estimate, left 136 routing violations round the register block and was stopped | `runs/30_oc_filter_eco.rst`, at ce399dd | open |
+| The ECO'd die: sign-off in every mode and corner, the frozen table and the ECO's goals, gate-level bench, equivalence with the resynthesized netlist and the patched RTL | routed clean; `frozen` 7 of 7 (no start cell moved, one resized in place); goals 8 of 8 (588 cells added, 150 removed, 0 moved, 2,070 nets rerouted); equiv 6 of 6, rtl 6 of 6, gatesim 24 of 24, bench 17 of 17, LVS 28 of 28; setup misses at 2 endpoints by up to 0.239 ns in func and mbist at the slow corner (release 1.2: +0.124 ns); hold 0.024 ns; drc, parasitics and electrical on release 1.2's items only; power 94.196 mW (estimate), IR 0.483% | `runs/31_oc_filter_eco_rework.rst`, at f7874dc (reruns of `make signoff` in one checkout, not one clean run) | open: setup |
+| Release 1.2's die rebuilt again from an empty build | `12_final.odb` identical by MD5 | `runs/31_oc_filter_eco_rework.rst`, at bc328c6 | met |
 
 ## Status
 
@@ -136,12 +141,14 @@ Open (the first two items stand in `signoff/pending` with their figures):
 - The die is larger than the plan's estimate: 49,403 cells with four event
   counters per port, against about 31,000.
 - The design is one level, so sign-off has no flat-timing step.
-- Release 1.3 is not cut. The ECO's patch step routes clean, but the
-  patched die starts at -8.0 ns of setup, from the copied reset gate of
-  the 50 new flops and the read multiplexer's copied cells, and the ECO
-  stage's first round did not route clean round the dense register block
-  (`runs/30_oc_filter_eco.rst`, with the next tries). The control unit
-  bench still runs on release 1.2's block (review OC-5).
+- Release 1.3 is not cut. The ECO'd die of f7874dc misses setup by
+  0.239 ns at two endpoints through the copied read multiplexer (func and
+  mbist, slow corner); the repair stage sizes only, and the start cells
+  on those paths cannot grow in place. That die was built by reruns of
+  `make signoff` in one checkout across four commits, and one clean run
+  and `signoff run --release` on the ECO configuration remain
+  (`runs/31_oc_filter_eco_rework.rst`). The control unit bench still runs
+  on release 1.2's block (review OC-5).
 
 ## Using it
 
