@@ -227,7 +227,10 @@ latch in chain 2). The clocks report read PCLK at the slow corner from
 The scan bad cases ran 2 of 4: ``scan_lost_bit`` and ``scan_open_input``
 could not be written, since the ECO's fill step wrote only the chain
 report and not the ``chain_N.txt`` lists that they read. ``eco/chains.py``
-now writes them too; that fix came after this run.
+now writes them too; that fix came after this run. With the lists that
+the fixed script wrote from the ECO'd final database, the four bad cases
+then ran on the same netlist and each found its fault (4 passed, 0
+failed).
 
 Against release 1.2 (``runs/29_release_1_2.rst``), by mode and corner:
 
