@@ -84,8 +84,10 @@ frame. The ready bit of a read is decided at edge 32, when the data is
 loaded, and the data is zero when it is clear. The ready bit of a write is
 decided at edge 63. The ready bit of a read status frame reports the last
 access of an earlier frame, so you can check a write whose status you left
-unclocked. It is clear when no access has been made since ``rst_n``. The
-core-in-reset bit is ``core_in_reset`` through a synchronizer on SCK.
+unclocked. It is clear when no access has been made since ``rst_n``. A
+read or write whose request has gone out (edge 24 or 56) is an access even
+if its frame is then cut. The core-in-reset bit is ``core_in_reset``
+through a synchronizer on SCK.
 
 A frame issues its request only if the previous request has been answered.
 Otherwise the frame's access is not carried out and its status is not

@@ -526,6 +526,19 @@ registers to their reset values, port power off included, so the
 microcontroller must set them up again afterwards (see :doc:`interface`,
 Concurrent requests).
 
+PHY
+---
+
+The die needs every PIPE output of the PHY to change no earlier than
+2.8 ns after ``pclk`` and to be valid by then, at every corner. It has
+every PIPE input of the PHY valid 2.8 ns before ``pclk`` and held 0.4 ns
+after it.
+
+The PHY's simulation model carries no traffic on the lane pins. A
+testbench attaches a partner to a lane by writing that lane's far-end
+variables in package ``usb_ss_phy_lanes`` on the rising edge of
+``refclk``, and a lane that it leaves alone has nothing attached.
+
 Fuse keep-out
 -------------
 
@@ -550,5 +563,7 @@ chip-level assembly must:
 - run LVS again with the PHY as a device-level cell rather than a black
   box, its supply pins on the core grid included,
 - check antennas again on the nets that join the PHY's pins,
+- time the die again, setup and hold in every mode and corner, with the
+  PHY's own timing views,
 - repeat the static drop analysis with the PHY's own current and network,
   against its 0.5% share.

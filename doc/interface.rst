@@ -498,7 +498,8 @@ receives the burst.
 A hot reset is started by sending TS2 with the reset bit from Recovery. A
 warm reset is started by sending warm reset LFPS. The hub starts both only
 on downstream ports, on request from the registers; on lane 0 it answers
-them.
+them. A requested hot reset is carried out in U0, U1, U2, U3 and Recovery.
+A hot reset requested in any other state is dropped.
 
 Hub behaviour seen at the links
 -------------------------------
@@ -546,7 +547,9 @@ it is sampled, so the first bit of a field is launched on the rising edge
 that samples the last bit of the field before it. MISO is low outside the
 read data and status fields. Fields are sent
 most significant bit first. A frame starts at the fall of ``spi_cs_n``; the
-rise of ``spi_cs_n`` ends it and resets the frame logic.
+rise of ``spi_cs_n`` ends it and resets the frame logic. Hold ``spi_cs_n``
+high for at least 20 ns between frames. SCK may stop for any time inside a
+frame.
 
 .. list-table::
    :header-rows: 1
@@ -621,7 +624,8 @@ Registers
    * - ``0020`` + 4(*p*-1)
      - PORT_STATUS *p*
      - RO
-     - 3:0 link state; 4 powered; 5 over-current (set when a low
+     - 3:0 link state; 4 powered (the VBUS switch, as on ``port_pwr_en``);
+       5 over-current (set when a low
        ``port_oc_n`` has outlasted the filter time, latched until PORT_CTRL
        power is written 1 while the pin is high); 6 enabled
    * - ``0030`` + 4(*p*-1)
@@ -652,11 +656,15 @@ Registers
    * - ``0200`` + 64(*p*-1) + 4*k*
      - EVSEL *p*, *k*
      - RW
-     - 3:0 event counted by counter *k* of port *p*, reset value *k*
+     - 3:0 event counted by counter *k* of port *p*, reset value *k*.
+       *k* runs from 0 to ``EVENT_COUNTERS`` - 1, and higher addresses read
+       zero and ignore writes.
    * - ``1000`` to ``11FC``
      - MAILBOX
      - RW
      - mailbox row *r* at ``1000`` + 8*r*: low half, then high half at +4
+
+Bits that a row does not list read 0 and ignore writes.
 
 A write of the port's power bit to 0 turns the port's VBUS switch off and
 takes its link to SS.Disabled. An over-current does the same once
@@ -671,6 +679,38 @@ unmapped, so it reads 0 and ignores writes. The exact window is given in
 the U1 and U2 enables (1) and OC_FILTER (122, that is ``7A``, about 1 ms).
 ID and IDCODE are the same in both releases, so OC_FILTER's reset value is
 what tells release 1.3 from release 1.2.
+
+The link state fields of STATUS and PORT_STATUS read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Value
+     - State
+   * - 0
+     - SS.Disabled
+   * - 1
+     - SS.Inactive
+   * - 2
+     - Rx.Detect
+   * - 3
+     - Polling
+   * - 4
+     - U0
+   * - 5
+     - U1
+   * - 6
+     - U2
+   * - 7
+     - U3
+   * - 8
+     - Recovery
+   * - 9
+     - Hot Reset
+   * - 10
+     - Warm Reset
+   * - 11 to 15
+     - not used
 
 Events counted per port: 0 headers received, 1 headers sent, 2 payload
 words received, 3 payload words sent, 4 LBAD sent, 5 LBAD received,
@@ -925,11 +965,13 @@ Resets
        goes low, the PHY and every link are reset, and every packet, the
        registers and the mailbox flags are lost. A frame already under way
        when ``rst_n`` rises is ignored. A running memory test stops. The
-       EXTEST drive of the pins is kept.
+       EXTEST drive of the pins is kept. The mailbox rows keep their
+       contents.
    * - soft reset
      - The write that starts it is answered ready. For the next 16 cycles
        the PCLK logic is reset as for a memory test, with the same outcome
        for links, packets and registers, and SPI accesses are not ready.
+       The mailbox rows keep their contents.
    * - warm or hot reset on lane 0
      - The packet state is reset for one cycle. In the hub endpoint
        ``rx_full`` and ``tx_busy`` clear without ``mb_ev_txdone``, and
@@ -945,7 +987,7 @@ Resets
    * - ``spi_cs_n`` rising in a frame
      - A write whose last data bit (SCK edge 56) has not been sampled has
        no effect. Once it has, the write is carried out whether or not the
-       frame goes on. A read cut at any point changes nothing.
+       frame goes on. A read cut at any point changes no register.
    * - ``jtag_trst_n`` or Test-Logic-Reset
      - A scan under way is lost and the instruction becomes IDCODE. EXTEST
        ends, and the core drives the board outputs again at once. Hub
