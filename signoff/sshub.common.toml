@@ -113,8 +113,15 @@ reason = "SAMPLE captures the core's board outputs as a snapshot, as IEEE 1149.1
 scheme = "other"
 modes = ["func", "mbist"]
 from = ["u_core.u_tap.bs_pad_out[*]_reg", "u_core.u_tap.extest_reg"]
-to = ["spi_miso", "irq_n", "suspend", "port_pwr_en"]
+to = ["spi_miso", "irq_n", "suspend"]
 reason = "EXTEST drives the board pins from the TCK update stages, and the shift mode times these paths against TCK"
+
+[[crossing]]
+scheme = "other"
+modes = ["func", "mbist"]
+from = ["u_core.u_tap.bs_pad_out[*]_reg", "u_core.u_tap.extest_reg"]
+to = ["port_pwr_en"]
+reason = "EXTEST drives port_pwr_en from the TCK update stages. In func and mbist the 8 ns bound on the asynchronous outputs times this path, and the shift mode leaves it out because these pads carry the scan chain ends in test mode"
 
 [[crossing]]
 scheme = "other"
