@@ -309,6 +309,7 @@ unit:
 	tests/unit/upstream/run.sh
 	tests/unit/control/run.sh
 	python3 tests/unit/infra/run.py
+	tests/unit/phy/run.sh
 
 # Protocol models, outside CI
 model:
@@ -358,6 +359,8 @@ test-checks:
 	tests/cases/run_check_cases.sh
 	tests/cases/run_layout_cases.sh
 	tests/unit/tap/run.sh
+	tests/unit/phy/run.sh
+	tests/unit/phy/run.sh --bad-cases
 
 # Everything CI runs
 ci: signoff-function signoff-eco-function eco-formal ci-flow signoff-early test-floorplan-check test-gate test-checks
