@@ -119,22 +119,26 @@ routed-picture: $(BUILD)/12_final.odb
 	  || { tail -20 $(BUILD)/logs/report_routed.log; exit 1; }
 	@test -s $(BUILD)/reports/routed.png
 
-# Floorplan and scan targets on the placed database
-check-floorplan: $(BUILD)/6_place.odb
+# Floorplan targets on the placed database, scan chains on the stitched one
+check-floorplan: $(BUILD)/6_place.odb $(BUILD)/7_chains.odb
 	$(OPENROAD) scripts/check_floorplan.tcl
+	$(OPENROAD) scripts/check_chains.tcl
 
-# Every bad case must make the floorplan check fail
-test-floorplan-check: $(BUILD)/6_place.odb
+# Every bad case must make the floorplan or chain check fail
+test-floorplan-check: $(BUILD)/6_place.odb $(BUILD)/7_chains.odb
 	tests/cases/run_floorplan_cases.sh
+	tests/cases/run_chain_cases.sh
 
 # Every bad constraint file must make the placement gate fail
 test-gate: $(BUILD)/6_place.odb
 	tests/cases/run_gate_cases.sh
 
-# CI: the flow through placement, its gate checks and the floorplan check
-ci-flow: $(BUILD)/6_place.odb
+# CI: the flow through chain stitching, the placement gate and the floorplan
+# and chain checks
+ci-flow: $(BUILD)/6_place.odb $(BUILD)/7_chains.odb
 	$(call run_openroad,checks)
 	$(OPENROAD) scripts/check_floorplan.tcl
+	$(OPENROAD) scripts/check_chains.tcl
 
 clean-flow:
 	rm -rf $(BUILD)

@@ -516,13 +516,15 @@ because results depend on it.
      - slack per mode, placement picture, density map
      - about 3 min
    * - ``check-floorplan``
-     - the floorplan check on the placed database
+     - the floorplan check on the placed database, the chain check on the
+       stitched one
      - 10 s
    * - ``ci-flow``
-     - ``place``, the placement gate (72 s), the floorplan check
+     - ``place``, ``chains`` (2 s), the placement gate (72 s), the
+       floorplan and chain checks
      - about 8 to 14 min from synthesis
    * - ``test-floorplan-check``
-     - the floorplan check on each bad case in ``tests/cases``
+     - the floorplan and chain checks on each bad case in ``tests/cases``
      - under 1 min
    * - ``test-gate``
      - the placement gate on each bad constraint file in ``tests/cases``
@@ -616,8 +618,9 @@ Floorplan check
 ---------------
 
 ``make check-floorplan`` reads the placed database and the flow's settings.
-Each check prints PASS, FAIL or SKIP with its findings, and the script
-exits with an error on any FAIL.
+Each check prints PASS or FAIL with its findings, and the script exits
+with an error on any FAIL. ``scripts/check_chains.tcl`` then reads the
+database of the chains stage and the same settings for the scan chains.
 
 .. list-table::
    :header-rows: 1
@@ -642,11 +645,29 @@ exits with an error on any FAIL.
    * - scan flops
      - every flop outside the TAP scanned, none inside, every scan enable
        on ``scan_en`` through buffers
-   * - scan chains
-     - every scan input on a chain; skipped while the inputs still loop
-       back
    * - routing layers
      - signals on Metal1 to Metal5, tracks at 0.48 um by 0.42 um on each
+
+.. list-table:: Chain check, on the stitched database
+   :header-rows: 1
+
+   * - Check
+     - Holds
+   * - chain count, chain pads
+     - ``scan_chains`` is 4, and the scan-in and scan-out pads of chain *i*
+       are those of ``port_oc_n[i]`` and ``port_pwr_en[i]``
+   * - chain ends
+     - each chain, traced by its connections from the ``port_oc_n[i]`` pad
+       through every scan input and lockup latch, reaches the test-mode
+       mux at the ``port_pwr_en[i]`` pad without a fork, and none ends on a
+       synchronizer's first stage
+   * - chain flops, chain loops
+     - every scan flop and lockup latch on exactly one chain, and no loop
+   * - chain balance
+     - the four lengths within one flop of each other
+   * - chain clocks
+     - every chain clocked from TCK under ``test_mode``, with a lockup
+       latch wherever its clock source changes
 
 The floorplan step stores the netlist's cell area in the database, so the
 check counts the netlist on any later database.
@@ -657,7 +678,12 @@ findings named in its ``Expect:`` lines, none of which may appear on the
 placed database. One case raises the routing layer, one lowers the
 utilization target below the netlist's count, one shrinks the fixed side, and one DEF rotates an SRAM, sets one into the
 keep-out, blocks a pin channel, puts two SRAMs abreast in mid-core and
-leaves out the pads. In the same way,
+leaves out the pads. ``tests/cases/run_chain_cases.sh`` runs the chain
+check with a settings file of three chains and one with the pads swapped,
+and on databases that ``tests/cases/chains_edit.tcl`` writes from the
+stitched one: a flop moved between chains, a chain cut, a loop, the
+lockup latch bypassed and a synchronizer's first stage at a chain's end.
+Each must fail with its named finding. In the same way,
 ``make test-gate`` runs the placement gate with a constraint file that
 names a missing port and with one that holds only the clocks, and fails
 unless the gate fails on each.

@@ -229,6 +229,8 @@ judge "pin channels" [check_pin_channels $block $min_channel]
 judge "open width" [check_open_width $block $row_height]
 
 # Scan flops everywhere but in the TAP, their enables on scan_en
+# Their chains are stitched after placement, so check_chains.tcl holds them
+# on the stitched database.
 proc source_net {net} {
   while {$net ne "NULL"} {
     set driver {}
@@ -248,7 +250,6 @@ set scan_masters [dict values $scan_twins]
 set problems {}
 set scanned 0
 set plain 0
-set stitched 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   set name [$inst getName]
@@ -262,18 +263,6 @@ foreach inst [$block getInsts] {
     if {$enable eq "NULL" || [$enable getName] ne $scan_enable_net} {
       lappend problems "$name has its scan enable off $scan_enable_net"
     }
-    set chain_net [source_net [[$inst findITerm SCD] getNet]]
-    if {$chain_net ne "NULL"} {
-      set own_output 0
-      foreach iterm [$chain_net getITerms] {
-        if {[$iterm getInst] eq $inst && [$iterm isOutputSignal]} {
-          set own_output 1
-        }
-      }
-      if {!$own_output} {
-        incr stitched
-      }
-    }
   } elseif {[dict exists $scan_twins $master]} {
     incr plain
     if {!$in_tap} {
@@ -285,16 +274,6 @@ if {$scanned == 0} {
   lappend problems "no scan flops"
 }
 judge "scan flops" $problems "($scanned scanned, $plain plain in the TAP)"
-if {$stitched == 0} {
-  puts "SKIP scan chains: not stitched at this stage, each of the $scanned scan inputs loops back from its own flop"
-  lappend results [list SKIP "scan chains"]
-} else {
-  set problems {}
-  if {$stitched < $scanned} {
-    lappend problems "[expr {$scanned - $stitched}] of $scanned scan inputs not on a chain"
-  }
-  judge "scan chains" $problems
-}
 
 # Signal routing on Metal1 to Metal5 alone, on the cells' track grid
 set problems {}
@@ -344,8 +323,7 @@ judge "routing layers" $problems "(signals up to $max_routing_layer, $routed net
 
 # Summarize
 set failed [llength [lsearch -all -index 0 $results FAIL]]
-set skipped [llength [lsearch -all -index 0 $results SKIP]]
-puts "Floorplan check: [llength $results] checks, $failed failed, $skipped skipped"
+puts "Floorplan check: [llength $results] checks, $failed failed"
 if {$failed > 0} {
   exit 1
 }

@@ -1,0 +1,3 @@
+# Three scan chains
+# Expect: FAIL chain count
+set scan_chains 3
