@@ -367,7 +367,7 @@ test-checks:
 	tests/unit/phy/run.sh --bad-cases
 
 # Everything CI runs
-ci: signoff-function signoff-eco-function eco-formal ci-flow signoff-early test-floorplan-check test-gate test-checks
+ci: signoff-function signoff-eco-function eco-formal eco-unit ci-flow signoff-early test-floorplan-check test-gate test-checks
 
 # ---------------------------------------------------------------------------
 # Release 1.3: the over-current filter as an ECO on release 1.2's die
@@ -380,7 +380,7 @@ ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_RTL_FILES := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL_FILES))
 ECO_SIGNOFF_CONFIG := signoff/sshub_eco.toml
 
-.PHONY: eco-sources eco-design signoff-eco-function eco-formal eco-bench eco-synth eco-patch eco eco-final eco-gds eco-views signoff
+.PHONY: eco-sources eco-design signoff-eco-function eco-formal eco-unit eco-bench eco-synth eco-patch eco eco-final eco-gds eco-views signoff
 
 eco-sources: $(ECO_SRC)/applied.stamp
 eco-design: $(ECO_DIR)/design.json
@@ -415,6 +415,11 @@ signoff-eco-function: $(ECO_DIR)/design.json
 # every output of the register block
 eco-formal: $(ECO_SRC)/applied.stamp
 	tests/formal/oc_time_wrap/run.sh
+
+# Memory test engines' unit bench with rst_n cutting a test, on the
+# patched RTL
+eco-unit: $(ECO_SRC)/applied.stamp
+	python3 tests/unit/infra/run.py --rtl $(ECO_SRC)/rtl --bench tb_mbist_reset
 
 # Top-level bench on the patched RTL, bench and model
 eco-bench: $(ECO_SRC)/applied.stamp

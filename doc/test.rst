@@ -171,6 +171,10 @@ which ``busy`` rises. The sequence then runs as follows:
 
 Both memory enables of a macro are therefore low at the last clock edge
 that sees the old ``A_BIST_EN`` and at the first edge that sees the new one.
+This also holds when ``rst_n`` cuts a test, since the reset takes the memory
+enables low at once and ``A_BIST_EN`` low at the first PCLK edge that sees
+it, whether PCLK runs on during the reset or stops and starts again.
+Release 1.2's engines clear ``A_BIST_EN`` together with the enables.
 All three groups together keep ``busy`` high for 8,091 cycles (64.7 us).
 
 ``ack`` is a flip-flop that is high while the synchronized start is high and

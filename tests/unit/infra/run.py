@@ -2,6 +2,7 @@
 """Build and run the test and infrastructure unit testbenches."""
 
 import argparse
+import hashlib
 import re
 import shutil
 import subprocess
@@ -30,6 +31,28 @@ BENCHES = {
         "rtl/sshub_tap.sv",
         "rtl/sshub_mbist_group.sv",
         "rtl/sshub_mbist.sv",
+    ],
+    "tb_mbist_reset": [
+        "rtl/sshub_sync.sv",
+        "rtl/sshub_rstsync.sv",
+        "rtl/sshub_rstctl.sv",
+        "rtl/sshub_sram.sv",
+        "rtl/sshub_tap.sv",
+        "rtl/sshub_mbist_group.sv",
+        "rtl/sshub_mbist.sv",
+    ],
+}
+
+# Benches run when none is named
+DEFAULT_BENCHES = ["tb_sram", "tb_rstctl", "tb_tap", "tb_mbist"]
+
+# Runs of a bench with their plusargs, one run without any if not listed
+RUNS = {
+    "tb_mbist_reset": [
+        ["+pclk=running", "+start=held", "+reset_cycle=1234"],
+        ["+pclk=running", "+start=cleared", "+reset_cycle=3210"],
+        ["+pclk=stopped_late", "+start=held", "+reset_cycle=2500"],
+        ["+pclk=stopped_early", "+start=held", "+reset_cycle=3900"],
     ],
 }
 
@@ -64,10 +87,11 @@ VERILATOR = [
 CLOSING = re.compile(r"^(\d+) passed, (\d+) failed$", re.MULTILINE)
 
 
-def build(bench, source_root, work):
-    """Compile one bench; return the executable or None."""
+def build(bench, rtl, work):
+    """Compile one bench against the RTL in rtl; return the executable or None."""
+    work.mkdir(parents=True, exist_ok=True)
     sources = [str(ROOT / f) for f in MODELS]
-    sources += [str(source_root / f) for f in BENCHES[bench]]
+    sources += [str(rtl / Path(f).relative_to("rtl")) for f in BENCHES[bench]]
     sources.append(str(ROOT / "tests" / "unit" / "infra" / f"{bench}.sv"))
     command = VERILATOR + ["--top-module", bench, "-Mdir", str(work)] + sources
     result = subprocess.run(command, capture_output=True, text=True)
@@ -91,21 +115,32 @@ def run(executable, args=()):
     return int(match.group(1)), int(match.group(2)), output
 
 
-def regular(selected):
+def regular(selected, rtl):
     total_passed = 0
     total_failed = 0
+    # Keep the builds of another RTL tree apart from those of rtl/
+    if rtl == ROOT / "rtl":
+        build_root = BUILD
+    else:
+        print(f"RTL from {rtl}")
+        build_root = BUILD / ("rtl_" + hashlib.sha1(str(rtl).encode()).hexdigest()[:8])
     for bench in selected:
         print(f"building {bench}", flush=True)
-        executable = build(bench, ROOT, BUILD / bench)
+        executable = build(bench, rtl, build_root / bench)
         if executable is None:
             print(f"{bench}: build failed")
             total_failed += 1
             continue
-        print(f"running {bench}", flush=True)
-        passed, failed, output = run(executable)
-        for line in output.splitlines():
-            if not line.startswith("- "):
-                print(f"  {line}")
+        passed = 0
+        failed = 0
+        for args in RUNS.get(bench, [[]]):
+            print(" ".join([f"running {bench}", *args]), flush=True)
+            run_passed, run_failed, output = run(executable, args)
+            for line in output.splitlines():
+                if not line.startswith("- "):
+                    print(f"  {line}")
+            passed += run_passed
+            failed += run_failed
         print(f"{bench}: {passed} passed, {failed} failed", flush=True)
         total_passed += passed
         total_failed += failed
@@ -130,7 +165,7 @@ def mutants():
             continue
         (work / path).write_text(text.replace(old, new))
         print(f"mutant {index} ({bench}, {path}): {new.splitlines()[0].strip()}", flush=True)
-        executable = build(bench, work, work / "obj")
+        executable = build(bench, work / "rtl", work / "obj")
         if executable is None:
             print("  build failed, mutant not judged")
             survivors += 1
@@ -146,18 +181,26 @@ def mutants():
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("benches", nargs="*", default=list(BENCHES))
+    parser.add_argument("benches", nargs="*", help="benches to run, by default " + " ".join(DEFAULT_BENCHES))
+    parser.add_argument("--bench", action="append", default=[], help="a bench to run, as the positional list")
+    parser.add_argument("--rtl", type=Path, default=ROOT / "rtl", help="RTL directory to build against, rtl/ by default")
     parser.add_argument("--mutants", action="store_true", help="run the design mutants instead")
     options = parser.parse_args()
-    for bench in options.benches:
+    benches = options.benches + options.bench or DEFAULT_BENCHES
+    for bench in benches:
         if bench not in BENCHES:
             parser.error(f"unknown bench {bench}")
+    rtl = options.rtl.resolve()
+    if not rtl.is_dir():
+        parser.error(f"no RTL directory {rtl}")
+    if options.mutants and rtl != ROOT / "rtl":
+        parser.error("the mutants are made from rtl/ only")
     if shutil.which("verilator") is None:
         print("verilator not found")
         return 1
     if options.mutants:
         return 1 if mutants() else 0
-    return 1 if regular(options.benches) else 0
+    return 1 if regular(benches, rtl) else 0
 
 
 if __name__ == "__main__":
