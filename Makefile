@@ -352,6 +352,8 @@ signoff-1.2: views
 	python3 scripts/check_figures.py build/bench/run.workload.log build/bench/run.latency.log || status=1; \
 	echo "Reporting the clocks of the final database"; \
 	CLOCKS_DB=$(BUILD)/12_final.odb CLOCKS_SPEF=$(SIGNOFF_OUT)/sshub/parasitics openroad -no_init -no_splash -exit scripts/report_clocks.tcl || status=1; \
+	echo "Checking the scan chains of the final database"; \
+	CHECK_DB=$(BUILD)/12_final.odb $(OPENROAD) scripts/check_chains.tcl || status=1; \
 	echo "Shifting through the scan chains of the final netlist"; \
 	SCAN_BUILD=$(BUILD)/scan scripts/sim_scan.sh $(BUILD)/12_final.v $(BUILD)/reports/chains.txt || status=1; \
 	echo "Running the scan simulation against its bad cases"; \
@@ -498,6 +500,8 @@ signoff: eco-views $(ECO_DIR)/design.json
 	python3 scripts/check_figures.py $(ECO_DIR)/bench/run.workload.log $(ECO_DIR)/bench/run.latency.log || status=1; \
 	echo "Reporting the clocks of the final database"; \
 	CLOCKS_DB=$(ECO_FLOW)/12_final.odb CLOCKS_SPEF=$(ECO_SIGNOFF_OUT)/parasitics openroad -no_init -no_splash -exit scripts/report_clocks.tcl || status=1; \
+	echo "Checking the scan chains of the final database"; \
+	CHECK_DB=$(ECO_FLOW)/12_final.odb $(OPENROAD) scripts/check_chains.tcl || status=1; \
 	echo "Shifting through the scan chains of the final netlist"; \
 	SCAN_BUILD=$(ECO_FLOW)/scan scripts/sim_scan.sh $(ECO_FLOW)/12_final.v $(ECO_FLOW)/reports/chains.txt || status=1; \
 	echo "Running the scan simulation against its bad cases"; \

@@ -153,7 +153,7 @@ proc clock_root {inst pin} {
       set net [[$source findITerm CLK] getNet]
     } elseif {[is_buffer $source]} {
       set net [[$source findITerm A] getNet]
-    } elseif {[string match sg13g2_mux2_* $master] && [[$source findITerm A1] getNet] eq $::tck_net
+    } elseif {[string match sg13g2_mux2_* $master] && [source_net [[$source findITerm A1] getNet]] eq $::tck_net
         && $::mode_net ne "NULL" && [source_net [[$source findITerm S] getNet]] eq $::mode_net} {
       set root [$source getName]
       break
