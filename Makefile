@@ -440,8 +440,8 @@ define run_eco
 endef
 
 # Resynthesize the patched RTL with the frozen synthesis script
-$(ECO_FLOW)/1_synth.stamp: flow/synth.tcl eco/netlist_json.tcl $(ECO_SRC)/applied.stamp rtl/usb_ss_phy.sv FORCE | $(ECO_FLOW)/logs $(ECO_FLOW)/reports
-	@flow/stamp.sh $@ flow/synth.tcl eco/netlist_json.tcl $(ECO_RTL_FILES) rtl/usb_ss_phy.sv $(COMMON) section:Synthesis \
+$(ECO_FLOW)/1_synth.stamp: flow/synth.tcl eco/netlist_json.tcl eco/delta_synth.tcl eco/rdata_delta.sv $(ECO_SRC)/applied.stamp rtl/usb_ss_phy.sv FORCE | $(ECO_FLOW)/logs $(ECO_FLOW)/reports
+	@flow/stamp.sh $@ flow/synth.tcl eco/netlist_json.tcl eco/delta_synth.tcl eco/rdata_delta.sv $(ECO_RTL_FILES) rtl/usb_ss_phy.sv $(COMMON) section:Synthesis \
 	  EVENT_COUNTERS=$(EVENT_COUNTERS) RTL_FILES="$(RTL_FILES)"
 
 $(ECO_FLOW)/1_synth.v: $(ECO_FLOW)/1_synth.stamp
@@ -450,15 +450,17 @@ $(ECO_FLOW)/1_synth.v: $(ECO_FLOW)/1_synth.stamp
 	  > $(ECO_FLOW)/logs/synth.log 2>&1 || { tail -20 $(ECO_FLOW)/logs/synth.log; exit 1; }
 	@BUILD_DIR=$(ECO_FLOW) yosys -c eco/netlist_json.tcl > $(ECO_FLOW)/logs/netlist_json.log 2>&1 \
 	  || { tail -20 $(ECO_FLOW)/logs/netlist_json.log; exit 1; }
+	@BUILD_DIR=$(ECO_FLOW) yosys -c eco/delta_synth.tcl > $(ECO_FLOW)/logs/delta_synth.log 2>&1 \
+	  || { tail -20 $(ECO_FLOW)/logs/delta_synth.log; exit 1; }
 	@echo "Finished synth in $$(cat $(ECO_FLOW)/logs/synth.time)"
 
 # Patch release 1.2's final database, place the new cells and route them
 # The frozen ECO stage reads the patched die as its routed input.
-$(ECO_FLOW)/11_route.stamp: eco/patch.py eco/chains.py eco/registers.txt $(ECO_FLOW)/1_synth.v $(BUILD)/12_final.odb FORCE
+$(ECO_FLOW)/11_route.stamp: eco/patch.py eco/chains.py eco/registers.txt eco/delta.txt $(ECO_FLOW)/1_synth.v $(BUILD)/12_final.odb FORCE
 	@flow/stamp.sh $@ $(filter-out FORCE,$^) $(COMMON) section:Tracks section:Routing section:Scan
 
 $(ECO_FLOW)/11_route.odb: $(ECO_FLOW)/11_route.stamp
-	$(call run_eco,patch,openroad -python -no_init eco/patch.py $(BUILD)/12_final.odb $(ECO_FLOW)/1_synth.json eco/registers.txt $(ECO_FLOW))
+	$(call run_eco,patch,openroad -python -no_init eco/patch.py $(BUILD)/12_final.odb $(ECO_FLOW)/1_synth.json eco/registers.txt $(ECO_FLOW)/delta.json eco/delta.txt $(ECO_FLOW))
 
 # Repair in every mode with the frozen ECO stage, its new cells named apart,
 # then fill

@@ -7,7 +7,11 @@ low of ``port_oc_n`` that passed the synchronizer, so a power switch that
 pulls its fault output low while it limits the inrush current at plug-in,
 or a glitch on the board trace, switched the port off. The filter holds the
 latch off until the pin has stayed low for the time in OC_FILTER (the
-control page, Over-current). Release 1.2 stays the frozen design: its RTL,
+control page, Over-current). The same ECO mends the memory test engines,
+whose A_BIST_EN fell in the same instant as the memory enables when
+``rst_n`` cut a test, right after a memory operation. A_BIST_EN now falls at
+the first PCLK edge that sees the reset, a cycle after the enables (the
+test page, Start and handshake). Release 1.2 stays the frozen design: its RTL,
 testbench, constraints and flow scripts are unchanged, and ``make`` still
 rebuilds its database.
 
@@ -23,12 +27,20 @@ What the ECO holds
      - the register block's change: OC_FILTER, the shared prescaler, each
        port's time and fault, the latch, outputs and interrupt taken from
        the fault
+   * - ``eco/mbist_reset.patch``
+     - the memory test engines' change: ``bist_en`` is cleared by the
+       reset at a clock edge, the memory enables still at once
    * - ``eco/tb.patch``
      - the bench's change: the filter's checks, which the ``overcurrent``
        run makes after its own at the new timing
    * - ``eco/registers.txt``
-     - the registers whose next state the change alters; the new registers
+     - the registers whose next state the change alters, and with the word
+       ``reset`` those whose reset pin it changes too; the new registers
        are those that release 1.2's database lacks
+   * - ``eco/rdata_delta.sv``, ``eco/delta_synth.tcl``, ``eco/delta.txt``
+     - the read data's delta logic, its mapping with the frozen synthesis
+       script's library and ABC script, and the start nets, new flops and
+       pins that its ports take
    * - ``eco/patch.py``
      - the patch step on release 1.2's final database
    * - ``eco/repair.tcl``
@@ -106,6 +118,26 @@ resynthesized netlist into release 1.2's database.
    cell of the same function (the same master but for its drive strength)
    already reads the same nets, through buffers, on the same pins: that
    cell's output serves, since it computes the same value.
+#. The read data registers ``rdata[7:0]`` keep their start cones.
+   Release 1.2 reads zero at OC_FILTER's word, so their next state is
+   release 1.2's ORed with OC_FILTER's bits while the bus sequencer is in
+   its register state at that word. ``eco/rdata_delta.sv`` holds that
+   logic (46 cells once mapped), and ``eco/delta.txt`` binds its ports to
+   the start die: each data pin's start net, the address and bus state
+   registers, the mailbox acknowledge and the new OC_FILTER flops.
+   ``equiv`` compares next states with every register free, so the delta
+   also follows the resynthesized netlist where the one-hot bus state is
+   not one-hot (the mailbox and drain states hold rdata ahead of the
+   register state), and it reads the OC_FILTER bits that reset to 1 from
+   flops that hold them inverted, as synthesis keeps them. Copying the resynthesized read
+   multiplexer instead took 494 cells, spread over up to 953 um, and the
+   read from ``addr[6]`` to ``rdata[1]`` missed setup by 0.239 ns at
+   sign-off, where release 1.2 has 2.6 ns to spare. ``equiv`` proves the
+   delta against the resynthesized netlist.
+#. A changed register whose line in ``eco/registers.txt`` ends in
+   ``reset`` takes its reset pin from the new netlist too. The memory test
+   engines' ``bist_en`` registers lose their asynchronous reset that way,
+   and each gets a tie cell of its own.
 #. A new register's reset is the reset net of a start register that reads
    the same reset bit in the new netlist, taken from its buffer tree at the
    nearest pin. A copy of the reset gate would drive the 50 new flops from
@@ -198,12 +230,13 @@ sign-off run.
      - 720
      - 609 cells from the patch's first cut (50 flops, 551 cone cells, 8
        clock buffers), and for repair one hold buffer for each new flop and
-       one drive or hold buffer for every ten new cells; the reworked patch
-       adds 552 (50 flops, 494 cone cells, 8 clock buffers)
+       one drive or hold buffer for every ten new cells; with the read
+       data's delta logic the patch adds 443 (50 flops, 382 cone and delta
+       cells, 3 tie cells, 8 clock buffers)
    * - ``cells_removed``
      - 170
-     - 155 cells that the first cut's sweep removed (150 once equal start
-       cells are reused), and 10% for cells that repair takes out
+     - 155 cells that the first cut's sweep removed (31 once the read data
+       keeps its start cones), and 10% for cells that repair takes out
    * - ``cells_moved``
      - 0
      - every start cell is locked while the new cells are legalized, and

@@ -62,6 +62,8 @@ class Netlist:
     """The resynthesized netlist, bit by bit."""
 
     def __init__(self, path, top):
+        self.path = path
+        self.top = top
         with open(path) as handle:
             module = json.load(handle)["modules"][top]
         self.cells = module["cells"]
@@ -289,6 +291,79 @@ class Patch:
         else:
             self.shared_resets += 1
         self.connect(inst.findITerm("RESET_B"), reset)
+
+
+def read_bindings(path):
+    """Lines of direction, port bit, register and pin."""
+    bindings = []
+    with open(path) as handle:
+        for line in handle:
+            words = line.split("#")[0].split()
+            if not words:
+                continue
+            if len(words) != 4 or words[0] not in ("input", "output"):
+                fail(f"binding line '{line.strip()}' is not: input|output PORT[BIT] REGISTER PIN")
+            bindings.append(tuple(words))
+    return bindings
+
+
+def port_bit(netlist, name):
+    """The netlist bit of a port name such as addr[5] or bus_reg."""
+    match = re.match(r"^(\w+)(?:\[(\d+)\])?$", name)
+    if match is None:
+        fail(f"port bit {name} is not NAME or NAME[INDEX]")
+    base, index = match.group(1), match.group(2)
+    with open(netlist.path) as handle:
+        port = json.load(handle)["modules"][netlist.top]["ports"].get(base)
+    if port is None:
+        fail(f"the delta logic has no port {base}")
+    offset = port.get("offset", 0)
+    position = 0 if index is None else int(index) - offset
+    if port.get("upto"):
+        position = len(port["bits"]) - 1 - position
+    if not 0 <= position < len(port["bits"]):
+        fail(f"port bit {name} is outside {base}")
+    return port["bits"][position]
+
+
+# Add hand-written delta logic between start nets and changed pins
+# An input bound to a D pin reads the net that drove that pin on the start
+# die, so the delta keeps the start cone and adds only what the change needs.
+def add_delta(patch, delta_path, bindings_path):
+    delta = Netlist(delta_path, "eco_rdata_delta")
+    bindings = read_bindings(bindings_path)
+    sources = {}
+    outputs = []
+    old_d = {}
+    for direction, name, register, pin in bindings:
+        if direction == "input" and pin == "D":
+            old_d[register] = patch.db_iterm(register, "D").getNet()
+    for direction, name, register, pin in bindings:
+        bit = port_bit(delta, name)
+        if direction == "output":
+            outputs.append((bit, patch.db_iterm(register, pin)))
+        elif pin == "D":
+            if old_d[register] is None:
+                fail(f"{register}/D has no net on the start die")
+            sources[bit] = ("tap", old_d[register])
+        elif register in patch.new_flops:
+            sources[bit] = patch.flop_output(register, pin, patch.netlist.pin_bit(register, pin))
+        else:
+            net = patch.db_iterm(register, pin).getNet()
+            if net is None:
+                fail(f"{register}/{pin} drives no net on the start die")
+            sources[bit] = ("tap", net)
+    for _, iterm in outputs:
+        iterm.disconnect()
+    saved = patch.netlist, patch.copied
+    patch.netlist, patch.copied = delta, dict(sources)
+    for bit, iterm in outputs:
+        patch.connect(iterm, patch.net_for(bit))
+    added = len(patch.new_cells)
+    patch.netlist, patch.copied = saved
+    patch.log(f"Delta logic: {len(sources)} inputs and {len(outputs)} outputs bound; "
+              f"{sum(1 for cell in delta.cells.values() if not TIE.match(cell['type']))} cells in its netlist "
+              f"({added} new cells so far)")
 
 
 def loads(net):
@@ -580,10 +655,10 @@ def tcl(design, command):
 
 
 def main():
-    if len(sys.argv) not in (5, 6) or sys.argv[5:] not in ([], ["--place-only"]):
-        fail("usage: patch.py START.odb NETLIST.json REGISTERS OUT_FOLDER [--place-only]")
-    start, netlist_path, registers_path, out = sys.argv[1:5]
-    place_only = sys.argv[5:] == ["--place-only"]
+    if len(sys.argv) not in (7, 8) or sys.argv[7:] not in ([], ["--place-only"]):
+        fail("usage: patch.py START.odb NETLIST.json REGISTERS DELTA.json DELTA_BINDINGS OUT_FOLDER [--place-only]")
+    start, netlist_path, registers_path, delta_path, bindings_path, out = sys.argv[1:7]
+    place_only = sys.argv[7:] == ["--place-only"]
     tech = Tech()
     design = Design(tech)
     design.readDb(start)
@@ -605,8 +680,13 @@ def main():
 
     # Sort the registers of the new netlist into new and changed
     with open(registers_path) as handle:
-        patterns = [line.split("#")[0].strip() for line in handle]
-    patterns = [re.compile("^" + re.escape(p).replace("\\*", ".*") + "$") for p in patterns if p]
+        entries = [line.split("#")[0].split() for line in handle]
+    entries = [entry for entry in entries if entry]
+    for entry in entries:
+        if entry[1:] not in ([], ["reset"]):
+            fail(f"changed-register line {' '.join(entry)} has a word other than reset after the name")
+    patterns = [re.compile("^" + re.escape(entry[0]).replace("\\*", ".*") + "$") for entry in entries]
+    reset_patterns = [pattern for pattern, entry in zip(patterns, entries) if entry[1:] == ["reset"]]
     registers = sorted(name for name, cell in netlist.cells.items() if SEQUENTIAL.match(cell["type"]))
 
     # Match the registers that synthesis left unnamed by their input cones
@@ -644,9 +724,19 @@ def main():
         iterm = inst.findITerm("D")
         old_nets.append(iterm.getNet())
         iterm.disconnect()
+
         patch.wire_register(cell, inst, {inst.getName()})
+
+        # Take the reset pin from the new netlist too where the line says so
+        # A constant there gets a tie cell of its own beside the register.
+        if any(p.match(cell) for p in reset_patterns):
+            reset_pin = inst.findITerm("RESET_B")
+            reset_pin.disconnect()
+            patch.connect(reset_pin, patch.net_for(netlist.pin_bit(cell, "RESET_B")))
+            patch.log(f"  {cell} takes its reset pin from the new netlist")
     for cell in new:
         patch.wire_register(cell, patch.new_flops[cell], set())
+    add_delta(patch, delta_path, bindings_path)
     cones = [inst for inst in patch.new_cells if inst.getName().startswith("eco_oc_cell_")]
     ties = [inst for inst in patch.new_cells if inst.getName().startswith("eco_oc_tie_")]
     patch.log(f"Cone cells copied: {len(cones)}; tie cells: {len(ties)}; netlist cells found in the start die "
