@@ -129,11 +129,11 @@ resynthesized netlist into release 1.2's database.
    also follows the resynthesized netlist where the one-hot bus state is
    not one-hot (the mailbox and drain states hold rdata ahead of the
    register state), and it reads the OC_FILTER bits that reset to 1 from
-   flops that hold them inverted, as synthesis keeps them. Copying the resynthesized read
-   multiplexer instead took 494 cells, spread over up to 953 um, and the
-   read from ``addr[6]`` to ``rdata[1]`` missed setup by 0.239 ns at
-   sign-off, where release 1.2 has 2.6 ns to spare. ``equiv`` proves the
-   delta against the resynthesized netlist.
+   flops that hold them inverted, as synthesis keeps them. The delta
+   keeps the reads' start timing, about 2 ns of slack into most bits,
+   which a copy of the resynthesized read multiplexer (some 500 cells
+   spread round the register block) loses (``runs/32_eco_read_delta.rst``).
+   ``equiv`` proves the delta against the resynthesized netlist.
 #. A changed register whose line in ``eco/registers.txt`` ends in
    ``reset`` takes its reset pin from the new netlist too. The memory test
    engines' ``bist_en`` registers lose their asynchronous reset that way,

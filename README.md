@@ -41,23 +41,30 @@ constraints and flow scripts are unchanged, a clean checkout rebuilds its
 final database byte for byte (`runs/30_oc_filter_eco.rst`), and
 `make signoff-1.2` is its own sign-off.
 
-**Release 1.3, in progress, adds an over-current filter as a functional
-ECO on release 1.2's routed die.** Release 1.2 switches a port off on the
-first low of `port_oc_n` that passes its synchronizer, so a VBUS switch that
-flags its inrush limit at plug-in, or a glitch on the board, turns the port
-off; release 1.3 acts only once the flag has lasted the time in the new
-register OC_FILTER (about 1 ms by default). The change is a patch of the
-RTL and the bench in `eco/`, applied by `make` to copies under `build/`,
-and a script on release 1.2's final database (`doc/eco.rst`), with a
-sign-off configuration of its own, `signoff/sshub_eco.toml`. `make signoff`
-now builds release 1.2's die, the ECO, and runs the ECO's sign-off and the
-project's checks on the ECO'd die. The first ECO'd die to reach sign-off
-(`runs/31_oc_filter_eco_rework.rst`, at f7874dc) routes clean, keeps
-release 1.2's placement and clock tree (`frozen` passes), and misses setup
-by 0.239 ns at two endpoints in func and mbist; it was built by
-`make signoff` rerun in one checkout across four commits, not by the
-single clean run that a release needs. Release 1.3 is not cut, so
-release 1.2 stays the hand-off.
+**Release 1.3, in progress, is release 1.2's die with a functional ECO.**
+It adds an over-current filter: release 1.2 switches a port off on the
+first low of `port_oc_n` that passes its synchronizer, so a VBUS switch
+that flags its inrush limit at plug-in, or a glitch on the board, turns
+the port off, while release 1.3 acts only once the flag has lasted the
+time in the new register OC_FILTER (about 1 ms by default). The same ECO
+mends the memory test engines, which dropped A_BIST_EN right after a
+memory operation when `rst_n` cut a test. The change is a set of patches
+of the RTL and the bench in `eco/`, applied by `make` to copies under
+`build/`, and a script on release 1.2's final database (`doc/eco.rst`),
+with a sign-off configuration of its own, `signoff/sshub_eco.toml`. The
+read data takes hand-written delta logic on its start cones in place of
+a copy of the resynthesized read multiplexer. `make signoff` builds
+release 1.2's die, the ECO, and runs the ECO's sign-off and the project's
+checks on the ECO'd die.
+
+The ECO'd die of b12ecd8 (`runs/32_eco_read_delta.rst`) ends `SIGNOFF
+OPEN` on the same three pending items as release 1.2: setup, hold, clock
+slew, slew and fanout are met in every mode and corner, `frozen` and the
+ECO's goals pass, and equivalence, gate-level bench and LVS pass. Its
+`make signoff` found release 1.2's die and the ECO's first two stages
+already built in the same checkout from the same inputs, so it is not the
+single run from an empty build that a release needs, and release 1.2
+stays the hand-off until that run is made.
 
 ## Targets and results
 
@@ -100,8 +107,13 @@ is one too.
 | Release 1.2's final database rebuilt unchanged from a clean checkout | `12_final.odb`, `.v` and `.def` identical by MD5 to release 1.2's run | `runs/30_oc_filter_eco.rst`, at eb61bbd | met |
 | The filter's bench checks (in `overcurrent`) pass on the patched RTL and fail on release 1.2's | all 12 runs pass on the patched RTL; `overcurrent` fails on release 1.2's RTL (its 1 us low turns the port off); sign-off's lock, design and bench pass on the ECO configuration | `make eco-bench`, `make signoff-eco-function` at f6abcb1 | met |
 | Mutants of the new logic caught, or a better test | 27 of 28 caught; the one left (the time wrapping at 255) is proved alike at every output of the register block by k-induction | hand mutants; `make eco-formal` | met |
-| The ECO'd die: sign-off in every mode and corner, the frozen table and the ECO's goals, gate-level bench, equivalence with the resynthesized netlist and the patched RTL | routed clean; `frozen` 7 of 7 (no start cell moved, one resized in place); goals 8 of 8 (588 cells added, 150 removed, 0 moved, 2,070 nets rerouted); equiv 6 of 6, rtl 6 of 6, gatesim 24 of 24, bench 17 of 17, LVS 28 of 28; setup misses at 2 endpoints by up to 0.239 ns in func and mbist at the slow corner (release 1.2: +0.124 ns); hold 0.024 ns; drc, parasitics and electrical on release 1.2's items only; power 94.196 mW (estimate), IR 0.483% | `runs/31_oc_filter_eco_rework.rst`, at f7874dc (reruns of `make signoff` in one checkout, not one clean run) | open: setup |
-| Release 1.2's die rebuilt again from an empty build | `12_final.odb` identical by MD5 | `runs/31_oc_filter_eco_rework.rst`, at bc328c6 | met |
+| The ECO'd die: sign-off in every mode and corner, the frozen table and the ECO's goals, gate-level bench, equivalence with the resynthesized netlist and the patched RTL | `SIGNOFF OPEN` on release 1.2's three pending items only; setup 0.120 ns and hold 0.076 ns at worst (release 1.2: 0.124 and 0.024), slack 63 of 63; `frozen` 7 of 7 (no start cell moved or resized); goals 8 of 8 (456 cells added, 31 removed, 0 moved, 1,245 nets rerouted); equiv 6 of 6, rtl 6 of 6, gatesim 24 of 24, bench 17 of 17, crossings 22 of 22, LVS 28 of 28; power 94.168 mW (estimate), IR 0.483%; `--release`: FAIL on drc, parasitics and electrical only, as release 1.2 | `runs/32_eco_read_delta.rst`, `make signoff` at b12ecd8 (not one clean run: release 1.2's die and the ECO's first stages were built before in the same checkout from the same inputs) | met but for the pending items; release not cut |
+| Release 1.2's die rebuilt again from an empty build | `12_final.odb` identical by MD5 (`958b27d3…`) | `runs/31_oc_filter_eco_rework.rst` at bc328c6; `runs/32_eco_read_delta.rst` at f9a2e1c | met |
+| The read data's patch | delta logic on release 1.2's read cones (46 cells) in place of a 494-cell copy of the read multiplexer; before repair the reads into `rdata[7:0]` read -0.01 to 2.39 ns against -2.84 to 0.20 ns; the copy's die had missed setup by 0.239 ns | `runs/32_eco_read_delta.rst`; `runs/31_oc_filter_eco_rework.rst` at f7874dc | met |
+| Project checks on the ECO'd die | density, nets in place, current density 45.2%, four-state, bench figures, clocks (PCLK spread 0.839 ns), chain check (2,647, 2,647, 2,646, 2,646 flops), scan shift (2,903 bits a chain) and its four bad cases | `runs/32_eco_read_delta.rst` | met |
+| A_BIST_EN changes only with both memory enables low, also when `rst_n` cuts a memory test (DR-5) | `tb_mbist_reset` (PCLK running, stopped and restarted; start held or cleared): 0 of 4 runs pass on release 1.2's RTL, 234 of 234 checks on the patched RTL; the other unit benches pass on both | `make eco-unit`; `python3 tests/unit/infra/run.py --bench tb_mbist_reset` at 8ba6140 | met on the patched RTL and the ECO'd die; release 1.2 has the defect |
+| The PHY model with nothing attached answers a detection with `rx_status` 0 and keeps `rx_lfps` at 0 | passes in Icarus and Verilator with the lock's lane package; fails with the package before it (Icarus: unknown; Verilator: `rx_status` 3 at seed 1, passing on 11 of 100 seeds); seven broken packages each fail | `tests/unit/phy/run.sh` at 5c0f33f | met |
+| CI fails on chains that depart from four balanced chains from `port_oc_n` to `port_pwr_en` | `make ci-flow` runs the chains stage and `scripts/check_chains.tcl`: 7 of 7 on release 1.2's stitched and final databases; seven bad cases (three chains, swapped pads, unbalanced, cut, loop, no lockup latch, a synchronizer at a chain end) each fail; CI rehearsal 973 s | `make test-floorplan-check`; CI rehearsal at b12ecd8 | met |
 
 ## Status
 
@@ -141,14 +153,14 @@ Open (the first two items stand in `signoff/pending` with their figures):
 - The die is larger than the plan's estimate: 49,403 cells with four event
   counters per port, against about 31,000.
 - The design is one level, so sign-off has no flat-timing step.
-- Release 1.3 is not cut. The ECO'd die of f7874dc misses setup by
-  0.239 ns at two endpoints through the copied read multiplexer (func and
-  mbist, slow corner); the repair stage sizes only, and the start cells
-  on those paths cannot grow in place. That die was built by reruns of
-  `make signoff` in one checkout across four commits, and one clean run
-  and `signoff run --release` on the ECO configuration remain
-  (`runs/31_oc_filter_eco_rework.rst`). The control unit bench still runs
-  on release 1.2's block (review OC-5).
+- Release 1.3 is not cut. The ECO'd die of b12ecd8 meets every target
+  that release 1.2 meets, with the same three pending items, but its
+  `make signoff` was not the single run from an empty build that a
+  release needs (`runs/32_eco_read_delta.rst`). The control unit bench
+  still runs on release 1.2's block (review OC-5).
+- Release 1.2 itself keeps the memory test defect: an `rst_n` during a
+  memory test drops A_BIST_EN right after a memory operation. The mend is
+  part of the ECO.
 
 ## Using it
 
@@ -158,14 +170,14 @@ The project needs the installed `signoff` command (its sign-off), Yosys with
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks, the ECO configuration's lock, design and bench checks and the filter's proof, the flow through global placement with its gate checks, sign-off's early constraint run on the placed die, the floorplan check and the own check scripts against their bad cases, the TAP's EXTEST bench among them |
+| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks, the ECO configuration's lock, design and bench checks, the filter's proof and the memory test engines' reset bench on the patched RTL, the flow through the chains stage with its gate checks, sign-off's early constraint run on the placed die, the floorplan check on the placed die and the chain check on the stitched one, and the own check scripts against their bad cases, the TAP's EXTEST bench and the PHY model's bench among them |
 | `make bench` | the twelve top-level bench runs |
-| `make unit` | the unit benches of the RTL units and the TAP's EXTEST bench |
+| `make unit` | the unit benches of the RTL units, the TAP's EXTEST bench and the PHY model's bench |
 | `make place`, `make reports` | the flow through global placement, and its timing, density map and pictures |
 | `make chains cts shift groute route eco final gds views` | the back end: scan chains, clock trees, the shift-mode balance, global routing with two repair rounds, detailed routing with antenna rounds, three ECO rounds on the extracted die in func and two setup and hold rounds in shift, fill, the GDS with seal ring and fill, and the hand-off views (GDS, LEF, Liberty per corner, netlist, SPEF per corner, SDC per mode) |
 | `make signoff` | release 1.2's die from a clean checkout, then the over-current filter's ECO on it (`eco-synth`, `eco-patch`, `eco`, `eco-final`, `eco-gds`, `eco-views`), then the ECO configuration's whole sign-off run and the project's own checks on the ECO'd database and netlist (density without the PHY's footprint, nets joined in place, current density, four-state simulation, bench figures, clocks on the extracted parasitics, scan shift and its bad cases); hours, not in CI |
 | `make signoff-1.2` | the same for release 1.2's die, with `signoff/sshub.toml` |
-| `make eco-sources`, `make eco-bench`, `make signoff-eco-function`, `make eco-formal` | the ECO's patched RTL, bench and model under `build/eco/src`; the twelve bench runs on them; sign-off's lock, design and bench checks of the ECO configuration; the proof that the filter time's wrap at 255 is alike at every output (all in CI but `eco-bench`) |
+| `make eco-sources`, `make eco-bench`, `make signoff-eco-function`, `make eco-formal`, `make eco-unit` | the ECO's patched RTL, bench and model under `build/eco/src`; the twelve bench runs on them; sign-off's lock, design and bench checks of the ECO configuration; the proof that the filter time's wrap at 255 is alike at every output; the memory test engines' bench with `rst_n` cutting a test (all in CI but `eco-bench`) |
 | `make routed-picture` | a picture of the routed die |
 | `make model` | the Murphi models of the link and router (539 s at 8 threads, not in CI) |
 
