@@ -41,7 +41,7 @@ checks. The checkout stands beside the locked files, so ``lock`` ran.
    * - sign-off command
      - 1,664 s (LVS the longest)
 
-Other runs shared the machine throughout: the repair stage on the copied
+Other runs shared the machine for part of the time: the repair stage on the copied
 multiplexer's patch, and a CI rehearsal.
 
 The memory test engines' reset
@@ -290,8 +290,7 @@ configuration's 17 figures to ``runs/signoff.csv``.
 
 The mbist mode reads the same as func at every corner in both dies.
 The worst setup path is the EXTEST capture of ``up_vbus`` into
-``u_tap.dr[4]`` (0.120 ns); inside PCLK the worst reads as in release
-1.2. Power 94.168 mW (93.664 mW on release 1.2, an estimate with the
+``u_tap.dr[4]`` (0.120 ns). Power 94.168 mW (93.664 mW on release 1.2, an estimate with the
 PHY's 25 mW), IR drop 0.483% (5.79 mV), 49,898 logic cells, cell area
 1,199,763 um2, wire length 5,157,397 um.
 
