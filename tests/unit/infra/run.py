@@ -49,10 +49,14 @@ DEFAULT_BENCHES = ["tb_sram", "tb_rstctl", "tb_tap", "tb_mbist"]
 # Runs of a bench with their plusargs, one run without any if not listed
 RUNS = {
     "tb_mbist_reset": [
-        ["+pclk=running", "+start=held", "+reset_cycle=1234"],
-        ["+pclk=running", "+start=cleared", "+reset_cycle=3210"],
-        ["+pclk=stopped_late", "+start=held", "+reset_cycle=2500"],
-        ["+pclk=stopped_early", "+start=held", "+reset_cycle=3900"],
+        ["+pclk=running", "+start=held", "+reset_cycle=1234", "+testing=u_upbuf1,u_upbuf3,u_dnbuf"],
+        ["+pclk=running", "+start=cleared", "+reset_cycle=3210", "+testing=u_upbuf1,u_upbuf3,u_dnbuf"],
+        ["+pclk=stopped_late", "+start=held", "+reset_cycle=2500", "+testing=u_upbuf1,u_upbuf3,u_dnbuf"],
+        ["+pclk=stopped_early", "+start=held", "+reset_cycle=3900", "+testing=u_upbuf2,u_upbuf4,u_dnbuf"],
+        # G1 on the mailbox, with G0 and G2 already done
+        ["+pclk=running", "+start=cleared", "+reset_cycle=7300", "+testing=u_mailbox"],
+        ["+pclk=stopped_late", "+start=held", "+reset_cycle=7601", "+testing=u_mailbox"],
+        ["+pclk=stopped_early", "+start=held", "+reset_cycle=7902", "+testing=u_mailbox"],
     ],
 }
 

@@ -202,6 +202,37 @@ module tb_mbist_reset;
   string MACRO_NAME [7] = '{"u_upbuf1", "u_upbuf2", "u_upbuf3", "u_upbuf4", "u_mailbox", "u_hdrstore", "u_dnbuf"};
   int    GROUP_OF [7] = '{0, 0, 1, 1, 1, 2, 2};
 
+  // Macros that the run means to cut, from +testing
+  bit intended [7];
+  bit group_testing [3];
+
+  task automatic set_intended(string list);
+    int first;
+    int found;
+    string name;
+    first = 0;
+    for (int i = 0; i <= list.len(); i++) begin
+      if (i == list.len() || list[i] == ",") begin
+        name = list.substr(first, i - 1);
+        found = -1;
+        for (int m = 0; m < 7; m++) begin
+          if (name == MACRO_NAME[m]) begin
+            found = m;
+          end
+        end
+        if (found < 0) begin
+          $fatal(1, "unknown macro %s in +testing", name);
+        end
+        if (group_testing[GROUP_OF[found]]) begin
+          $fatal(1, "+testing names two macros of G%0d", GROUP_OF[found]);
+        end
+        intended[found] = 1'b1;
+        group_testing[GROUP_OF[found]] = 1'b1;
+        first = i + 1;
+      end
+    end
+  endtask
+
   // Results
   int passed = 0;
   int failed = 0;
@@ -334,6 +365,9 @@ module tb_mbist_reset;
   longint      reset_edge;
   int          cycles;
   int          changes;
+  string       testing;
+  logic [35:0] status_before;
+  bit          under_test;
 
   initial begin
     if (!$value$plusargs("pclk=%s", pclk_mode)) begin
@@ -345,18 +379,22 @@ module tb_mbist_reset;
     if (!$value$plusargs("reset_cycle=%d", reset_cycle)) begin
       reset_cycle = 2000;
     end
+    if (!$value$plusargs("testing=%s", testing)) begin
+      $fatal(1, "no +testing list of the macros under test at the reset");
+    end
     if (pclk_mode != "running" && pclk_mode != "stopped_late" && pclk_mode != "stopped_early") begin
       $fatal(1, "unknown +pclk=%s", pclk_mode);
     end
     if (start_mode != "held" && start_mode != "cleared") begin
       $fatal(1, "unknown +start=%s", start_mode);
     end
-    if (reset_cycle < 1000 || reset_cycle > 4000) begin
-      $fatal(1, "+reset_cycle=%0d is outside 1000 to 4000", reset_cycle);
+    if (reset_cycle < 1000 || reset_cycle > 8000) begin
+      $fatal(1, "+reset_cycle=%0d is outside 1000 to 8000", reset_cycle);
     end
+    set_intended(testing);
     start_held = (start_mode == "held");
     $timeformat(-9, 0, " ns", 0);
-    $display("case: PCLK %s, start %s, rst_n %0d cycles after busy", pclk_mode, start_mode, reset_cycle);
+    $display("case: PCLK %s, start %s, rst_n %0d cycles after busy, testing %s", pclk_mode, start_mode, reset_cycle, testing);
 
     // Power up with the pad reset low
     $display("power-up with rst_n low, PhyStatus high");
@@ -395,7 +433,9 @@ module tb_mbist_reset;
     end
     check("busy rises", mbist_busy, 1'b1);
 
-    // Pull rst_n low between two edges while every group has a macro enabled
+    // Pull rst_n low between two edges with the listed macros under test
+    // A group with no macro listed must have finished, with done set and
+    // A_BIST_EN low.
     repeat (reset_cycle) @(posedge clk);
     #2;
     for (int g = 0; g < 3; g++) begin
@@ -408,11 +448,21 @@ module tb_mbist_reset;
       end
       if (enabled >= 0) begin
         $display("G%0d testing %s at the reset", g, MACRO_NAME[enabled]);
+      end else begin
+        $display("G%0d testing no macro at the reset", g);
       end
-      check($sformatf("G%0d has a macro with A_BIST_MEN high", g), enabled >= 0, 1'b1);
+      if (group_testing[g]) begin
+        check($sformatf("G%0d has a macro with A_BIST_MEN high", g), enabled >= 0, 1'b1);
+      end
+      status_before[12 * g +: 12] = group_testing[g] ? 12'h000 : 12'h001;
+    end
+    for (int m = 0; m < 7; m++) begin
+      under_test = (pin_bist_en[m] === 1'b1) && (pin_bist_men[m] === 1'b1);
+      check($sformatf("%s under test at the reset as listed", MACRO_NAME[m]), under_test, intended[m]);
+      check($sformatf("%s A_BIST_EN at the reset", MACRO_NAME[m]), pin_bist_en[m], group_testing[GROUP_OF[m]]);
     end
     check("start as the TAP leaves it", mbist_start, start_held);
-    check("no status before the reset", mbist_status, 36'h0);
+    check("status before the reset", mbist_status, status_before);
     reset_edge = edges;
     $display("rst_n low at %t", $time);
     rst_pad_n = 1'b0;
