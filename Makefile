@@ -393,12 +393,14 @@ eco-final: $(ECO_FLOW)/12_final.odb
 eco-gds: $(ECO_FLOW)/sshub.gds
 eco-views: $(call view_files,$(ECO_FLOW))
 
-# Apply the patches to a copy of the frozen RTL, bench and model
-$(ECO_SRC)/applied.stamp: $(ECO_PATCHES) $(wildcard rtl/*.sv tb/*.sv tb/models/*.sv model/*.sv)
+# Apply the patches to a copy of the frozen RTL, bench, model and control
+# unit benches
+$(ECO_SRC)/applied.stamp: $(ECO_PATCHES) $(wildcard rtl/*.sv tb/*.sv tb/models/*.sv model/*.sv tests/unit/control/*.sv)
 	@rm -rf $(ECO_SRC)
-	@mkdir -p $(ECO_SRC)/model
+	@mkdir -p $(ECO_SRC)/model $(ECO_SRC)/tests/unit/control
 	@cp -r rtl tb $(ECO_SRC)/
 	@cp model/*.sv $(ECO_SRC)/model/
+	@cp tests/unit/control/*.sv $(ECO_SRC)/tests/unit/control/
 	@for patch in $(ECO_PATCHES); do \
 	  echo "Applying $$patch"; \
 	  patch --no-backup-if-mismatch --fuzz=0 -s -p1 -d $(ECO_SRC) < $$patch || exit 1; \
@@ -418,10 +420,12 @@ signoff-eco-function: $(ECO_DIR)/design.json
 eco-formal: $(ECO_SRC)/applied.stamp
 	tests/formal/oc_time_wrap/run.sh
 
-# Memory test engines' unit bench with rst_n cutting a test, on the
-# patched RTL
+# Memory test engines' unit bench with rst_n cutting a test, and the
+# patched control bench with its injected faults, on the patched RTL
 eco-unit: $(ECO_SRC)/applied.stamp
 	python3 tests/unit/infra/run.py --rtl $(ECO_SRC)/rtl --bench tb_mbist_reset
+	tests/unit/control/run.sh --inject --rtl $(ECO_SRC)/rtl --tb $(ECO_SRC)/tests/unit/control \
+	  --build $(ECO_DIR)/unit_control --bench control
 
 # Top-level bench on the patched RTL, bench and model
 eco-bench: $(ECO_SRC)/applied.stamp

@@ -499,6 +499,71 @@ included.
        at 8 counters
      - 25 caught, 0 missed
 
+Release 1.3's ``tb_control`` is ``eco/control_tb.patch``, which
+``make eco-sources`` applies to a copy of the benches in
+``build/eco/src/tests/unit/control``. ``make eco-unit`` runs it on the
+patched RTL, with its injected faults::
+
+   tests/unit/control/run.sh --inject --rtl build/eco/src/rtl \
+     --tb build/eco/src/tests/unit/control --build build/eco/unit_control --bench control
+
+``--rtl`` and ``--tb`` name the sources, ``--build`` keeps their builds
+apart from release 1.2's, and ``--bench`` runs one bench alone. The tests
+that ``--inject`` runs are read from the bench. In ``registers`` the
+patched bench reads OC_FILTER's reset value ``7A``, writes it, and moves
+the unmapped probe to ``001C``, which shares OC_FILTER's address bits 7:3.
+``overcurrent`` writes OC_FILTER 0 first and then requires release 1.2's
+response to the cycle: power and enable fall three cycles after the pin
+and ``irq_n`` one cycle later, also for a single low sample. Two new tests
+take the filter's window from the interface page, with a step of 1,024
+PCLK cycles (8.192 us at 8 ns):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Test
+     - Lows on ``port_oc_n``
+     - Checked
+   * - ``oc_short_lows``
+     - *N* - 1 steps: 1,024 lows of 1,024 cycles at OC_FILTER 2, one from
+       each phase of the step; four lows of 121 steps at the reset value,
+       a quarter step apart
+     - no fall of ``port_pwr_en``, ``port_enable`` or ``irq_n``;
+       IRQ_STATUS 0 and every PORT_STATUS powered and enabled afterwards
+   * - ``oc_long_lows``
+     - *N* steps and a cycle: 1,024 lows of 2,049 cycles at OC_FILTER 2,
+       one from each phase; four lows of 122 steps and a cycle at the
+       reset value; then a power write with port 1's pin low again
+     - each port falls once, with ``port_enable``, 1024(*N*-1) + 4 to
+       1024\ *N* + 3 cycles after its pin; ``irq_n`` a cycle after the
+       first port; 1,024 different fall delays at OC_FILTER 2; the latch
+       and its interrupt held through the power write
+
+The bench cannot see the prescaler, so the lows start at every residue of
+the PCLK count modulo 1,024, four ports a cycle apart at each start. The
+injected faults make the short lows two cycles longer and the long lows a
+cycle shorter, which must turn one port off at one phase and leave one on.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - Result of the patched ``tb_control``
+   * - patched, ``make eco-unit``
+     - 21 passed, 0 failed; 21 injected faults caught, 0 missed
+   * - release 1.2, ``rtl/``
+     - 18 passed, 3 failed: ``registers`` (OC_FILTER reads 0),
+       ``oc_short_lows`` and ``oc_long_lows`` (every low turns the port off
+       three cycles after the pin)
+
+Eight hand mutants of the patched register block were run once against
+the patched bench, outside CI. Seven fail it: ``>`` for ``>=`` in the
+fault, a prescaler of 1,023 cycles, a time that a high pin does not clear,
+the interrupt and the power output taken from the synchronized pin, a
+latch cleared with the pin low, and OC_FILTER written at ``001C`` too. The
+time wrapping at 255 passes, and ``make eco-formal`` proves it alike at
+every output.
+
 Synthesis estimates
 -------------------
 

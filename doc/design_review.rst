@@ -649,7 +649,12 @@ What followed the review:
        it, the spacing of firmware retries, OC_FILTER's reset value as the
        only way to tell the releases apart, and SAMPLE's wait.
    * - OC-5
-     - Open: the control unit bench still runs on release 1.2's block.
+     - Settled: ``eco/control_tb.patch`` is release 1.3's ``tb_control``,
+       with its unmapped probe at ``001C``, ``overcurrent`` at OC_FILTER 0
+       and the window in ``oc_short_lows`` and ``oc_long_lows``
+       (:doc:`control`, Verification). ``make eco-unit`` runs it with its
+       injected faults on the patched RTL: 21 passed. On release 1.2's RTL
+       it gives 18 passed and 3 failed.
    * - OC-6, OC-7
      - ``overcurrent`` now writes ``001C`` beside OC_FILTER, clears bit 7
        in the cycle before, in and after a fault's cycle, faults a second

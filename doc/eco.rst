@@ -33,6 +33,11 @@ What the ECO holds
    * - ``eco/tb.patch``
      - the bench's change: the filter's checks, which the ``overcurrent``
        run makes after its own at the new timing
+   * - ``eco/control_tb.patch``
+     - the control unit bench's change: OC_FILTER and the unmapped word
+       ``001C`` in ``registers``, ``overcurrent`` at OC_FILTER 0, and the
+       filter's window in the new tests ``oc_short_lows`` and
+       ``oc_long_lows``
    * - ``eco/registers.txt``
      - the registers whose next state the change alters, and with the word
        ``reset`` those whose reset pin it changes too; the new registers
@@ -61,9 +66,10 @@ What the ECO holds
        release 1.2 and the settings that both share
 
 You never edit ``rtl/`` or ``tb/`` for the ECO. ``make eco-sources`` copies
-them, with ``model/sshub_model.sv``, to ``build/eco/src`` and applies every
-patch in ``eco/`` there without fuzz, so a patch that no longer fits the
-frozen sources stops the build.
+them, with ``model/sshub_model.sv`` and the control unit benches of
+``tests/unit/control``, to ``build/eco/src`` and applies every patch in
+``eco/`` there without fuzz, so a patch that no longer fits the frozen
+sources stops the build.
 
 Stages
 ------

@@ -3,18 +3,55 @@
 set -u
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
-build=$root/build/unit_control
-mkdir -p "$build"
 cd "$root"
 
-# With --inject, also run each test with its fault injected; it must fail
+# With --inject, also run each test with its fault injected; it must fail.
+# Release 1.3 runs its patched RTL and benches with --rtl and --tb, and keeps
+# their builds apart with --build. --bench runs one bench alone.
 inject_mode=0
-if [ "${1:-}" = "--inject" ]; then
-  inject_mode=1
-fi
-
 rtl=rtl
 control=tests/unit/control
+build=$root/build/unit_control
+only=""
+while [ $# -gt 0 ]; do
+  case $1 in
+    --inject)
+      inject_mode=1
+      shift
+      ;;
+    --rtl|--tb|--build|--bench)
+      if [ $# -lt 2 ]; then
+        echo "FAIL $1 needs a value"
+        exit 2
+      fi
+      case $1 in
+        --rtl) rtl=$2 ;;
+        --tb) control=$2 ;;
+        --build) build=$2 ;;
+        --bench) only=$2 ;;
+      esac
+      shift 2
+      ;;
+    *)
+      echo "FAIL unknown option $1"
+      exit 2
+      ;;
+  esac
+done
+
+# Check the sources
+if [ ! -f "$rtl/sshub_regs.sv" ]; then
+  echo "FAIL no RTL at $rtl"
+  exit 1
+fi
+if [ ! -f "$control/tb_control.sv" ]; then
+  echo "FAIL no control benches at $control"
+  exit 1
+fi
+if [ "$rtl" != rtl ] || [ "$control" != tests/unit/control ]; then
+  echo "RTL from $rtl, benches from $control"
+fi
+mkdir -p "$build"
 
 # Every flop starts at 1, so that the first reset is an edge for all of
 # them, the clock-gated ones included.
@@ -35,12 +72,14 @@ control_src=$(echo $control_src)
 hubep_src=$(echo $hubep_src)
 evcnt_src=$(echo $evcnt_src)
 
-control_tests="registers pulses status_byte core_in_reset reset_mid_frame cs_abort
-  overcurrent interrupts soft_reset up_reset event_counters mailbox_rx mailbox_tx
-  pclk_stopped mailbox_race irq_race mailbox_busy nrdy_erdy
-  board_status"
-hubep_tests="crc_sweep withdraw response_timing stress"
+# Take the control tests from the bench, since the releases differ
+control_tests=$(grep -oE 'selected\("[a-z0-9_]+"\)' "$control/tb_control.sv" | sed -E 's/selected\("(.*)"\)/\1/')
 control_tests=$(echo $control_tests)
+if [ -z "$control_tests" ]; then
+  echo "FAIL no tests found in $control/tb_control.sv"
+  exit 1
+fi
+hubep_tests="crc_sweep withdraw response_timing stress"
 evcnt_tests="counting gating"
 
 passed=0
@@ -88,6 +127,15 @@ evcnt4:tb_evcnt:$evcnt_src:-GEVENT_COUNTERS=4
 evcnt8:tb_evcnt:$evcnt_src:-GEVENT_COUNTERS=8
 evcnt12:tb_evcnt:$evcnt_src:-GEVENT_COUNTERS=12"
 
+# Keep the chosen bench only
+if [ -n "$only" ]; then
+  benches=$(echo "$benches" | grep "^$only:")
+  if [ -z "$benches" ]; then
+    echo "FAIL no bench named $only"
+    exit 2
+  fi
+fi
+
 while IFS=: read -r name top sources params; do
   if ! build_bench "$name" "$top" "$sources" "$params"; then
     failed=$((failed + 1))
@@ -116,6 +164,9 @@ if [ "$inject_mode" -eq 1 ]; then
   for entry in "control:tb_control:$control_tests" "hubep:tb_hubep:$hubep_tests" \
                "evcnt8:tb_evcnt:$evcnt_tests"; do
     IFS=: read -r name top tests <<< "$entry"
+    if [ -n "$only" ] && [ "$name" != "$only" ]; then
+      continue
+    fi
     for test in $tests; do
       line=$(run_bench "$name" "$top" "+inject=$test")
       if echo "$line" | grep -qE ": 0 passed, 1 failed$"; then

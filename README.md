@@ -111,7 +111,8 @@ is one too.
 | Release 1.2's die rebuilt again from an empty build | `12_final.odb` identical by MD5 (`958b27d3…`) | `runs/31_oc_filter_eco_rework.rst` at bc328c6; `runs/32_eco_read_delta.rst` at f9a2e1c | met |
 | The read data's patch | delta logic on release 1.2's read cones (46 cells) in place of a 494-cell copy of the read multiplexer; before repair the reads into `rdata[7:0]` read -0.01 to 2.39 ns against -2.84 to 0.20 ns; the copy's die had missed setup by 0.239 ns | `runs/32_eco_read_delta.rst`; `runs/31_oc_filter_eco_rework.rst` at f7874dc | met |
 | Project checks on the ECO'd die | density, nets in place, current density 45.2%, four-state, bench figures, clocks (PCLK spread 0.839 ns), chain check (2,647, 2,647, 2,646, 2,646 flops), scan shift (2,903 bits a chain) and its four bad cases | `runs/32_eco_read_delta.rst` | met |
-| A_BIST_EN changes only with both memory enables low, also when `rst_n` cuts a memory test (DR-5) | `tb_mbist_reset` (PCLK running, stopped and restarted; start held or cleared): 0 of 4 runs pass on release 1.2's RTL, 234 of 234 checks on the patched RTL; the other unit benches pass on both | `make eco-unit`; `python3 tests/unit/infra/run.py --bench tb_mbist_reset` at 8ba6140 | met on the patched RTL and the ECO'd die; release 1.2 has the defect |
+| The control unit bench on the patched register block (OC-5) | `tb_control` from `eco/control_tb.patch`: 21 of 21 tests pass on the patched RTL and its 21 injected faults are caught; on release 1.2's RTL 18 pass and `registers`, `oc_short_lows` and `oc_long_lows` fail; lows of *N* - 1 steps and of *N* steps and a cycle at OC_FILTER 2 from all 1,024 phases, and at the reset value | `make eco-unit` at the commit that adds `eco/control_tb.patch` | met |
+| A_BIST_EN changes only with both memory enables low, also when `rst_n` cuts a memory test (DR-5) | `tb_mbist_reset` (PCLK running, stopped and restarted; start held or cleared): 0 of 7 runs pass on release 1.2's RTL (three of them cut a test of the 64-row mailbox), 502 of 502 checks on the patched RTL; the other unit benches pass on both | `make eco-unit`; `python3 tests/unit/infra/run.py --bench tb_mbist_reset` at d29f467 | met on the patched RTL and the ECO'd die; release 1.2 has the defect |
 | The PHY model with nothing attached answers a detection with `rx_status` 0 and keeps `rx_lfps` at 0 | passes in Icarus and Verilator with the lock's lane package; fails with the package before it (Icarus: unknown; Verilator: `rx_status` 3 at seed 1, passing on 11 of 100 seeds); seven broken packages each fail | `tests/unit/phy/run.sh` at 5c0f33f | met |
 | CI fails on chains that depart from four balanced chains from `port_oc_n` to `port_pwr_en` | `make ci-flow` runs the chains stage and `scripts/check_chains.tcl`: 7 of 7 on release 1.2's stitched and final databases; seven bad cases (three chains, swapped pads, unbalanced, cut, loop, no lockup latch, a synchronizer at a chain end) each fail; CI rehearsal 973 s | `make test-floorplan-check`; CI rehearsal at b12ecd8 | met |
 
@@ -156,8 +157,7 @@ Open (the first two items stand in `signoff/pending` with their figures):
 - Release 1.3 is not cut. The ECO'd die of b12ecd8 meets every target
   that release 1.2 meets, with the same three pending items, but its
   `make signoff` was not the single run from an empty build that a
-  release needs (`runs/32_eco_read_delta.rst`). The control unit bench
-  still runs on release 1.2's block (review OC-5).
+  release needs (`runs/32_eco_read_delta.rst`).
 - Release 1.2 itself keeps the memory test defect: an `rst_n` during a
   memory test drops A_BIST_EN right after a memory operation. The mend is
   part of the ECO.
@@ -170,14 +170,14 @@ The project needs the installed `signoff` command (its sign-off), Yosys with
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks, the ECO configuration's lock, design and bench checks, the filter's proof and the memory test engines' reset bench on the patched RTL, the flow through the chains stage with its gate checks, sign-off's early constraint run on the placed die, the floorplan check on the placed die and the chain check on the stitched one, and the own check scripts against their bad cases, the TAP's EXTEST bench and the PHY model's bench among them |
+| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks, the ECO configuration's lock, design and bench checks, the filter's proof, the memory test engines' reset bench and release 1.3's control unit bench on the patched RTL, the flow through the chains stage with its gate checks, sign-off's early constraint run on the placed die, the floorplan check on the placed die and the chain check on the stitched one, and the own check scripts against their bad cases, the TAP's EXTEST bench and the PHY model's bench among them |
 | `make bench` | the twelve top-level bench runs |
 | `make unit` | the unit benches of the RTL units, the TAP's EXTEST bench and the PHY model's bench |
 | `make place`, `make reports` | the flow through global placement, and its timing, density map and pictures |
 | `make chains cts shift groute route eco final gds views` | the back end: scan chains, clock trees, the shift-mode balance, global routing with two repair rounds, detailed routing with antenna rounds, three ECO rounds on the extracted die in func and two setup and hold rounds in shift, fill, the GDS with seal ring and fill, and the hand-off views (GDS, LEF, Liberty per corner, netlist, SPEF per corner, SDC per mode) |
 | `make signoff` | release 1.2's die from a clean checkout, then the over-current filter's ECO on it (`eco-synth`, `eco-patch`, `eco`, `eco-final`, `eco-gds`, `eco-views`), then the ECO configuration's whole sign-off run and the project's own checks on the ECO'd database and netlist (density without the PHY's footprint, nets joined in place, current density, four-state simulation, bench figures, clocks on the extracted parasitics, scan shift and its bad cases); hours, not in CI |
 | `make signoff-1.2` | the same for release 1.2's die, with `signoff/sshub.toml` |
-| `make eco-sources`, `make eco-bench`, `make signoff-eco-function`, `make eco-formal`, `make eco-unit` | the ECO's patched RTL, bench and model under `build/eco/src`; the twelve bench runs on them; sign-off's lock, design and bench checks of the ECO configuration; the proof that the filter time's wrap at 255 is alike at every output; the memory test engines' bench with `rst_n` cutting a test (all in CI but `eco-bench`) |
+| `make eco-sources`, `make eco-bench`, `make signoff-eco-function`, `make eco-formal`, `make eco-unit` | the ECO's patched RTL, bench, model and control unit benches under `build/eco/src`; the twelve bench runs on them; sign-off's lock, design and bench checks of the ECO configuration; the proof that the filter time's wrap at 255 is alike at every output; the memory test engines' bench with `rst_n` cutting a test and release 1.3's control unit bench with its injected faults (all in CI but `eco-bench`) |
 | `make routed-picture` | a picture of the routed die |
 | `make model` | the Murphi models of the link and router (539 s at 8 threads, not in CI) |
 
