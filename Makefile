@@ -341,6 +341,8 @@ signoff-1.2: views
 	echo "Checking the density windows without the PHY's footprint"; \
 	python3 scripts/check_density.py $(BUILD)/sshub.gds --top sshub --jobs 4 \
 	  --boxes $(BUILD)/12_final.boxes --cut blackbox_phy || status=1; \
+	echo "Checking the fill against the kit's filler rules"; \
+	python3 scripts/check_fill.py $(BUILD)/sshub.gds --top sshub --threads 4 --work $(BUILD)/fill_check || status=1; \
 	echo "Checking the nets that are joined in place"; \
 	NETS_DB=$(BUILD)/12_final.odb openroad -no_init -no_splash -exit scripts/check_nets_in_place.tcl || status=1; \
 	echo "Checking the current density"; \
@@ -364,6 +366,7 @@ signoff-1.2: views
 test-checks:
 	tests/cases/run_check_cases.sh
 	tests/cases/run_layout_cases.sh
+	python3 tests/unit/fill/run.py
 	tests/unit/tap/run.sh
 	tests/unit/phy/run.sh
 	tests/unit/phy/run.sh --bad-cases
@@ -495,6 +498,8 @@ signoff: eco-views $(ECO_DIR)/design.json
 	echo "Checking the density windows without the PHY's footprint"; \
 	python3 scripts/check_density.py $(ECO_FLOW)/sshub.gds --top sshub --jobs 4 \
 	  --boxes $(ECO_FLOW)/12_final.boxes --cut blackbox_phy || status=1; \
+	echo "Checking the fill against the kit's filler rules"; \
+	python3 scripts/check_fill.py $(ECO_FLOW)/sshub.gds --top sshub --threads 4 --work $(ECO_FLOW)/fill_check || status=1; \
 	echo "Checking the nets that are joined in place"; \
 	NETS_DB=$(ECO_FLOW)/12_final.odb openroad -no_init -no_splash -exit scripts/check_nets_in_place.tcl || status=1; \
 	echo "Checking the current density"; \

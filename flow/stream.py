@@ -53,6 +53,10 @@ PIECE = (4.58, 5.0)
 PIECE_MIN_WIDTH = 1.0
 PIECE_OFFSETS = [0.0, 2.5]
 
+# The kit's minimum width and space of Metal1 to Metal5 fill, in um
+FILL_WIDTH = 1.0
+FILL_SPACE = 0.42
+
 # Pieces keep 0.01 um more than the 0.42 um from drawn shapes, since the
 # keep-out of a slanted edge is rounded to the database unit and a piece
 # may touch it.
@@ -152,6 +156,45 @@ def upright_on_grid(region, grid):
         else:
             dropped += 1
     return kept, dropped
+
+
+# Faults of the kit's filler width and space rules on one layer's fill
+# The opening in cut_pieces keeps each piece 1.0 um wide along x and y, but
+# two inner corners of one piece can face each other across a diagonal
+# closer than that, and two pieces cut from one gap can meet at a corner or
+# stand closer than 0.42 um across one. The kit's rules measure in every
+# direction and count corners that touch, as these checks do: on touching,
+# diagonal and straight cases they flag what the kit's deck flags.
+def filler_faults(region, width, space):
+    merged = region.dup()
+    merged.min_coherence = False
+    touching = db.ZeroDistanceMode.IncludeZeroDistanceWhenTouching
+    euclidian = db.Metrics.Euclidian
+    faults = merged.width_check(width, metrics=euclidian, zero_distance_mode=touching).polygons(1)
+    faults += merged.space_check(space, metrics=euclidian, zero_distance_mode=touching).polygons(1)
+    return faults
+
+
+# Cut the faults out of the pieces that take part in one
+# Each fault's box, widened to the kit's grid, is cut away and what is left
+# opened again, and a piece still at fault is dropped. A piece that meets
+# another at a corner is merged with it.
+def drop_faulty(pieces, others, width, space, grid):
+    faults = filler_faults(pieces + others, width, space)
+    faulty = pieces.interacting(faults)
+    if faulty.is_empty():
+        return pieces, 0
+    kept = pieces - faulty
+    half = width // 2
+    boxes = db.Region()
+    for polygon in faults.each():
+        box = polygon.bbox()
+        boxes.insert(db.Box(box.left // grid * grid, box.bottom // grid * grid,
+                            -(-box.right // grid) * grid, -(-box.top // grid) * grid))
+    mended = (faulty - boxes).sized(-half).sized(half).inside(faulty)
+    mended, _ = upright_on_grid(mended, grid)
+    mended -= mended.interacting(filler_faults(mended + kept + others, width, space))
+    return kept + mended, faulty.count()
 
 
 def count_tiles(cell):
@@ -331,15 +374,19 @@ def main():
             region = (region - squares.sized(microns(space))).sized(-microns(PIECE_MARGIN))
             pieces = db.Region()
             dropped = 0
+            faulty = 0
             for offset in PIECE_OFFSETS:
                 cut = cut_pieces(region - pieces.sized(microns(space)), size, pitch, microns(PIECE_MIN_WIDTH),
                                  microns(offset))
                 kept, count = upright_on_grid(cut, microns(GRID))
-                pieces += kept
                 dropped += count
+                kept, count = drop_faulty(kept, squares + pieces, microns(FILL_WIDTH), microns(FILL_SPACE),
+                                          microns(GRID))
+                pieces += kept
+                faulty += count
             final_top.shapes(final.layer(layer, FILLER)).insert(pieces)
             print(f"stream: filled {name} with {pieces.count()} pieces of {pieces.area() * final.dbu ** 2:.0f} um2, "
-                  f"{dropped} dropped off the grid")
+                  f"{dropped} dropped off the grid, {faulty} cut back for the filler rules")
 
     # Fill the top metals with one size
     size = microns(6.0)
@@ -352,6 +399,15 @@ def main():
         fill(final_top, cell, db.Box(0, 0, pitch, pitch), pitch, pitch, region)
         fills.append(cell)
         print(f"stream: filled {name} with {count_tiles(cell)} squares")
+
+    # Check every metal's fill against the kit's filler width and space
+    for name, layer, space in METALS:
+        shapes = db.Region(final_top.begin_shapes_rec(final.layer(layer, FILLER)))
+        faults = filler_faults(shapes, microns(FILL_WIDTH), microns(FILL_SPACE))
+        if not faults.is_empty():
+            first = next(iter(faults.each())).bbox().center().to_dtype(final.dbu)
+            print(f"stream: ERROR {faults.count()} filler width or space faults on {name}, one at {first} um")
+            errors += 1
 
     # Check that every tile stands on the grid
     for cell in fills:

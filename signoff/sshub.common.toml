@@ -18,10 +18,11 @@ what = "latch"
 names = ["u_scan_lockup_*"]
 reason = "a lockup latch, open while its launching clock is low, holds a scan bit for half a TCK period where a chain passes from the SCK tree to the PCLK tree"
 
-# The kit's extra DRC rules take about an hour on this die; a release run
-# of a design this size leaves them out too
+# Run the kit's extra DRC rules too, since they hold the fill's own width
+# and space; a release run of a die this size leaves them out, and
+# scripts/check_fill.py then runs their filler rules on the fill
 [decks]
-extra_rules = false
+extra_rules = true
 
 # Modes, the main one first
 [[mode]]

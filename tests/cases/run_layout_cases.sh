@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Bad inputs for the density and nets-in-place checks
+# Bad inputs for the density, fill and nets-in-place checks
 # A case named *_good must pass. Every other case must make its check fail
 # and print each of its "# Expect:" lines.
 set -u
@@ -18,6 +18,9 @@ run_case() {
       python3 tests/cases/density_layout.py "$case" "$out/$name.gds" "$out/$name.boxes" || return 2
       python3 scripts/check_density.py "$out/$name.gds" --top case --jobs 2 \
         --boxes "$out/$name.boxes" --cut $(sed -n 's/^cut //p' "$case") ;;
+    fill_*)
+      python3 tests/cases/fill_layout.py "$case" "$out/$name.gds" || return 2
+      python3 scripts/check_fill.py "$out/$name.gds" --top case --threads 2 --work "$out/$name" ;;
     nets_in_place_*)
       NETS_LEF=$lefs NETS_DEF=$case openroad -no_init -no_splash -exit scripts/check_nets_in_place.tcl ;;
   esac
@@ -25,7 +28,7 @@ run_case() {
 
 passed=0
 failed=0
-for case in tests/cases/density_*.case tests/cases/nets_in_place_*.def; do
+for case in tests/cases/density_*.case tests/cases/fill_*.case tests/cases/nets_in_place_*.def; do
   name=$(basename "${case%.*}")
   log=$out/$name.log
   echo "Case $name"
