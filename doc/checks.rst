@@ -5,7 +5,8 @@ Sign-off is the ``signoff`` command, configured in ``signoff/``. Short
 scripts of the project cover what it does not measure: the current density
 of the supply grid, a four-state simulation of the die netlist, the
 testbench figures against their targets, the clock arrivals at the
-registers in each mode, and two checks that stand in where the command
+registers in each mode, the fill against the kit's filler rules, which a
+release run of sign-off leaves out, and two checks that stand in where the command
 cannot serve the design: the density windows with the PHY's empty
 footprint taken out, and the nets that are joined in place without a wire. Each script prints its progress, ends with a
 ``PASS`` or ``FAIL`` line and exits with 1 on a failure. A check that
@@ -40,6 +41,9 @@ cannot read its input fails.
      - every net without a wire has all its terminals joined by touching
        shapes on one layer
      - the final database, or LEF files and a DEF
+   * - ``scripts/check_fill.py``
+     - the kit's filler rules on the fill of every layer
+     - the GDS
 
 Current density
 ---------------
@@ -251,6 +255,30 @@ constraint file or a session that fails.
 Before clock tree synthesis the times are delays through nets that have no
 tree yet, and are no estimate of insertion delay. After it they rest on
 estimated parasitics, not on extracted ones.
+
+Fill
+----
+
+The fill's own width and space (AFil, GFil, M1Fil to M5Fil, TM1Fil and
+TM2Fil) are rules of the kit's extra DRC deck, which sign-off leaves out
+of a ``--release`` run of a die this size. Run the check on the GDS::
+
+   python3 scripts/check_fill.py build/eco/flow/sshub.gds --top sshub --threads 4 \
+     --work build/eco/flow/fill_check
+
+The script copies the fill layers (datatype 22) with TRANS and PWell:block
+into a layout of their own and runs the kit's extra deck on the copy at
+four threads, which takes about seven minutes on this die. It counts the
+deck's 30 filler rules and no other, since the copy holds nothing else for
+them to judge. It fails on a marker of any of them, on a rule that does
+not report, on a GDS without fill, and when the deck itself fails. The
+markers are in ``fill.lyrdb`` in the work folder.
+
+The cases ``fill_good``, ``fill_neck``, ``fill_corner``, ``fill_diagonal``,
+``fill_narrow`` and ``fill_empty`` are run by
+``tests/cases/run_layout_cases.sh``, and ``tests/unit/fill/run.py`` cuts
+pieces from gaps with steps and bridges as the stream does, and requires
+the deck to fail them as cut and to pass them as the stream keeps them.
 
 Bad inputs
 ----------

@@ -21,13 +21,13 @@ the die on a board and in a package in
 [doc/integration.rst](doc/integration.rst).
 
 **The die is not signed off.** Only `SIGNOFF PASS` from `make signoff` is
-a sign-off. Release 1.2 is commit 44e8646, the die that this repository
-hands to integration; it replaces release 1.1 (a557cb7) with a PCLK tree
-built by matched levels, which halves the clock network's power. Its run,
+a sign-off. Release 1.3 is the die that this repository hands to
+integration: release 1.2's die with a functional ECO, built and judged by
 `make signoff` from a clean checkout with an empty `build/`
-(`runs/29_release_1_2.rst`), ends `SIGNOFF OPEN`: setup, hold, clock
-slew, slew and fanout are met in every mode and corner, and three rows of
-`signoff/pending` stand in the way, the same as in release 1.1:
+(`runs/33_fill_rules.rst`, at 4fb709b). It ends `SIGNOFF OPEN`: setup,
+hold, clock slew, slew and fanout are met in every mode and corner, the
+ECO's frozen table and goals pass, and three rows of `signoff/pending`
+stand in the way, the same as in releases 1.1 and 1.2:
 
 - the `jtag_tdo` tristate pad's load, 10.25 pF against the 10 pF at which
   the kit's Liberty ends its tables, a listed miss after three attempts;
@@ -35,36 +35,35 @@ slew, slew and fanout are met in every mode and corner, and three rows of
   nets with nothing to extract (parasitics), two faults of the command,
   each with the project's own check standing in.
 
-`signoff run --release` on the same database ends `SIGNOFF FAIL` on
-exactly these three checks. Release 1.2's flow is frozen: its RTL, bench,
-constraints and flow scripts are unchanged, a clean checkout rebuilds its
-final database byte for byte (`runs/30_oc_filter_eco.rst`), and
-`make signoff-1.2` is its own sign-off.
+`signoff run signoff/sshub_eco.toml --release` on the same database ends
+`SIGNOFF FAIL` on exactly these three checks.
 
-**Release 1.3, in progress, is release 1.2's die with a functional ECO.**
-It adds an over-current filter: release 1.2 switches a port off on the
-first low of `port_oc_n` that passes its synchronizer, so a VBUS switch
-that flags its inrush limit at plug-in, or a glitch on the board, turns
-the port off, while release 1.3 acts only once the flag has lasted the
-time in the new register OC_FILTER (about 1 ms by default). The same ECO
-mends the memory test engines, which dropped A_BIST_EN right after a
+The ECO adds an over-current filter: release 1.2 switches a port off on
+the first low of `port_oc_n` that passes its synchronizer, so a VBUS
+switch that flags its inrush limit at plug-in, or a glitch on the board,
+turns the port off, while release 1.3 acts only once the flag has lasted
+the time in the new register OC_FILTER (about 1 ms by default). The same
+ECO mends the memory test engines, which dropped A_BIST_EN right after a
 memory operation when `rst_n` cut a test. The change is a set of patches
-of the RTL and the bench in `eco/`, applied by `make` to copies under
+of the RTL and the benches in `eco/`, applied by `make` to copies under
 `build/`, and a script on release 1.2's final database (`doc/eco.rst`),
-with a sign-off configuration of its own, `signoff/sshub_eco.toml`. The
-read data takes hand-written delta logic on its start cones in place of
-a copy of the resynthesized read multiplexer. `make signoff` builds
-release 1.2's die, the ECO, and runs the ECO's sign-off and the project's
-checks on the ECO'd die.
+with a sign-off configuration of its own, `signoff/sshub_eco.toml`.
+`make signoff` builds release 1.2's die, the ECO, and runs the ECO's
+sign-off and the project's checks on the ECO'd die.
 
-The ECO'd die of b12ecd8 (`runs/32_eco_read_delta.rst`) ends `SIGNOFF
-OPEN` on the same three pending items as release 1.2: setup, hold, clock
-slew, slew and fanout are met in every mode and corner, `frozen` and the
-ECO's goals pass, and equivalence, gate-level bench and LVS pass. Its
-`make signoff` found release 1.2's die and the ECO's first two stages
-already built in the same checkout from the same inputs, so it is not the
-single run from an empty build that a release needs, and release 1.2
-stays the hand-off until that run is made.
+Release 1.3's GDS also keeps the kit's filler rules, which every earlier
+GDS broke: the stream cut Metal2 to Metal5 fill pieces with diagonal
+necks under 1.0 um and corners closer than 0.42 um, and sign-off had been
+run without the kit's extra rules, which hold those rules. Release 1.2's
+GDS as handed over (44e8646) has these faults; `make signoff-1.2` now
+streams its die with the mended fill.
+
+Release 1.2 (44e8646, `runs/29_release_1_2.rst`) replaced release 1.1
+(a557cb7) with a PCLK tree built by matched levels, which halves the
+clock network's power. Its flow is frozen: its RTL, bench, constraints
+and flow scripts are unchanged, a clean checkout rebuilds its final
+database byte for byte (`runs/33_fill_rules.rst`), and `make signoff-1.2`
+is its own sign-off.
 
 ## Targets and results
 
@@ -107,11 +106,12 @@ is one too.
 | Release 1.2's final database rebuilt unchanged from a clean checkout | `12_final.odb`, `.v` and `.def` identical by MD5 to release 1.2's run | `runs/30_oc_filter_eco.rst`, at eb61bbd | met |
 | The filter's bench checks (in `overcurrent`) pass on the patched RTL and fail on release 1.2's | all 12 runs pass on the patched RTL; `overcurrent` fails on release 1.2's RTL (its 1 us low turns the port off); sign-off's lock, design and bench pass on the ECO configuration | `make eco-bench`, `make signoff-eco-function` at f6abcb1 | met |
 | Mutants of the new logic caught, or a better test | 27 of 28 caught; the one left (the time wrapping at 255) is proved alike at every output of the register block by k-induction | hand mutants; `make eco-formal` | met |
-| The ECO'd die: sign-off in every mode and corner, the frozen table and the ECO's goals, gate-level bench, equivalence with the resynthesized netlist and the patched RTL | `SIGNOFF OPEN` on release 1.2's three pending items only; setup 0.120 ns and hold 0.076 ns at worst (release 1.2: 0.124 and 0.024), slack 63 of 63; `frozen` 7 of 7 (no start cell moved or resized); goals 8 of 8 (456 cells added, 31 removed, 0 moved, 1,245 nets rerouted); equiv 6 of 6, rtl 6 of 6, gatesim 24 of 24, bench 17 of 17, crossings 22 of 22, LVS 28 of 28; power 94.168 mW (estimate), IR 0.483%; `--release`: FAIL on drc, parasitics and electrical only, as release 1.2 | `runs/32_eco_read_delta.rst`, `make signoff` at b12ecd8 (not one clean run: release 1.2's die and the ECO's first stages were built before in the same checkout from the same inputs) | met but for the pending items; release not cut |
-| Release 1.2's die rebuilt again from an empty build | `12_final.odb` identical by MD5 (`958b27d3…`) | `runs/31_oc_filter_eco_rework.rst` at bc328c6; `runs/32_eco_read_delta.rst` at f9a2e1c | met |
+| The ECO'd die: sign-off in every mode and corner, the frozen table and the ECO's goals, gate-level bench, equivalence with the resynthesized netlist and the patched RTL | `SIGNOFF OPEN` on release 1.2's three pending items only; setup 0.120 ns and hold 0.076 ns at worst (release 1.2: 0.124 and 0.024), slack 63 of 63; `frozen` 7 of 7 (no start cell moved or resized); goals 8 of 8 (456 cells added, 31 removed, 0 moved, 1,245 nets rerouted); equiv 6 of 6, rtl 6 of 6, gatesim 24 of 24, bench 17 of 17, crossings 22 of 22, LVS 28 of 28; power 94.168 mW (estimate), IR 0.483%; `--release`: FAIL on drc, parasitics and electrical only, as release 1.2 | release 1.3, `runs/33_fill_rules.rst`: `make signoff SIGNOFF_FLAGS=--record` from an empty build at 4fb709b | met but for the pending items; release 1.3 cut |
+| Fill keeps the kit's filler rules (width 1.0 um, space 0.42 um, and the rest of the extra deck's 30 filler rules) | 0 markers on all 30 rules; sign-off's drc with the kit's extra rules finds only the density windows over the PHY's footprint; on release 1.2's die the stream before the change left 4,437 markers (M2Fil.a1 to M5Fil.b), the stream after it none | release 1.3, `scripts/check_fill.py` and sign-off drc in `make signoff`; `runs/33_fill_rules.rst` | met |
+| Release 1.2's die rebuilt again from an empty build | `12_final.odb` identical by MD5 (`958b27d3…`) | `runs/31_oc_filter_eco_rework.rst` at bc328c6; `runs/32_eco_read_delta.rst` at f9a2e1c; release 1.3's run (`runs/33_fill_rules.rst`) | met |
 | The read data's patch | delta logic on release 1.2's read cones (46 cells) in place of a 494-cell copy of the read multiplexer; before repair the reads into `rdata[7:0]` read -0.01 to 2.39 ns against -2.84 to 0.20 ns; the copy's die had missed setup by 0.239 ns | `runs/32_eco_read_delta.rst`; `runs/31_oc_filter_eco_rework.rst` at f7874dc | met |
-| Project checks on the ECO'd die | density, nets in place, current density 45.2%, four-state, bench figures, clocks (PCLK spread 0.839 ns), chain check (2,647, 2,647, 2,646, 2,646 flops), scan shift (2,903 bits a chain) and its four bad cases | `runs/32_eco_read_delta.rst` | met |
-| The control unit bench on the patched register block (OC-5) | `tb_control` from `eco/control_tb.patch`: 21 of 21 tests pass on the patched RTL and its 21 injected faults are caught; on release 1.2's RTL 18 pass and `registers`, `oc_short_lows` and `oc_long_lows` fail; lows of *N* - 1 steps and of *N* steps and a cycle at OC_FILTER 2 from all 1,024 phases, and at the reset value | `make eco-unit` at the commit that adds `eco/control_tb.patch` | met |
+| Project checks on the ECO'd die | density, fill, nets in place, current density 45.2%, four-state, bench figures, clocks (PCLK spread 0.839 ns), chain check (2,647, 2,647, 2,646, 2,646 flops), scan shift (2,903 bits a chain) and its four bad cases | release 1.3, `runs/33_fill_rules.rst` | met |
+| The control unit bench on the patched register block (OC-5) | `tb_control` from `eco/control_tb.patch`: 21 of 21 tests pass on the patched RTL and its 21 injected faults are caught; on release 1.2's RTL 18 pass and `registers`, `oc_short_lows` and `oc_long_lows` fail; lows of *N* - 1 steps and of *N* steps and a cycle at OC_FILTER 2 from all 1,024 phases, and at the reset value | `make eco-unit` at 802bec2 | met |
 | A_BIST_EN changes only with both memory enables low, also when `rst_n` cuts a memory test (DR-5) | `tb_mbist_reset` (PCLK running, stopped and restarted; start held or cleared): 0 of 7 runs pass on release 1.2's RTL (three of them cut a test of the 64-row mailbox), 502 of 502 checks on the patched RTL; the other unit benches pass on both | `make eco-unit`; `python3 tests/unit/infra/run.py --bench tb_mbist_reset` at d29f467 | met on the patched RTL and the ECO'd die; release 1.2 has the defect |
 | The PHY model with nothing attached answers a detection with `rx_status` 0 and keeps `rx_lfps` at 0 | passes in Icarus and Verilator with the lock's lane package; fails with the package before it (Icarus: unknown; Verilator: `rx_status` 3 at seed 1, passing on 11 of 100 seeds); seven broken packages each fail | `tests/unit/phy/run.sh` at 5c0f33f | met |
 | CI fails on chains that depart from four balanced chains from `port_oc_n` to `port_pwr_en` | `make ci-flow` runs the chains stage and `scripts/check_chains.tcl`: 7 of 7 on release 1.2's stitched and final databases; seven bad cases (three chains, swapped pads, unbalanced, cut, loop, no lockup latch, a synchronizer at a chain end) each fail; CI rehearsal 973 s | `make test-floorplan-check`; CI rehearsal at b12ecd8 | met |
@@ -154,10 +154,9 @@ Open (the first two items stand in `signoff/pending` with their figures):
 - The die is larger than the plan's estimate: 49,403 cells with four event
   counters per port, against about 31,000.
 - The design is one level, so sign-off has no flat-timing step.
-- Release 1.3 is not cut. The ECO'd die of b12ecd8 meets every target
-  that release 1.2 meets, with the same three pending items, but its
-  `make signoff` was not the single run from an empty build that a
-  release needs (`runs/32_eco_read_delta.rst`).
+- Mutants that the top-level bench leaves alive, in `sshub_link_ltssm`,
+  `sshub_evcnt_counter`, `sshub_rstsync` and `sshub_link_rx` (sign-off's
+  `mutants` passes at its bar), have no better test yet.
 - Release 1.2 itself keeps the memory test defect: an `rst_n` during a
   memory test drops A_BIST_EN right after a memory operation. The mend is
   part of the ECO.
@@ -170,12 +169,12 @@ The project needs the installed `signoff` command (its sign-off), Yosys with
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks, the ECO configuration's lock, design and bench checks, the filter's proof, the memory test engines' reset bench and release 1.3's control unit bench on the patched RTL, the flow through the chains stage with its gate checks, sign-off's early constraint run on the placed die, the floorplan check on the placed die and the chain check on the stitched one, and the own check scripts against their bad cases, the TAP's EXTEST bench and the PHY model's bench among them |
+| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks, the ECO configuration's lock, design and bench checks, the filter's proof, the memory test engines' reset bench and release 1.3's control unit bench on the patched RTL, the flow through the chains stage with its gate checks, sign-off's early constraint run on the placed die, the floorplan check on the placed die and the chain check on the stitched one, and the own check scripts against their bad cases, the TAP's EXTEST bench, the PHY model's bench and the stream's fill pieces among them |
 | `make bench` | the twelve top-level bench runs |
 | `make unit` | the unit benches of the RTL units, the TAP's EXTEST bench and the PHY model's bench |
 | `make place`, `make reports` | the flow through global placement, and its timing, density map and pictures |
 | `make chains cts shift groute route eco final gds views` | the back end: scan chains, clock trees, the shift-mode balance, global routing with two repair rounds, detailed routing with antenna rounds, three ECO rounds on the extracted die in func and two setup and hold rounds in shift, fill, the GDS with seal ring and fill, and the hand-off views (GDS, LEF, Liberty per corner, netlist, SPEF per corner, SDC per mode) |
-| `make signoff` | release 1.2's die from a clean checkout, then the over-current filter's ECO on it (`eco-synth`, `eco-patch`, `eco`, `eco-final`, `eco-gds`, `eco-views`), then the ECO configuration's whole sign-off run and the project's own checks on the ECO'd database and netlist (density without the PHY's footprint, nets joined in place, current density, four-state simulation, bench figures, clocks on the extracted parasitics, scan shift and its bad cases); hours, not in CI |
+| `make signoff` | release 1.2's die from a clean checkout, then the over-current filter's ECO on it (`eco-synth`, `eco-patch`, `eco`, `eco-final`, `eco-gds`, `eco-views`), then the ECO configuration's whole sign-off run, with the kit's extra DRC rules, and the project's own checks on the ECO'd database and netlist (density without the PHY's footprint, the fill against the kit's filler rules, nets joined in place, current density, four-state simulation, bench figures, clocks on the extracted parasitics, scan shift and its bad cases); hours, not in CI |
 | `make signoff-1.2` | the same for release 1.2's die, with `signoff/sshub.toml` |
 | `make eco-sources`, `make eco-bench`, `make signoff-eco-function`, `make eco-formal`, `make eco-unit` | the ECO's patched RTL, bench, model and control unit benches under `build/eco/src`; the twelve bench runs on them; sign-off's lock, design and bench checks of the ECO configuration; the proof that the filter time's wrap at 255 is alike at every output; the memory test engines' bench with `rst_n` cutting a test and release 1.3's control unit bench with its injected faults (all in CI but `eco-bench`) |
 | `make routed-picture` | a picture of the routed die |
@@ -194,7 +193,7 @@ stage times of release 1.2's run are in `runs/29_release_1_2.rst`: about
 runs beside it on this machine (about 110 minutes alone, in the run at
 dc25e84), with detailed routing and the ECO's rounds taking
 most of the flow, and about 45 minutes for the
-sign-off command and the project's checks. To cut a release, run
+sign-off command and the project's checks. Release 1.3's run took about 168 minutes to the ECO'd final database and 106 more for the stream, the views, the sign-off command with the kit's extra DRC rules (its drc check alone 66 minutes) and the project's checks (`runs/33_fill_rules.rst`). To cut a release, run
 `make signoff SIGNOFF_FLAGS=--record` in a clean checkout with an empty
 `build/`, then `signoff run signoff/sshub_eco.toml --release --out
 <folder>` on the same database (release 1.2: `make signoff-1.2` and
