@@ -385,13 +385,14 @@ ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_RTL_FILES := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL_FILES))
 ECO_SIGNOFF_CONFIG := signoff/sshub_eco.toml
 
-.PHONY: eco-sources eco-design signoff-eco-function eco-formal eco-unit eco-bench eco-synth eco-patch eco eco-final eco-gds eco-views signoff
+.PHONY: eco-sources eco-design signoff-eco-function eco-formal eco-unit eco-bench eco-synth eco-patch eco eco-antenna eco-final eco-gds eco-views signoff
 
 eco-sources: $(ECO_SRC)/applied.stamp
 eco-design: $(ECO_DIR)/design.json
 eco-synth: $(ECO_FLOW)/1_synth.v
 eco-patch: $(ECO_FLOW)/11_route.odb
 eco: $(ECO_FLOW)/11_eco.odb
+eco-antenna: $(ECO_FLOW)/11_antenna.odb
 eco-final: $(ECO_FLOW)/12_final.odb
 eco-gds: $(ECO_FLOW)/sshub.gds
 eco-views: $(call view_files,$(ECO_FLOW))
@@ -477,11 +478,19 @@ $(ECO_FLOW)/11_eco.stamp: eco/repair.tcl flow/eco.tcl $(ECO_FLOW)/11_route.odb $
 $(ECO_FLOW)/11_eco.odb: $(ECO_FLOW)/11_eco.stamp
 	$(call run_eco,eco,$(OPENROAD) eco/repair.tcl)
 
-$(ECO_FLOW)/12_final.stamp: flow/finish.tcl eco/chains.py $(ECO_FLOW)/11_eco.odb FORCE
+# Put an antenna diode beside each input of the SRAMs and the PHY and beside
+# each gate that their outputs drive, and route the nets that they join
+$(ECO_FLOW)/11_antenna.stamp: eco/antenna.py $(ECO_FLOW)/11_eco.odb FORCE
+	@flow/stamp.sh $@ $(filter-out FORCE,$^) $(COMMON) section:Tracks section:Routing
+
+$(ECO_FLOW)/11_antenna.odb: $(ECO_FLOW)/11_antenna.stamp
+	$(call run_eco,antenna,openroad -python -no_init eco/antenna.py $(ECO_FLOW)/11_eco.odb $(ECO_FLOW))
+
+$(ECO_FLOW)/12_final.stamp: flow/finish.tcl eco/finish.tcl eco/chains.py $(ECO_FLOW)/11_antenna.odb FORCE
 	@flow/stamp.sh $@ $(filter-out FORCE,$^) $(BACKEND) section:Routing
 
 $(ECO_FLOW)/12_final.odb: $(ECO_FLOW)/12_final.stamp
-	$(call run_eco,finish,$(OPENROAD) flow/finish.tcl)
+	$(call run_eco,finish,$(OPENROAD) eco/finish.tcl)
 	@openroad -python -no_init eco/chains.py $(ECO_FLOW)/12_final.odb $(ECO_FLOW)/reports/chains.txt \
 	  > $(ECO_FLOW)/logs/chains.log 2>&1 || { tail -20 $(ECO_FLOW)/logs/chains.log; exit 1; }
 
