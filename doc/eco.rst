@@ -11,7 +11,9 @@ control page, Over-current). The same ECO mends the memory test engines,
 whose A_BIST_EN fell in the same instant as the memory enables when
 ``rst_n`` cut a test, right after a memory operation. A_BIST_EN now falls at
 the first PCLK edge that sees the reset, a cycle after the enables (the
-test page, Start and handshake). Release 1.2 stays the frozen design: its RTL,
+test page, Start and handshake). The ECO also puts an antenna diode beside
+every pin of the SRAMs and the PHY, whose own wire and gates the router
+cannot see. Release 1.2 stays the frozen design: its RTL,
 testbench, constraints and flow scripts are unchanged, and ``make`` still
 rebuilds its database.
 
@@ -51,6 +53,12 @@ What the ECO holds
    * - ``eco/repair.tcl``
      - the frozen ECO stage, ``flow/eco.tcl``, run with the cells that it
        adds named apart from those that release 1.2's own ECO stage made
+   * - ``eco/antenna.py``
+     - the antenna step: a diode beside each pin of the hardened blocks,
+       legalized and routed on the repaired die
+   * - ``eco/finish.tcl``
+     - the frozen fill stage, ``flow/finish.tcl``, run on the antenna
+       step's database
    * - ``eco/chains.py``
      - the chain report of a database, traced from the scan-in pads
    * - ``eco/report_cells.py``
@@ -99,8 +107,15 @@ which ``make`` builds first.
        func rounds and two shift rounds of extraction, repair of slew,
        capacitance, setup and hold, incremental routing and antenna repair
      - ``11_eco.odb``
+   * - ``eco-antenna``
+     - the antenna step: diodes at the pins of the SRAMs and the PHY,
+       legalized with every other cell locked, their nets routed
+       incrementally with antenna rounds
+     - ``13_antenna_patch.odb``, ``13_antenna_place.odb``,
+       ``11_antenna.odb``
    * - ``eco-final``
-     - fill, the final database and the chain report
+     - fill through ``eco/finish.tcl``, the final database and the chain
+       report
      - ``12_final.odb``, ``reports/chains.txt``
    * - ``eco-gds``, ``eco-views``
      - stream with seal ring and fill, and the hand-off views
@@ -219,6 +234,35 @@ one place:
 * each round's cleared nets move to new nets ahead of its incremental
   global route, for the reason above, and take their names back after
   routing.
+
+Antenna diodes
+--------------
+
+The SRAMs' LEF gives each input pin its gate area, and the PHY's abstract
+gives estimates of its gate and driver areas, but ``check_antennas`` and
+``repair_antennas`` count only the die's own wire to the pin. The SRAM's
+wire inside the macro, up to a ratio of 70 (the LEF's
+``ANTENNAMAXAREACAR``), is left out, so a net can pass ``check_antennas``
+and break the technology LEF's cumulative ratio of 200 in the GDS. The kit's ``antenna.drc`` does not see it either, because it
+counts a driver's diffusion as a diode even where only a higher metal
+joins it. ``scripts/check_antenna.py`` counts the ratios the strict way on
+the final GDS (:doc:`checks`, Antennas).
+
+``eco/antenna.py`` therefore puts an ``sg13g2_antennanp`` beside the pins
+whose gates the router cannot see:
+
+* each input pin of the seven SRAMs and the PHY, at the pin;
+* each gate input that an output of an SRAM or the PHY drives, at that
+  input.
+
+A pin that a diode of its net already serves within 10 um gets no new one.
+An input that a tie cell drives gets none either: the tie cell stands
+beside the pin, and its output diffusion is the diode, joined on Metal1.
+The diodes are placed at their pins and legalized with every other cell
+locked, and the step stops if any other cell moves. Their nets are cleared
+and routed incrementally on new nets, as in the patch step, with the same
+antenna rounds and the same stop on any routing violation or net left
+without a wire.
 
 Goals
 -----

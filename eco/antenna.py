@@ -19,6 +19,9 @@ TIE = ("sg13g2_tiehi", "sg13g2_tielo")
 # A diode already on the net within this distance of the pin serves it
 REACH_UM = 10.0
 SRAM_BLOCKED_LAYERS = ("Metal2", "Metal3", "Metal4")
+# The blocked box stays this far inside each SRAM's edge, clear of the
+# gcells that hold its pins
+SRAM_BLOCK_INSET_UM = 15.0
 
 
 def fail(message):
@@ -184,11 +187,17 @@ def main():
     tcl(design, "global_connect")
     odb.write_db(block.getDataBase(), f"{out}/13_antenna_patch.odb")
 
-    # Keep the global routes off the SRAMs below Metal5, as the patch step does
+    # Keep the global routes off the SRAMs below Metal5, as the patch step
+    # does, but for a band along each edge
+    # Blocked to their edges, the gcells of the SRAMs' pins had no Metal2
+    # capacity, and the incremental route was still in its maze rounds after
+    # 15 minutes with a diode net at every SRAM input.
+    inset = SRAM_BLOCK_INSET_UM * dbu
     for inst in block.getInsts():
         if inst.getMaster().getName().startswith("RM_IHPSG13_"):
             box = inst.getBBox()
-            area = " ".join(f"{v / dbu:.3f}" for v in (box.xMin(), box.yMin(), box.xMax(), box.yMax()))
+            corners = (box.xMin() + inset, box.yMin() + inset, box.xMax() - inset, box.yMax() - inset)
+            area = " ".join(f"{v / dbu:.3f}" for v in corners)
             for layer in SRAM_BLOCKED_LAYERS:
                 tcl(design, f"set_global_routing_region_adjustment {{{area}}} -layer {layer} -adjustment 1.0")
     tcl(design, "global_route -start_incremental -allow_congestion")
