@@ -191,7 +191,7 @@ def main():
     # does, but for a band along each edge
     # Blocked to their edges, the gcells of the SRAMs' pins had no Metal2
     # capacity, and the incremental route was still in its maze rounds after
-    # 15 minutes with a diode net at every SRAM input.
+    # 13 minutes with a diode net at every SRAM input.
     inset = SRAM_BLOCK_INSET_UM * dbu
     for inst in block.getInsts():
         if inst.getMaster().getName().startswith("RM_IHPSG13_"):
