@@ -22,6 +22,7 @@ SRAM_BLOCKED_LAYERS = ("Metal2", "Metal3", "Metal4")
 # The blocked box stays this far inside each SRAM's edge, clear of the
 # gcells that hold its pins
 SRAM_BLOCK_INSET_UM = 15.0
+CONGESTION_ROUNDS = 3
 
 
 def fail(message):
@@ -189,9 +190,8 @@ def main():
 
     # Keep the global routes off the SRAMs below Metal5, as the patch step
     # does, but for a band along each edge
-    # Blocked to their edges, the gcells of the SRAMs' pins had no Metal2
-    # capacity, and the incremental route was still in its maze rounds after
-    # 13 minutes with a diode net at every SRAM input.
+    # Blocked to their edges, the gcells of the SRAMs' pins would have no
+    # Metal2 capacity.
     inset = SRAM_BLOCK_INSET_UM * dbu
     for inst in block.getInsts():
         if inst.getMaster().getName().startswith("RM_IHPSG13_"):
@@ -259,7 +259,12 @@ def main():
         renamed[fresh.getName()] = name
     mend.log(f"Nets cleared for routing: {len(touched)}, {len(renamed)} of them moved to new nets, "
              f"{kept_port} joined to a port kept")
-    tcl(design, "global_route -end_incremental -congestion_iterations $groute_iterations")
+    # End the incremental route after a few congestion rounds and leave the
+    # rest to the detailed router
+    # With no congestion allowed it was still in its maze rounds after 13
+    # minutes, where three rounds left 173 gcell edges over by at most 3
+    # tracks round the SRAMs' pins, which the detailed router cleared.
+    tcl(design, f"global_route -end_incremental -allow_congestion -congestion_iterations {CONGESTION_ROUNDS} -verbose")
     tcl(design, "set_thread_count $route_threads")
     drc = f"{out}/reports/antenna_drc.rpt"
     route = f"detailed_route -output_drc {drc} -drc_report_iter_step 10 -droute_end_iter $droute_iterations -verbose 1"
@@ -294,7 +299,7 @@ def main():
             fresh = move_to_fresh(block, net, len(renamed) + len(emptied))
             renamed[fresh.getName()] = renamed.pop(net.getName(), net.getName())
             emptied.append(net)
-        tcl(design, "global_route -end_incremental -congestion_iterations $groute_iterations")
+        tcl(design, f"global_route -end_incremental -allow_congestion -congestion_iterations {CONGESTION_ROUNDS} -verbose")
         violations = int(tcl(design, route_count))
     for net in emptied:
         odb.dbNet_destroy(net)
