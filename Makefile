@@ -502,6 +502,10 @@ $(eval $(call gds_rules,$(ECO_FLOW)))
 ECO_SIGNOFF_OUT := $(SIGNOFF_OUT)/sshub_eco
 signoff: eco-views $(ECO_DIR)/design.json
 	@status=0; \
+	echo "Counting the antennas of the GDS with the macros' own metal and gates, beside the sign-off command"; \
+	mkdir -p $(ECO_FLOW)/antenna_check; \
+	python3 scripts/check_antenna.py $(ECO_FLOW)/sshub.gds --top sshub --threads 2 --work $(ECO_FLOW)/antenna_check \
+	  > $(ECO_FLOW)/antenna_check/check.log 2>&1 & antenna=$$!; \
 	echo "Running the sign-off command on the ECO'd die"; \
 	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_OUT) || status=1; \
 	echo "Checking the density windows without the PHY's footprint"; \
@@ -526,4 +530,7 @@ signoff: eco-views $(ECO_DIR)/design.json
 	SCAN_BUILD=$(ECO_FLOW)/scan scripts/sim_scan.sh $(ECO_FLOW)/12_final.v $(ECO_FLOW)/reports/chains.txt || status=1; \
 	echo "Running the scan simulation against its bad cases"; \
 	SCAN_NETLIST=$(ECO_FLOW)/12_final.v SCAN_CHAINS=$(ECO_FLOW)/reports/chains.txt tests/cases/run_scan_cases.sh || status=1; \
+	echo "Waiting for the antenna count"; \
+	wait $$antenna || status=1; \
+	cat $(ECO_FLOW)/antenna_check/check.log; \
 	exit $$status

@@ -6,7 +6,8 @@ scripts of the project cover what it does not measure: the current density
 of the supply grid, a four-state simulation of the die netlist, the
 testbench figures against their targets, the clock arrivals at the
 registers in each mode, the fill against the kit's filler rules, which a
-release run of sign-off leaves out, and two checks that stand in where the command
+release run of sign-off leaves out, the antenna ratios counted layer by
+layer, and two checks that stand in where the command
 cannot serve the design: the density windows with the PHY's empty
 footprint taken out, and the nets that are joined in place without a wire. Each script prints its progress, ends with a
 ``PASS`` or ``FAIL`` line and exits with 1 on a failure. A check that
@@ -43,6 +44,10 @@ cannot read its input fails.
      - the final database, or LEF files and a DEF
    * - ``scripts/check_fill.py``
      - the kit's filler rules on the fill of every layer
+     - the GDS
+   * - ``scripts/check_antenna.py``
+     - cumulative antenna ratios, with a diffusion counted from the layer
+       that joins it to the gate
      - the GDS
 
 Current density
@@ -279,6 +284,60 @@ The cases ``fill_good``, ``fill_neck``, ``fill_corner``, ``fill_diagonal``,
 ``tests/cases/run_layout_cases.sh``, and ``tests/unit/fill/run.py`` cuts
 pieces from gaps with steps and bridges as the stream does, and requires
 the deck to fail them as cut and to pass them as the stream keeps them.
+
+Antennas
+--------
+
+The technology LEF limits the cumulative ratio of metal area to gate area
+to 200 (``ANTENNACUMAREARATIO``). Two existing checks miss some of these
+ratios. OpenROAD's ``check_antennas``, which the routing stages and
+sign-off run, takes a macro's gate and diffusion areas from the figures on
+its LEF pins, so the wire inside an SRAM macro is never counted. The kit's
+antenna deck counts the whole layout, but it gives a net
+a protection diode as soon as any source or drain diffusion joins it on any
+layer, and then holds it to the with-diode limit of 20000. A gate whose
+long wire reaches a driver only through a higher metal is charged while the
+lower metals are etched, and still passes that deck.
+
+``scripts/check_antenna.py`` runs a copy of the kit's deck that counts the
+strict way. No net has a diode as a whole. The deck joins the layers one at
+a time (Metal1, Via1, Metal2 and so on), and a layer's metal adds to a
+gate's ratio only while the net joined so far has no diffusion over
+0.16 um². The copy is made at run time in the work folder by four edits of
+the kit's deck. Each edit must match exactly one line, so a changed deck in
+a new kit fails instead of giving a looser count. Run the check on the
+GDS::
+
+   python3 scripts/check_antenna.py build/eco/flow/sshub.gds --top sshub --threads 4 \
+     --work build/eco/flow/antenna_check
+
+The deck stores each gate's ratios as values of its marker in
+``antenna.lyrdb`` in the work folder, and the check reads them from there.
+It lists every marker with its rule, its place in um and its ratio. A
+marker in a cell below the top is listed at each placement of that cell in
+the GDS. The strict count is pessimistic, so a cumulative metal ratio
+(Ant.b) from 200 up to 220 (``--stand``) is listed as standing and passes.
+The check fails on:
+
+- an Ant.b marker over 220;
+- a marker of any other rule, because the via limit (Ant.d) is 20 with no
+  margin, no net has a diode for Ant.e and Ant.f, and the markers of Ant.a,
+  Ant.c, Ant.g, Ant.h and Ant.i carry no ratio;
+- a rule of the deck that is missing from the report;
+- an edit that does not match, a deck that exits with an error or logs
+  one, and a report that is missing or cannot be read.
+
+Give ``--report`` to judge a report of the strict deck without running it.
+The script named in that report must be the strict copy of the kit's deck.
+Without the GDS, a marker in a lower cell is placed by the report's first
+reference of that cell only.
+
+The cases ``antenna_good``, ``antenna_standing_good``,
+``antenna_long_wire``, ``antenna_higher_diffusion``, ``antenna_over_stand``,
+``antenna_via``, ``antenna_contacts``, ``antenna_deck_changed`` and
+``antenna_rule_missing`` are run by ``tests/cases/run_layout_cases.sh`` and
+take about 3 s each. The kit's own deck passes ``antenna_higher_diffusion``,
+whose Metal2 wire meets its diffusion on Metal3.
 
 Bad inputs
 ----------
