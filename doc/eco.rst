@@ -294,9 +294,9 @@ sign-off run.
    * - ``nets_rerouted``
      - 5,000
      - 868 nets whose pins the patch changes, the nets of the cells that
-       the repair rounds add or size, and the neighbours that the detailed
-       router moves in six routing passes, bounded at 5% of the die's
-       nets
+       the repair rounds add or size, the 1,530 nets that the antenna
+       step's diodes join, and the neighbours that the detailed router
+       moves in seven routing passes, bounded at 5% of the die's nets
 
 Sign-off configuration
 ----------------------
