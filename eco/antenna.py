@@ -4,11 +4,13 @@ Run as: openroad -python -no_init eco/antenna.py START.odb OUT_FOLDER [--place-o
 
 Puts an antenna diode beside each input pin of the SRAMs and the PHY, and
 beside each gate input that one of their outputs drives, legalizes the
-diodes with every other cell locked, and routes the nets that they join.
-Writes OUT_FOLDER/11_antenna.odb for the fill stage.
+diodes with every other cell locked, routes the nets that they join, routes
+again those that came out much longer, and repairs slew and capacitance on
+the extracted die. Writes OUT_FOLDER/11_antenna.odb for the fill stage.
 """
 import math
 import os
+import re
 import sys
 
 import odb
@@ -23,6 +25,46 @@ SRAM_BLOCKED_LAYERS = ("Metal2", "Metal3", "Metal4")
 # gcells that hold its pins
 SRAM_BLOCK_INSET_UM = 15.0
 CONGESTION_ROUNDS = 3
+# A net routed again if it grew by more than both of these
+GROWN_UM = 50.0
+GROWN_SHARE = 0.25
+# Slew and capacitance repair at the slow corner, with the kit's 12% of
+# extracted capacitance and 3% more as margin
+REPAIR_ROUNDS = 2
+SLOW_CAP_SCALE = 1.15
+SPACING_RULE = "eco_antenna_double_spacing"
+# The nets over a slew or capacitance limit at the slow corner, with the
+# pin that drives each, but for the board-facing pads
+VIOLATING_NETS = r"""
+set found {}
+foreach kind {-max_slew -max_capacitance} {
+  sta::redirect_string_begin
+  report_check_types $kind -violators
+  set text [sta::redirect_string_end]
+  foreach line [split $text \n] {
+    if {![string match *(VIOLATED)* $line]} {
+      continue
+    }
+    set name [lindex [split [string trim $line]] 0]
+    set pin [get_pins -quiet $name]
+    if {$pin eq "" || [string match u_pad_* $name]} {
+      continue
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} {
+      continue
+    }
+    set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
+    set driver [expr {$drivers eq "" ? "port" : [get_full_name [lindex $drivers 0]]}]
+    dict set found [get_full_name $net] [list $driver "[string range $kind 5 end] at $name"]
+  }
+}
+set lines {}
+dict for {net value} $found {
+  lappend lines [join [list $net {*}$value] \t]
+}
+join $lines \n
+"""
 
 
 def fail(message):
@@ -134,6 +176,237 @@ def targets(block):
     return found, skipped
 
 
+def wire_length(net):
+    """A net's routed wire length in um."""
+    wire = net.getWire()
+    if wire is None:
+        return 0.0
+    decoder = odb.dbWireDecoder()
+    decoder.begin(wire)
+    total = 0
+    last = None
+    while True:
+        step = decoder.next()
+        if step == odb.dbWireDecoder.END_DECODE:
+            break
+        if step in (odb.dbWireDecoder.PATH, odb.dbWireDecoder.JUNCTION, odb.dbWireDecoder.SHORT,
+                    odb.dbWireDecoder.VWIRE):
+            last = None
+        elif step in (odb.dbWireDecoder.POINT, odb.dbWireDecoder.POINT_EXT):
+            point = decoder.getPoint()[:2]
+            if last is not None:
+                total += abs(point[0] - last[0]) + abs(point[1] - last[1])
+            last = point
+    return total / net.getBlock().getDbUnitsPerMicron()
+
+
+class Router:
+    """Incremental routing of named nets, each on a net made afresh."""
+
+    def __init__(self, design, block, mend, out):
+        self.design = design
+        self.block = block
+        self.mend = mend
+        self.violations = 0
+        self.count = 0
+        drc = f"{out}/reports/antenna_drc.rpt"
+        route = f"detailed_route -output_drc {drc} -drc_report_iter_step 10 -droute_end_iter $droute_iterations -verbose 1"
+        self.route_count = f"utl::teeStringBegin; {route}; set routed [utl::teeStringEnd]; " \
+            "set counts [regexp -all -inline {Number of violations = (\\d+)\\.} $routed]; " \
+            "if {![llength $counts]} {error {no violation count in the detailed router's output}}; lindex $counts end"
+        self.out = out
+
+    def without_wire(self):
+        return [net for net in self.block.getNets()
+                if not net.isSpecial() and net.getWire() is None and len(net.getITerms()) + len(net.getBTerms()) > 1]
+
+    def fresh(self, net):
+        self.count += 1
+        return move_to_fresh(self.block, net, self.count)
+
+    def route(self, names, what, started=False):
+        if not names:
+            self.mend.log(f"Routing for {what}: no net")
+            return
+        if not started:
+            tcl(self.design, "global_route -start_incremental -allow_congestion")
+
+        # Clear each net's wire and move its pins to a new net
+        # The incremental route routes only nets made after it starts, as
+        # the patch step found, so each net takes its name back afterwards.
+        renamed = {}
+        kept_port = 0
+        for name in names:
+            net = self.block.findNet(name)
+            wire = net.getWire()
+            if wire is not None:
+                odb.dbWire_destroy(wire)
+            if net.getBTerms():
+                kept_port += 1
+                iterms = list(net.getITerms())
+                if iterms:
+                    iterms[0].disconnect()
+                    iterms[0].connect(net)
+                continue
+            renamed[self.fresh(net).getName()] = name
+        self.mend.log(f"Routing for {what}: {len(names)} nets cleared, {len(renamed)} of them moved to new nets, "
+                      f"{kept_port} joined to a port kept")
+
+        # End the incremental route after a few congestion rounds
+        # With no congestion allowed it was still in its maze rounds after
+        # 13 minutes, where three rounds left a few gcell edges over by at
+        # most 3 tracks round the SRAMs' pins, which the detailed router
+        # cleared.
+        tcl(self.design, f"global_route -end_incremental -allow_congestion -congestion_iterations {CONGESTION_ROUNDS} -verbose")
+        tcl(self.design, "set_thread_count $route_threads")
+        self.violations = int(tcl(self.design, self.route_count))
+
+        # Repair the antennas that the LEF shows and route again while any remain
+        for antenna_round in range(int(tcl(self.design, "return $droute_antenna_rounds"))):
+            antennas = int(tcl(self.design, f"check_antennas -report_file {self.out}/reports/antenna_rounds.txt"))
+            self.mend.log(f"Routing for {what}: antenna violations after round {antenna_round}: {antennas}")
+            if antennas == 0:
+                break
+            tcl(self.design, "repair_antennas $diode_cell -iterations 1 -ratio_margin $antenna_margin")
+            self.violations = int(tcl(self.design, self.route_count))
+
+        # Route any net left without a wire again, on a net made afresh
+        emptied = []
+        for attempt in range(2):
+            unrouted = self.without_wire()
+            if not unrouted:
+                break
+            self.mend.log(f"Routing for {what}: nets without a wire before attempt {attempt + 1}: {len(unrouted)}")
+            tcl(self.design, "global_route -start_incremental -allow_congestion")
+            for net in unrouted:
+                if net.getBTerms():
+                    continue
+                renamed[self.fresh(net).getName()] = renamed.pop(net.getName(), net.getName())
+                emptied.append(net)
+            tcl(self.design, f"global_route -end_incremental -allow_congestion -congestion_iterations {CONGESTION_ROUNDS} -verbose")
+            self.violations = int(tcl(self.design, self.route_count))
+        for net in emptied:
+            odb.dbNet_destroy(net)
+
+        # Give each new net the name of the net that it replaced
+        for fresh_name, name in renamed.items():
+            old_net = self.block.findNet(name)
+            if old_net is not None:
+                if old_net.getITerms() or old_net.getBTerms():
+                    fail(f"net {name} still has pins after its move to {fresh_name}")
+                odb.dbNet_destroy(old_net)
+            self.block.findNet(fresh_name).rename(name)
+        tcl(self.design, "set_thread_count $threads")
+        self.mend.log(f"Routing for {what}: {self.violations} routing violations")
+
+
+class Repair:
+    """Slew and capacitance of the extracted die at the slow corner."""
+
+    def __init__(self, design, block, mend, out):
+        self.design = design
+        self.block = block
+        self.mend = mend
+        self.out = out
+        self.db = block.getDataBase()
+        self.ndr = None
+        tcl(design, "set ::clock_tree_built 1")
+        tcl(design, "read_sdc $::env(FUNC_SDC)")
+        tcl(design, "define_process_corner -ext_model_index 0 X")
+
+    def violators(self, repair_round):
+        """The nets over a limit: (net, driver pin, what)."""
+        nominal = f"{self.out}/antenna_extracted.spef"
+        scaled = f"{self.out}/antenna_extracted.slow.spef"
+        tcl(self.design, "extract_parasitics -ext_model_file $rcx_rules")
+        tcl(self.design, f"write_spef {nominal}")
+        with open(nominal) as handle:
+            text = handle.read()
+        text, count = re.subn(r"\*C_UNIT 1 PF", f"*C_UNIT {SLOW_CAP_SCALE} PF", text)
+        if count != 1:
+            fail(f"no capacitance unit line in {nominal}")
+        with open(scaled, "w") as handle:
+            handle.write(text)
+        tcl(self.design, f"read_spef {scaled}")
+        found = tcl(self.design, VIOLATING_NETS)
+        nets = []
+        for line in found.splitlines():
+            fields = line.split("\t")
+            if len(fields) != 3:
+                fail(f"unparsed violator line: {line}")
+            nets.append(tuple(fields))
+        with open(f"{self.out}/reports/antenna_violators_{repair_round}.txt", "w") as handle:
+            for fields in nets:
+                handle.write(" ".join(fields) + "\n")
+        return nets
+
+    def larger(self, master):
+        """The next drive strength of a cell, or None."""
+        match = re.match(r"^(sg13g2_\w+?)_(\d+)$", master.getName())
+        if not match:
+            return None
+        for size in (2, 4, 8, 16):
+            if size > int(match.group(2)):
+                bigger = self.db.findMaster(f"{match.group(1)}_{size}")
+                if bigger is not None:
+                    return bigger
+        return None
+
+    def fits(self, inst, master):
+        """Whether a wider master fits on the cell's own sites, its origin kept."""
+        box = inst.getBBox()
+        x0 = box.xMin()
+        x1 = x0 + master.getWidth()
+        for row in self.block.getRows():
+            row_box = row.getBBox()
+            if row_box.yMin() == box.yMin() and row_box.xMin() <= x0 and x1 <= row_box.xMax():
+                break
+        else:
+            return False
+        for other in self.block.getInsts():
+            if other == inst or not other.isPlaced():
+                continue
+            other_box = other.getBBox()
+            if other_box.xMin() < x1 and x0 < other_box.xMax() and other_box.yMin() < box.yMax() \
+                    and box.yMin() < other_box.yMax():
+                return False
+        return True
+
+    def fix(self, violators):
+        sized = []
+        spaced = []
+        for net_name, driver, what in violators:
+            inst = None
+            if "/" in driver:
+                inst = find(self.block.findInst, driver.rsplit("/", 1)[0])
+            bigger = self.larger(inst.getMaster()) if inst is not None and inst.getMaster().isCore() else None
+            net = find(self.block.findNet, net_name)
+            if net is None:
+                fail(f"no net {net_name} in the database")
+            net_name = net.getName()
+            clock = net.getSigType() == "CLOCK"
+            if bigger is not None and not clock and inst not in sized and self.fits(inst, bigger):
+                self.mend.log(f"  {net_name}: {what}; {inst.getName()} from {inst.getMaster().getName()} to {bigger.getName()}")
+                inst.swapMaster(bigger)
+                sized.append(inst)
+                continue
+            if self.ndr is None:
+                tcl(self.design, f"create_ndr -name {SPACING_RULE} -spacing 2x")
+                self.ndr = SPACING_RULE
+            self.mend.log(f"  {net_name}: {what}; driver {driver}, routed again at double spacing")
+            tcl(self.design, f"assign_ndr -ndr {SPACING_RULE} -net {{{net_name}}}")
+            spaced.append(net_name)
+        return sized, spaced
+
+
+def find(lookup, name):
+    """A database object by the name that the timer gives, or None."""
+    found = lookup(name)
+    if found is None:
+        found = lookup(name.replace("[", "\\[").replace("]", "\\]"))
+    return found
+
+
 def move_to_fresh(block, net, count):
     """Move a net's pins to a new net of the same kind, and return it."""
     fresh = odb.dbNet_create(block, f"eco_antenna_net_{count}")
@@ -159,6 +432,14 @@ def main():
     tcl(design, f"source {flow}/setup.tcl")
     tcl(design, "read_views")
     tcl(design, "set_layer_rules")
+
+    # Give the incremental global route every track
+    # It counts only the nets that it routes, so the flow's adjustments,
+    # which leave room for the rest of the die's wires, only narrowed the
+    # gcells round the SRAMs' pins, where the diodes' nets crowd: its guides
+    # for those nets came to 325,807 um, against 283,291 um with none.
+    for layer in ("Metal2", "Metal3", "Metal4", "Metal5"):
+        tcl(design, f"set_global_routing_layer_adjustment {layer} 0")
     block = design.getBlock()
     dbu = block.getDbUnitsPerMicron()
     os.makedirs(f"{out}/reports", exist_ok=True)
@@ -235,93 +516,66 @@ def main():
         sys.stdout.flush()
         os._exit(0)
 
-    # Clear the wires of every net that a diode joined, each moved to a net
-    # made inside the incremental route
-    # The incremental route routes only nets made after it starts, as the
-    # patch step found, so each such net takes its old name back afterwards.
+    # Route every net that a diode joined
     pins_after = snapshot(block)
     touched = [name for name, pins in pins_after.items() if pins_before.get(name) != pins]
-    renamed = {}
-    kept_port = 0
+    start_lengths = {name: wire_length(block.findNet(name)) for name in touched}
+    router = Router(design, block, mend, out)
+    router.route(touched, "diodes", started=True)
+
+    # Route again each net that came out much longer than it started
+    # The first route's global guides crowd round the SRAMs' pins, where
+    # most of the diodes stand, and some nets detour round them; routed
+    # again on their own, with the rest of the die's wires in place, they
+    # take a shorter way.
+    grown = []
     for name in touched:
-        net = block.findNet(name)
-        wire = net.getWire()
-        if wire is not None:
-            odb.dbWire_destroy(wire)
-        if net.getBTerms():
-            kept_port += 1
-            iterms = list(net.getITerms())
-            if iterms:
-                iterms[0].disconnect()
-                iterms[0].connect(net)
-            continue
-        fresh = move_to_fresh(block, net, len(renamed))
-        renamed[fresh.getName()] = name
-    mend.log(f"Nets cleared for routing: {len(touched)}, {len(renamed)} of them moved to new nets, "
-             f"{kept_port} joined to a port kept")
-    # End the incremental route after a few congestion rounds and leave the
-    # rest to the detailed router
-    # With no congestion allowed it was still in its maze rounds after 13
-    # minutes, where three rounds left 173 gcell edges over by at most 3
-    # tracks round the SRAMs' pins, which the detailed router cleared.
-    tcl(design, f"global_route -end_incremental -allow_congestion -congestion_iterations {CONGESTION_ROUNDS} -verbose")
-    tcl(design, "set_thread_count $route_threads")
-    drc = f"{out}/reports/antenna_drc.rpt"
-    route = f"detailed_route -output_drc {drc} -drc_report_iter_step 10 -droute_end_iter $droute_iterations -verbose 1"
-    route_count = f"utl::teeStringBegin; {route}; set routed [utl::teeStringEnd]; " \
-        "set counts [regexp -all -inline {Number of violations = (\\d+)\\.} $routed]; " \
-        "if {![llength $counts]} {error {no violation count in the detailed router's output}}; lindex $counts end"
-    violations = int(tcl(design, route_count))
+        start_length = start_lengths[name]
+        if wire_length(block.findNet(name)) - start_length > max(GROWN_UM, GROWN_SHARE * start_length):
+            grown.append(name)
+    before = sum(wire_length(block.findNet(name)) for name in grown)
+    router.route(grown, "long nets")
+    after = sum(wire_length(block.findNet(name)) for name in grown)
+    mend.log(f"Nets routed again for length: {len(grown)}, {sum(start_lengths[n] for n in grown):.0f} um at the "
+             f"start, {before:.0f} um after the first route, {after:.0f} um after the second")
+    total = sum(wire_length(block.findNet(name)) for name in touched)
+    mend.log(f"Wire of the nets that the diodes join: {sum(start_lengths.values()):.0f} um at the start, "
+             f"{total:.0f} um now")
 
-    # Repair the antennas that the LEF shows and route again while any remain
-    for antenna_round in range(int(tcl(design, "return $droute_antenna_rounds"))):
-        antennas = int(tcl(design, f"check_antennas -report_file {out}/reports/antenna_rounds_{antenna_round}.txt"))
-        mend.log(f"Antenna violations after routing round {antenna_round}: {antennas}")
-        if antennas == 0:
+    # Repair slew and capacitance on the extracted die
+    # A net that the diodes lengthen, or whose neighbours moved, can pass
+    # its driver's limits. Each violator's driver is sized up where the
+    # larger cell fits on its own sites, and any other violating net is
+    # routed again at double spacing.
+    odb.write_db(block.getDataBase(), f"{out}/13_antenna_route.odb")
+    repair = Repair(design, block, mend, out)
+    for repair_round in range(REPAIR_ROUNDS):
+        violators = repair.violators(repair_round)
+        if not violators:
             break
-        tcl(design, "repair_antennas $diode_cell -iterations 1 -ratio_margin $antenna_margin")
-        violations = int(tcl(design, route_count))
+        sized, spaced = repair.fix(violators)
+        mend.log(f"Repair round {repair_round + 1}: {len(violators)} nets over a slew or capacitance limit, "
+                 f"{len(sized)} drivers sized up, {len(spaced)} nets given double spacing")
+        nets = set(spaced)
+        for inst in sized:
+            for iterm in inst.getITerms():
+                if is_signal(iterm.getNet()):
+                    nets.add(iterm.getNet().getName())
+        router.route(sorted(nets), f"repair round {repair_round + 1}")
+    else:
+        left = repair.violators(REPAIR_ROUNDS)
+        mend.log(f"Nets over a slew or capacitance limit after {REPAIR_ROUNDS} repair rounds: {len(left)} "
+                 f"{[name for name, _, _ in left[:5]]}")
 
-    # Route any net left without a wire again, on a net made afresh
-    def without_wire():
-        return [net for net in block.getNets()
-                if not net.isSpecial() and net.getWire() is None and len(net.getITerms()) + len(net.getBTerms()) > 1]
-    emptied = []
-    for attempt in range(2):
-        unrouted = without_wire()
-        if not unrouted:
-            break
-        mend.log(f"Nets without a wire before routing attempt {attempt + 1} of the rest: {len(unrouted)}")
-        tcl(design, "global_route -start_incremental -allow_congestion")
-        for net in unrouted:
-            if net.getBTerms():
-                continue
-            fresh = move_to_fresh(block, net, len(renamed) + len(emptied))
-            renamed[fresh.getName()] = renamed.pop(net.getName(), net.getName())
-            emptied.append(net)
-        tcl(design, f"global_route -end_incremental -allow_congestion -congestion_iterations {CONGESTION_ROUNDS} -verbose")
-        violations = int(tcl(design, route_count))
-    for net in emptied:
-        odb.dbNet_destroy(net)
-
-    # Give each new net the name of the net that it replaced
-    for fresh_name, name in renamed.items():
-        old_net = block.findNet(name)
-        if old_net is not None:
-            if old_net.getITerms() or old_net.getBTerms():
-                fail(f"net {name} still has pins after its move to {fresh_name}")
-            odb.dbNet_destroy(old_net)
-        block.findNet(fresh_name).rename(name)
     tcl(design, "set_thread_count $threads")
     tcl(design, "global_connect")
-    unrouted = [net.getName() for net in without_wire()]
-    added = sum(1 for inst in block.getInsts() if inst.getName() not in start_cells)
-    mend.log(f"Cells added: {added}, every one a diode" if all(
-        inst.getMaster().getName() == DIODE for inst in block.getInsts() if inst.getName() not in start_cells)
-        else f"Cells added: {added}, not all of them diodes")
-    mend.log(f"Routing violations: {violations}; nets left without a wire: {len(unrouted)} {unrouted[:5]}")
+    unrouted = [net.getName() for net in router.without_wire()]
+    added = [inst for inst in block.getInsts() if inst.getName() not in start_cells]
+    mend.log(f"Cells added: {len(added)}, every one a diode" if all(
+        inst.getMaster().getName() == DIODE for inst in added) else f"Cells added: {len(added)}, not all of them diodes")
+    mend.log(f"Routing violations: {router.violations}; nets left without a wire: {len(unrouted)} {unrouted[:5]}")
     report.close()
-    if violations or unrouted:
+    if router.violations or unrouted:
         fail("the diodes' routing left violations or nets without a wire")
     odb.write_db(block.getDataBase(), f"{out}/11_antenna.odb")
     sys.stdout.flush()
