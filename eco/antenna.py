@@ -11,6 +11,7 @@ the extracted die. Writes OUT_FOLDER/11_antenna.odb for the fill stage.
 import math
 import os
 import re
+import subprocess
 import sys
 
 import odb
@@ -33,6 +34,31 @@ GROWN_SHARE = 0.25
 REPAIR_ROUNDS = 2
 SLOW_CAP_SCALE = 1.15
 SPACING_RULE = "eco_antenna_double_spacing"
+# Session that extracts a copy of the die and lists its violators
+MEASURE = """source {setup}
+read_db {copy}
+read_views
+set ::clock_tree_built 1
+read_sdc $::env(FUNC_SDC)
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $rcx_rules
+write_spef {out}/antenna_extracted.spef
+set input [open {out}/antenna_extracted.spef r]
+set text [read $input]
+close $input
+if {{[regsub {{\*C_UNIT 1 PF}} $text "*C_UNIT {scale} PF" text] != 1}} {{
+  error "no capacitance unit line in the extracted parasitics"
+}}
+set output [open {out}/antenna_extracted.slow.spef w]
+puts -nonewline $output $text
+close $output
+read_spef {out}/antenna_extracted.slow.spef
+set result [eval {{{violating}}}]
+set output [open {found}.part w]
+puts $output $result
+close $output
+file rename -force {found}.part {found}
+"""
 # The nets over a slew or capacitance limit at the slow corner, with the
 # pin that drives each, but for the board-facing pads
 VIOLATING_NETS = r"""
@@ -310,34 +336,37 @@ class Repair:
         self.out = out
         self.db = block.getDataBase()
         self.ndr = None
-        tcl(design, "set ::clock_tree_built 1")
-        tcl(design, "read_sdc $::env(FUNC_SDC)")
-        tcl(design, "define_process_corner -ext_model_index 0 X")
 
     def violators(self, repair_round):
         """The nets over a limit: (net, driver pin, what)."""
-        nominal = f"{self.out}/antenna_extracted.spef"
-        scaled = f"{self.out}/antenna_extracted.slow.spef"
-        tcl(self.design, "extract_parasitics -ext_model_file $rcx_rules")
-        tcl(self.design, f"write_spef {nominal}")
-        with open(nominal) as handle:
-            text = handle.read()
-        text, count = re.subn(r"\*C_UNIT 1 PF", f"*C_UNIT {SLOW_CAP_SCALE} PF", text)
-        if count != 1:
-            fail(f"no capacitance unit line in {nominal}")
-        with open(scaled, "w") as handle:
-            handle.write(text)
-        tcl(self.design, f"read_spef {scaled}")
-        found = tcl(self.design, VIOLATING_NETS)
+        # Extract in a session of its own on a copy of the die
+        # Extraction in this session left non-orthogonal Metal2 and Metal3
+        # wires at the SRAMs' pins, on which the next detailed route stopped
+        # with DRT-1010.
+        copy = f"{self.out}/antenna_measure.odb"
+        script = f"{self.out}/antenna_measure.tcl"
+        found = f"{self.out}/reports/antenna_violators_{repair_round}.txt"
+        odb.write_db(self.db, copy)
+        flow = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow")
+        with open(script, "w") as handle:
+            handle.write(MEASURE.format(setup=f"{flow}/setup.tcl", copy=copy, out=self.out,
+                                        scale=SLOW_CAP_SCALE, violating=VIOLATING_NETS, found=found))
+        log = f"{self.out}/logs/antenna_measure_{repair_round}.log"
+        os.makedirs(f"{self.out}/logs", exist_ok=True)
+        with open(log, "w") as handle:
+            status = subprocess.call(["openroad", "-no_init", "-exit", script], stdout=handle, stderr=subprocess.STDOUT)
+        if status != 0 or not os.path.exists(found):
+            fail(f"the measuring session failed (see {log})")
         nets = []
-        for line in found.splitlines():
-            fields = line.split("\t")
-            if len(fields) != 3:
-                fail(f"unparsed violator line: {line}")
-            nets.append(tuple(fields))
-        with open(f"{self.out}/reports/antenna_violators_{repair_round}.txt", "w") as handle:
-            for fields in nets:
-                handle.write(" ".join(fields) + "\n")
+        with open(found) as handle:
+            for line in handle:
+                line = line.rstrip("\n")
+                if not line:
+                    continue
+                fields = line.split("\t")
+                if len(fields) != 3:
+                    fail(f"unparsed violator line: {line}")
+                nets.append(tuple(fields))
         return nets
 
     def larger(self, master):
