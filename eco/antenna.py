@@ -30,10 +30,11 @@ CONGESTION_ROUNDS = 3
 GROWN_UM = 50.0
 GROWN_SHARE = 0.25
 # Slew and capacitance repair at the slow corner, with the kit's 12% of
-# extracted capacitance and 3% more as margin
+# extracted capacitance and 1% more as margin
 REPAIR_ROUNDS = 2
-SLOW_CAP_SCALE = 1.15
-SPACING_RULE = "eco_antenna_double_spacing"
+SLOW_CAP_SCALE = 1.13
+REPAIR_BUFFER = "sg13g2_buf_4"
+SEQUENTIAL = re.compile(r"^sg13g2_(s?dfr|dl[lh]|s?lgcp|slgcp)")
 # Session that extracts a copy of the die and lists its violators
 MEASURE = """source {setup}
 read_db {copy}
@@ -293,7 +294,13 @@ class Router:
             self.mend.log(f"Routing for {what}: antenna violations after round {antenna_round}: {antennas}")
             if antennas == 0:
                 break
-            tcl(self.design, "repair_antennas $diode_cell -iterations 1 -ratio_margin $antenna_margin")
+            # Leave the rest to sign-off's antenna check if the repair stops
+            failed = tcl(self.design, "catch {repair_antennas $diode_cell -iterations 1 -ratio_margin $antenna_margin}"
+                         " ::antenna_repair_message")
+            if failed != "0":
+                message = tcl(self.design, "set ::antenna_repair_message")
+                self.mend.log(f"Routing for {what}: antenna repair stopped: {message}")
+                break
             self.violations = int(tcl(self.design, self.route_count))
 
         # Route any net left without a wire again, on a net made afresh
@@ -335,7 +342,7 @@ class Repair:
         self.mend = mend
         self.out = out
         self.db = block.getDataBase()
-        self.ndr = None
+        self.buffers = 0
 
     def violators(self, repair_round):
         """The nets over a limit: (net, driver pin, what)."""
@@ -402,30 +409,69 @@ class Repair:
         return True
 
     def fix(self, violators):
+        """Size up or buffer each violator's driver; return the nets to route again."""
         sized = []
-        spaced = []
+        buffered = []
         for net_name, driver, what in violators:
-            inst = None
-            if "/" in driver:
-                inst = find(self.block.findInst, driver.rsplit("/", 1)[0])
-            bigger = self.larger(inst.getMaster()) if inst is not None and inst.getMaster().isCore() else None
             net = find(self.block.findNet, net_name)
             if net is None:
                 fail(f"no net {net_name} in the database")
             net_name = net.getName()
-            clock = net.getSigType() == "CLOCK"
-            if bigger is not None and not clock and inst not in sized and self.fits(inst, bigger):
-                self.mend.log(f"  {net_name}: {what}; {inst.getName()} from {inst.getMaster().getName()} to {bigger.getName()}")
+            if net.getSigType() == "CLOCK" or "/" not in driver:
+                self.mend.log(f"  {net_name}: {what}; driver {driver}, left as it is")
+                continue
+            inst = find(self.block.findInst, driver.rsplit("/", 1)[0])
+            master = inst.getMaster()
+            bigger = self.larger(master) if master.isCore() and not SEQUENTIAL.match(master.getName()) else None
+            if bigger is not None and inst not in sized and self.fits(inst, bigger):
+                self.mend.log(f"  {net_name}: {what}; {inst.getName()} from {master.getName()} to {bigger.getName()}")
                 inst.swapMaster(bigger)
                 sized.append(inst)
                 continue
-            if self.ndr is None:
-                tcl(self.design, f"create_ndr -name {SPACING_RULE} -spacing 2x")
-                self.ndr = SPACING_RULE
-            self.mend.log(f"  {net_name}: {what}; driver {driver}, routed again at double spacing")
-            tcl(self.design, f"assign_ndr -ndr {SPACING_RULE} -net {{{net_name}}}")
-            spaced.append(net_name)
-        return sized, spaced
+            buffer = self.buffer_at_driver(net, inst, driver.rsplit("/", 1)[1])
+            self.mend.log(f"  {net_name}: {what}; {buffer.getName()} put at {driver}")
+            buffered.append(buffer)
+        nets = set()
+        for inst in sized + buffered:
+            for iterm in inst.getITerms():
+                if is_signal(iterm.getNet()):
+                    nets.add(iterm.getNet().getName())
+        if buffered:
+            self.legalize(buffered)
+        return sized, buffered, sorted(nets)
+
+    def buffer_at_driver(self, net, inst, pin):
+        """A buffer at a net's driver that drives every load of the net."""
+        self.buffers += 1
+        name = f"eco_antenna_buffer_{self.buffers}"
+        buffer = odb.dbInst_create(self.block, self.db.findMaster(REPAIR_BUFFER), name)
+        driver = inst.findITerm(pin)
+        x, y = pin_point(driver)
+        buffer.setLocation(int(x), int(y))
+        buffer.setPlacementStatus("PLACED")
+        feed = odb.dbNet_create(self.block, f"{name}_in")
+        driver.disconnect()
+        driver.connect(feed)
+        buffer.findITerm("A").connect(feed)
+        buffer.findITerm("X").connect(net)
+        return buffer
+
+    def legalize(self, new_cells):
+        """Legalize new cells with every other cell locked."""
+        tcl(self.design, "global_connect")
+        new = {inst.getName() for inst in new_cells}
+        places = {inst.getName(): inst.getLocation() for inst in self.block.getInsts() if inst.getName() not in new}
+        locked = []
+        for inst in self.block.getInsts():
+            if inst.getName() not in new and inst.getPlacementStatus() == "PLACED":
+                inst.setPlacementStatus("LOCKED")
+                locked.append(inst)
+        tcl(self.design, "detailed_placement")
+        for inst in locked:
+            inst.setPlacementStatus("PLACED")
+        moved = [name for name, place in places.items() if self.block.findInst(name).getLocation() != place]
+        if moved:
+            fail(f"legalization moved {len(moved)} other cells, among them {moved[:5]}")
 
 
 def find(lookup, name):
@@ -476,6 +522,7 @@ def main():
     mend = Mend(block, report)
     pins_before = snapshot(block)
     start_cells = {inst.getName(): inst.getLocation() for inst in block.getInsts()}
+    start_masters = {inst.getName(): inst.getMaster().getName() for inst in block.getInsts()}
 
     tcl(design, "remove_fillers")
 
@@ -574,23 +621,22 @@ def main():
     # Repair slew and capacitance on the extracted die
     # A net that the diodes lengthen, or whose neighbours moved, can pass
     # its driver's limits. Each violator's driver is sized up where the
-    # larger cell fits on its own sites, and any other violating net is
-    # routed again at double spacing.
+    # larger cell fits on its own sites and is no register, and otherwise
+    # gets a buffer at its output, legalized with every other cell locked.
+    # Double spacing on the rest, tried first, left antenna violations
+    # whose repair stopped with GRT-0232.
     odb.write_db(block.getDataBase(), f"{out}/13_antenna_route.odb")
     repair = Repair(design, block, mend, out)
     for repair_round in range(REPAIR_ROUNDS):
         violators = repair.violators(repair_round)
         if not violators:
             break
-        sized, spaced = repair.fix(violators)
+        sized, buffered, nets = repair.fix(violators)
         mend.log(f"Repair round {repair_round + 1}: {len(violators)} nets over a slew or capacitance limit, "
-                 f"{len(sized)} drivers sized up, {len(spaced)} nets given double spacing")
-        nets = set(spaced)
-        for inst in sized:
-            for iterm in inst.getITerms():
-                if is_signal(iterm.getNet()):
-                    nets.add(iterm.getNet().getName())
-        router.route(sorted(nets), f"repair round {repair_round + 1}")
+                 f"{len(sized)} drivers sized up, {len(buffered)} buffered at their drivers")
+        if not nets:
+            break
+        router.route(nets, f"repair round {repair_round + 1}")
     else:
         left = repair.violators(REPAIR_ROUNDS)
         mend.log(f"Nets over a slew or capacitance limit after {REPAIR_ROUNDS} repair rounds: {len(left)} "
@@ -599,9 +645,14 @@ def main():
     tcl(design, "set_thread_count $threads")
     tcl(design, "global_connect")
     unrouted = [net.getName() for net in router.without_wire()]
-    added = [inst for inst in block.getInsts() if inst.getName() not in start_cells]
-    mend.log(f"Cells added: {len(added)}, every one a diode" if all(
-        inst.getMaster().getName() == DIODE for inst in added) else f"Cells added: {len(added)}, not all of them diodes")
+    added = {}
+    for inst in block.getInsts():
+        if inst.getName() not in start_cells:
+            added[inst.getMaster().getName()] = added.get(inst.getMaster().getName(), 0) + 1
+    resized = [inst.getName() for inst in block.getInsts()
+               if inst.getName() in start_masters and inst.getMaster().getName() != start_masters[inst.getName()]]
+    mend.log(f"Cells added: {', '.join(f'{count} {master}' for master, count in sorted(added.items()))}; "
+             f"cells sized up: {len(resized)}")
     mend.log(f"Routing violations: {router.violations}; nets left without a wire: {len(unrouted)} {unrouted[:5]}")
     report.close()
     if router.violations or unrouted:
