@@ -26,6 +26,8 @@ SRAM_BLOCKED_LAYERS = ("Metal2", "Metal3", "Metal4")
 # gcells that hold its pins
 SRAM_BLOCK_INSET_UM = 15.0
 CONGESTION_ROUNDS = 3
+# Rounds of own diodes on what the LEF's antenna count still finds
+ANTENNA_ROUNDS = 3
 # A net routed again if it grew by more than both of these
 GROWN_UM = 50.0
 GROWN_SHARE = 0.25
@@ -251,7 +253,7 @@ class Router:
         self.count += 1
         return move_to_fresh(self.block, net, self.count)
 
-    def route(self, names, what, started=False):
+    def route(self, names, what, started=False, depth=0):
         if not names:
             self.mend.log(f"Routing for {what}: no net")
             return
@@ -288,20 +290,29 @@ class Router:
         tcl(self.design, "set_thread_count $route_threads")
         self.violations = int(tcl(self.design, self.route_count))
 
-        # Repair the antennas that the LEF shows and route again while any remain
-        for antenna_round in range(int(tcl(self.design, "return $droute_antenna_rounds"))):
-            antennas = int(tcl(self.design, f"check_antennas -report_file {self.out}/reports/antenna_rounds.txt"))
-            self.mend.log(f"Routing for {what}: antenna violations after round {antenna_round}: {antennas}")
-            if antennas == 0:
-                break
-            # Leave the rest to sign-off's antenna check if the repair stops
-            failed = tcl(self.design, "catch {repair_antennas $diode_cell -iterations 1 -ratio_margin $antenna_margin}"
-                         " ::antenna_repair_message")
-            if failed != "0":
-                message = tcl(self.design, "set ::antenna_repair_message")
-                self.mend.log(f"Routing for {what}: antenna repair stopped: {message}")
-                break
-            self.violations = int(tcl(self.design, self.route_count))
+        # Put a diode beside each gate that the LEF's count still finds over,
+        # and route its net again
+        # repair_antennas stopped with GRT-0232 on the repair rounds' nets.
+        if depth < ANTENNA_ROUNDS:
+            report = f"{self.out}/reports/antenna_check_{self.count}.txt"
+            antennas = int(tcl(self.design, f"check_antennas -report_file {report}"))
+            self.mend.log(f"Routing for {what}: {antennas} antenna violations")
+            if antennas:
+                diodes = []
+                nets = set()
+                for full in violating_pins(report):
+                    inst_name, pin = full.rsplit("/", 1)
+                    inst = find(self.block.findInst, inst_name)
+                    if inst is None or inst.findITerm(pin) is None:
+                        fail(f"no pin {full} in the database")
+                    iterm = inst.findITerm(pin)
+                    nets.add(iterm.getNet().getName())
+                    if not self.mend.served(iterm.getNet(), pin_point(iterm)):
+                        self.mend.add(iterm.getNet(), pin_point(iterm), f"antenna {full}")
+                        diodes.append(self.mend.diodes[-1][0])
+                if diodes:
+                    legalize(self.design, self.block, diodes)
+                self.route(sorted(nets), f"{what}, antennas", depth=depth + 1)
 
         # Route any net left without a wire again, on a net made afresh
         emptied = []
@@ -437,7 +448,7 @@ class Repair:
                 if is_signal(iterm.getNet()):
                     nets.add(iterm.getNet().getName())
         if buffered:
-            self.legalize(buffered)
+            legalize(self.design, self.block, buffered)
         return sized, buffered, sorted(nets)
 
     def buffer_at_driver(self, net, inst, pin):
@@ -456,22 +467,42 @@ class Repair:
         buffer.findITerm("X").connect(net)
         return buffer
 
-    def legalize(self, new_cells):
-        """Legalize new cells with every other cell locked."""
-        tcl(self.design, "global_connect")
-        new = {inst.getName() for inst in new_cells}
-        places = {inst.getName(): inst.getLocation() for inst in self.block.getInsts() if inst.getName() not in new}
-        locked = []
-        for inst in self.block.getInsts():
-            if inst.getName() not in new and inst.getPlacementStatus() == "PLACED":
-                inst.setPlacementStatus("LOCKED")
-                locked.append(inst)
-        tcl(self.design, "detailed_placement")
-        for inst in locked:
-            inst.setPlacementStatus("PLACED")
-        moved = [name for name, place in places.items() if self.block.findInst(name).getLocation() != place]
-        if moved:
-            fail(f"legalization moved {len(moved)} other cells, among them {moved[:5]}")
+
+def legalize(design, block, new_cells):
+    """Legalize new cells with every other cell locked."""
+    tcl(design, "global_connect")
+    new = {inst.getName() for inst in new_cells}
+    places = {inst.getName(): inst.getLocation() for inst in block.getInsts() if inst.getName() not in new}
+    locked = []
+    for inst in block.getInsts():
+        if inst.getName() not in new and inst.getPlacementStatus() == "PLACED":
+            inst.setPlacementStatus("LOCKED")
+            locked.append(inst)
+    tcl(design, "detailed_placement")
+    for inst in locked:
+        inst.setPlacementStatus("PLACED")
+    moved = [name for name, place in places.items() if block.findInst(name).getLocation() != place]
+    if moved:
+        fail(f"legalization moved {len(moved)} other cells, among them {moved[:5]}")
+
+
+def violating_pins(report):
+    """The pins that check_antennas's report finds over a limit."""
+    pins = []
+    pin = None
+    with open(report) as handle:
+        for line in handle:
+            words = line.split()
+            if words[:1] == ["Pin:"]:
+                pin = words[1]
+            elif "(VIOLATED)" in line:
+                if pin is None:
+                    fail(f"violation before any pin in {report}")
+                if pin not in pins:
+                    pins.append(pin)
+    if not pins:
+        fail(f"no violating pin found in {report}")
+    return pins
 
 
 def find(lookup, name):
