@@ -110,9 +110,10 @@ which ``make`` builds first.
    * - ``eco-antenna``
      - the antenna step: diodes at the pins of the SRAMs and the PHY,
        legalized with every other cell locked, their nets routed
-       incrementally with antenna rounds
+       incrementally with antenna rounds, long nets routed again, slew and
+       capacitance repaired on the extracted die
      - ``13_antenna_patch.odb``, ``13_antenna_place.odb``,
-       ``11_antenna.odb``
+       ``13_antenna_route.odb``, ``11_antenna.odb``
    * - ``eco-final``
      - fill through ``eco/finish.tcl``, the final database and the chain
        report
@@ -262,7 +263,19 @@ The diodes are placed at their pins and legalized with every other cell
 locked, and the step stops if any other cell moves. Their nets are cleared
 and routed incrementally on new nets, as in the patch step, with the same
 antenna rounds and the same stop on any routing violation or net left
-without a wire.
+without a wire. The incremental global route counts only the nets that it
+routes, so it gets every track, and it ends after three congestion rounds
+with the rest left to the detailed router.
+
+A rerouted net can come out longer than it started, because the new nets
+crowd the gcells along the SRAMs' pins and the global router takes some
+of them round that crowd. Each net that grew by more than 50 um and by
+more than a quarter is routed again on its own. The step then extracts the
+die, scales the capacitance by 1.15 (the kit's 12% for the slow corner and
+a margin), and reads the slow corner's slew and capacitance violators in
+``func``. A violator's driver is sized up where the larger cell fits on
+its own sites, and any other violating net is routed again with a
+double-spacing rule, for at most two rounds.
 
 Goals
 -----

@@ -85,3 +85,4 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,hold_buffers,clock_skew_ns
 31_oc_filter_eco_rework ECO'd die of the over-current filter at f7874dc sign-off (slow setup func; worst hold; cell area; not a release: reruns of make signoff in one checkout),signoff,-0.239,-0.392,0.024,,0,1200269,,
 32_eco_read_delta ECO'd die at b12ecd8 with the read data's delta logic and the memory test mend, sign-off (slow setup func; worst hold: func fast; cell area; not a release: release 1.2's die and the first ECO stages built earlier in the same checkout from the same inputs),signoff,0.120,,0.076,,0,1199763,,
 33_fill_rules release 1.3 at 4fb709b from an empty build with the mended fill and the kit's extra DRC rules (slow setup func; worst hold: func fast; cell area; drc beyond the PHY footprint's density windows),signoff,0.120,,0.076,,0,1199763,,
+34_antenna_diodes release 1.4 at 7aac570: antenna diodes at the SRAM and PHY pins on release 1.3's repaired die (built at 1805a90 from an empty build) (slow setup func; worst hold: func fast; cell area; drc beyond the PHY footprint's density windows),signoff,0.102,,0.075,,0,1210361,,
