@@ -176,7 +176,8 @@ footprint and nothing else, and ``parasitics`` on the same 21 lane nets.
 ``--record`` renewed the configuration's figures in ``runs/signoff.csv``
 (cell area 1,210,361 um2, power 94.225 mW, setup and hold above).
 
-The project's checks on the same die: density without the PHY's
+``make signoff`` exited 0 after 7,775 s. The project's checks on the
+same die: density without the PHY's
 footprint (every window and the die within limits), fill (30 filler
 rules, no marker), nets in place (45 nets), current density (45.2%),
 four-state, bench figures (92.8% up, 95.2% down, 16 cycles), clocks (PCLK
